@@ -153,7 +153,7 @@ Partition ports (``cpr_tributary``)
      - one tributary, packed as at the top
    * - ``freq_i``, ``freq_q``, ``freq_valid``
      - out
-     - 16, 16, 1
+     - 18, 18, 1
      - south
      - frequency-lane product, zero when not valid
    * - ``ramp_phase``, ``ramp_step``
@@ -173,7 +173,7 @@ Partition ports (``cpr_tributary``)
      - amplitude exponents; above 8 and 4 taken as 8 and 4
    * - ``cfg_taps``
      - in
-     - 40
+     - 136
      - south
      - FIR coefficient c_k in bits 8k+7 to 8k
    * - ``cfg_block_cycles``
@@ -247,23 +247,38 @@ byte addresses, and bits 1 and 0 of an address are ignored.
      - ``TAPS0``
      - RW
      - c0 in [7:0], c1 in [15:8], c2 in [23:16], c3 in [31:24]
-     - 0x50607080
+     - 0x40404040
    * - 0x014
      - ``TAPS1``
      - RW
-     - c4 in [7:0]
-     - 0x40
+     - c4 to c7, packed as in ``TAPS0``
+     - 0x40404040
    * - 0x018
+     - ``TAPS2``
+     - RW
+     - c8 to c11
+     - 0x40404040
+   * - 0x01C
+     - ``TAPS3``
+     - RW
+     - c12 to c15
+     - 0x40404040
+   * - 0x020
+     - ``TAPS4``
+     - RW
+     - c16 in [7:0]
+     - 0x40
+   * - 0x024
      - ``PHASE_STEP``
      - RO
      - [15:0] the step in force, two's complement, 65536 units for 2 pi
      - 0x0
-   * - 0x01C
+   * - 0x028
      - ``BIST_CONTROL``
      - WO
      - [0] write 1 to start BIST; reads as 0
      - 0x0
-   * - 0x020
+   * - 0x02C
      - ``BIST_STATUS``
      - RO
      - [0] busy, [1] done, [17:8] fail bit of each macro

@@ -37,13 +37,15 @@ a fixed number of cycles later. Inside it, in pipeline order:
    raises the product to the fourth power, weights it by its amplitude and
    sends it to the top on ``freq_*``.
 3. ``ESTIMATOR_LANES`` estimator lanes each take one symbol position. A lane
-   raises its symbol to the fourth power, weights it, removes four times the
-   ramp phase, filters the lane samples with a symmetric Wiener FIR and takes
-   the arctangent, which gives the residual phase of the sample.
-4. The residuals are unwrapped. Lane 0 unwraps against its own previous
-   output, and the other lanes against lane 0's output of the same cycle.
-5. Each symbol position gets its stage-1 phase: its own ramp phase plus its
-   lane's residual, or a residual interpolated between the lanes around it.
+   raises its symbol to the fourth power, weights it and removes four times
+   the symbol's ramp phase. The lane samples of a cycle are added, and a
+   symmetric 33-tap Wiener FIR filters these sums across cycles, so the
+   filter spans 33 cycles of lane samples in symbol order. The arctangent of
+   the filter output gives the residual phase of the cycle.
+4. The residual is unwrapped against the previous cycle's unwrapped
+   residual. This is the only loop in the partition.
+5. Each symbol position gets its stage-1 phase: its own ramp phase plus the
+   residual interpolated between its cycle and the next.
 6. The ML stage takes the lane symbols out of ``u_stage1_delay``, rotates
    them by their stage-1 phases, slices them to the nearest QAM point and
    sums the decision-conjugate products over a block of W cycles. The
@@ -84,9 +86,10 @@ Number formats
 n)`` keeps the low n bits of v. ``sext(v, n)`` reads an n-bit value as two's
 complement. No step rounds unless a rounding constant is added explicitly.
 
-The nominal 64-QAM levels at the input are -56, -40, -24, -8, 8, 24, 40 and
-56 on each axis, and the 16-QAM levels are -48, -16, 16 and 48. The
-equalizer ahead of the block sets this scale.
+The nominal 64-QAM levels at the input are -35, -25, -15, -5, 5, 15, 25 and
+35 on each axis, and the 16-QAM levels are -33, -11, 11 and 33. The
+equalizer ahead of the block sets this scale, which keeps a rotated corner
+point (radius 49.5) and its noise inside the 7-bit range.
 
 Numerical definition
 --------------------
@@ -172,9 +175,9 @@ which is a defined value and not an error.
 Amplitude weight table
 ~~~~~~~~~~~~~~~~~~~~~~
 
-For a symbol x, ``index(x) = min(31, (xI^2 + xQ^2) >> 8)``. The weight for
+For a symbol x, ``index(x) = min(31, (xI^2 + xQ^2) >> 6)``. The weight for
 exponent e is ``T[e][index] = round(256 * ((index + 0.5) / 32)^(e / 2))``, a
-9-bit unsigned value in which 256 stands for 1. The estimator lanes use rows
+9-bit unsigned value in which 256 stands for 1, rounded half to even. The estimator lanes use rows
 0 to 4 and the frequency lane rows 0 to 8. The table is typed into the RTL
 package and the model, and ``tests/test_tables.py`` compares both with the
 formula.
@@ -185,13 +188,12 @@ Frequency lane
 For the word of cycle n, with symbols x0 (earliest) to x3::
 
     dI = x1I*x0I + x1Q*x0Q ;  dQ = x1Q*x0I - x1I*x0Q        # 15 bits
-    dI = dI >>> 2 ; dQ = dQ >>> 2                            # 13 bits
-    sI = dI^2 - dQ^2 ; sQ = 2*dI*dQ                          # 24 bits
-    sI = sI >>> 11 ; sQ = sQ >>> 11                          # 13 bits
-    fI = sI^2 - sQ^2 ; fQ = 2*sI*sQ                          # 24 bits
-    fI = fI >>> 11 ; fQ = fQ >>> 11                          # 13 bits
+    sI = dI^2 - dQ^2 ; sQ = 2*dI*dQ                          # 28 bits
+    sI = sI >>> 12 ; sQ = sQ >>> 12                          # 16 bits
+    fI = sI^2 - sQ^2 ; fQ = 2*sI*sQ                          # 32 bits
+    fI = fI >>> 12 ; fQ = fQ >>> 12                          # 18 bits
     weight = (T[ef][index(x1)] * T[ef][index(x0)]) >> 8      # 0 to 256
-    freq_i = (fI * weight) >>> 5 ; freq_q = (fQ * weight) >>> 5   # 16 bits
+    freq_i = (fI * weight) >>> 8 ; freq_q = (fQ * weight) >>> 8   # 18 bits
 
 ``ef`` is the frequency exponent (0 to 8). ``freq_i``, ``freq_q`` and
 ``freq_valid`` are zero for a word that was not accepted.
@@ -217,27 +219,28 @@ Lane i takes the symbol at position ``POS[L][i]``, where L is
 For that symbol x with ramp phase ``ramp10`` (see stage-1 phase below)::
 
     sI = xI^2 - xQ^2 ; sQ = 2*xI*xQ                          # 15 bits
-    sI = sI >>> 2 ; sQ = sQ >>> 2                            # 13 bits
-    fI = sQ^2 - sI^2 ; fQ = -2*sI*sQ                         # 24 bits
-    fI = fI >>> 11 ; fQ = fQ >>> 11                          # 13 bits
+    fI = sQ^2 - sI^2 ; fQ = -2*sI*sQ                         # 28 bits
+    fI = fI >>> 12 ; fQ = fQ >>> 12                          # 16 bits
     w = T[el][index(x)]                                      # 0 to 256
-    fI = (fI * w) >>> 8 ; fQ = (fQ * w) >>> 8                # 13 bits
-    (gI, gQ) = rotate(fI, fQ, wrap(-4*ramp10, 10), 0, 8)     # 15 bits
+    fI = (fI * w) >>> 8 ; fQ = (fQ * w) >>> 8                # 16 bits
+    (gI, gQ) = rotate(fI, fQ, wrap(-4*ramp10, 10), 0, 8)     # 18 bits
 
 The fourth power is negated (``f = -x^4``) so that an aligned square
 constellation, whose corner points raise to a negative real value, gives a
 residual near zero. ``el`` is the lane exponent (0 to 4).
 
-Lane samples are numbered in symbol order, ``j = L*n + i`` for lane i of cycle
-n. A sample of a word that was not accepted is zero. The FIR has nine taps
-with five programmable unsigned 8-bit coefficients c0 to c4::
+The lane samples of cycle n are added, ``a(n) = sum over lanes of g``
+(20 bits). The sum of a word that was not accepted is zero. The FIR has 33
+taps with 17 programmable unsigned 8-bit coefficients c0 to c16::
 
-    h_j = sum over m = -4 .. 4 of c[|m|] * g_{j+m}            # 25 bits
-    h_j = h_j >>> 7                                           # 18 bits
-    theta = wrap((vector(hI_j, hQ_j, 12) + 8) >> 4, 12)       # 4096 units
-    res_j = sext(theta, 12) >>> 4                             # -128 to 127
+    h(n) = sum over m = -16 .. 16 of c[|m|] * a(n+m)          # 31 bits
+    h(n) = h(n) >>> 12                                        # 19 bits
+    theta = wrap((vector(hI(n), hQ(n), 12) + 8) >> 4, 12)     # 4096 units
+    res(n) = sext(theta, 12) >>> 4                            # -128 to 127
 
-The FIR reads ``ceil(4 / L)`` cycles ahead of the sample it filters.
+The FIR reads 16 cycles ahead of the cycle it filters. Sharing one filter
+across the lanes keeps its span long enough for 64-QAM (33 cycles hold 66
+lane samples at two lanes) for the cost of one filter.
 
 Unwrap
 ~~~~~~
@@ -247,13 +250,13 @@ turn. ``ref`` is the unwrap reference, 0 after a reset. For the word of cycle
 n::
 
     if the word is accepted:
-        u0 = wrap(ref + fold(res_0 - ref), 10)
-        ref = u0
+        u(n) = wrap(ref + fold(res(n) - ref), 10)
+        ref = u(n)
     else:
-        u0 = ref
-    u_i = wrap(u0 + fold(res_i - u0), 10)        for lanes i >= 1
+        u(n) = ref
 
-Lane 0's update is the only loop in the partition and closes in one cycle.
+The update is the only loop in the partition and closes in one cycle: a
+subtract, a fold and an add on 10 bits.
 
 Stage-1 phase
 ~~~~~~~~~~~~~
@@ -264,21 +267,20 @@ loop) give each position p its ramp phase::
     ramp16_p = wrap(R(n) + p*step(n), 16)
     ramp10_p = ramp16_p >> 6
 
-A lane position takes its lane's unwrapped residual, ``r_p = u_i``. A
-position without a lane interpolates between the lane position a before it
-and the next lane position b after it. When b is in the same word::
+The residual of position p interpolates between the unwrapped residuals of
+its cycle and the next. If the word of cycle n + 1 is accepted::
 
-    r_p = wrap(u_a + ((sext(wrap(u_b - u_a, 10), 10) * (p - a)) >>> log2(b - a)), 10)
+    r_p = wrap(u(n) + ((sext(wrap(u(n+1) - u(n), 10), 10) * p) >>> 2), 10)
 
-When no lane follows p in the word, b is lane 0 of the next cycle (position
-4). If that word is accepted, the formula above applies with
-``u_b = u0(n+1)`` and ``b - a = 4 - a``. Otherwise ``r_p = u_a``. The stage-1
-phase is::
+Otherwise ``r_p = u(n)``. The stage-1 phase is::
 
     phi1_p = wrap(ramp10_p + r_p, 10)
 
 The residual carries any error of the frequency estimate as a slope, so the
-interpolation removes that error at every position, lanes or not.
+interpolation removes that error at every position, lanes or not. The
+residual of a cycle stands for the centre of its lane positions, not position
+0, so every position is off by the same small constant, which the ML stage
+removes.
 
 ML stage
 ~~~~~~~~
@@ -291,8 +293,9 @@ For each lane symbol x of an accepted word, with its stage-1 phase phi1::
 
     (yI, yQ) = rotate(xI, xQ, wrap(-phi1, 10), 3, 8)          # 12 bits
 
-The slicer decides each axis on its own. With the thresholds 211, 422 and 632
-(``K * 128``, ``K * 256`` and ``K * 384`` rounded):
+The slicer decides each axis on its own. The 64-QAM thresholds are 132,
+263 and 395 (``8 K`` times 10, 20 and 30, rounded), and the 16-QAM threshold
+is 290 (``8 K`` times 22):
 
 .. list-table::
    :header-rows: 1
@@ -301,20 +304,20 @@ The slicer decides each axis on its own. With the thresholds 211, 422 and 632
      - y
      - c
    * - 64-QAM
-     - below -632, -422, -211, 0
+     - below -395, -263, -132, 0
      - -7, -5, -3, -1
    * - 64-QAM
-     - from 0, 211, 422, 632
+     - from 0, 132, 263, 395
      - 1, 3, 5, 7
    * - 16-QAM
-     - below -422, below 0
-     - -6, -2
+     - below -290, below 0
+     - -3, -1
    * - 16-QAM
-     - from 0, from 422
-     - 2, 6
+     - from 0, from 290
+     - 1, 3
 
-A row lists the lower edges of its ranges: for 64-QAM, y below -632 gives -7,
-y from -632 to below -422 gives -5, and y from 632 upward gives 7. Then::
+A row lists the lower edges of its ranges: for 64-QAM, y below -395 gives -7,
+y from -395 to below -263 gives -5, and y from 395 upward gives 7. Then::
 
     pI = yI*cI + yQ*cQ ; pQ = yQ*cI - yI*cQ                  # 17 bits
     PI = sum of pI over the block ; PQ = sum of pQ            # 22 bits
@@ -329,18 +332,19 @@ Output rotator
 For each position p of an accepted word::
 
     (oI, oQ) = rotate(xI, xQ, wrap(-(phi1_p + phi2), 10), 3, 8)
-    out_I = clamp((oI + 4) >>> 3, -127, 127)
-    out_Q = clamp((oQ + 4) >>> 3, -127, 127)
+    out_I = clamp((oI + 2) >>> 2, -127, 127)
+    out_Q = clamp((oQ + 2) >>> 2, -127, 127)
 
-The output carries the rotation gain K = 1.64674, so the 64-QAM output
-levels lie near 13.2, 39.5, 65.9 and 92.2. A word that was not accepted
+The output carries twice the rotation gain, 2 K = 3.2935, so the 64-QAM
+output levels lie near 16.5, 49.4, 82.3 and 115.3, and the 16-QAM levels near
+36.2 and 108.7. A word that was not accepted
 leaves as zero with ``out_valid`` low.
 
 Frequency loop
 ~~~~~~~~~~~~~~
 
-The top sums the four partitions' products of each cycle (18 bits) and keeps
-a window sum over the last 256 accepted words (26 bits)::
+The top sums the four partitions' products of each cycle (20 bits) and keeps
+a window sum over the last 256 accepted words (28 bits)::
 
     F(n)  = sum over partitions of (freq_i, freq_q) for the word of cycle n
     V(n)  = sum of F over the last min(count, 256) accepted words up to n
@@ -389,14 +393,14 @@ Pipeline and latency
      - 26
      - see Frequency loop
    * - ``STAGE1_DELAY`` (D1)
-     - 27
+     - 40
      - cycles that ``u_stage1_delay`` holds a word
    * - ``ML_LATENCY``
      - 14
      - D2 = W - 1 + ``ML_LATENCY``
    * - ``OUTPUT_LATENCY``
-     - 50 + W
-     - the word in cycle n leaves on ``out_data`` in cycle n + 50 + W
+     - 64 + W
+     - the word in cycle n leaves on ``out_data`` in cycle n + 64 + W
 
 The table gives the values for ``ESTIMATOR_LANES = 2``. D1 and D2 stay within
 2 to 63 cycles for every lane count and every W, so a delay line never reads
@@ -437,7 +441,7 @@ Memories
    * - ``u_window_memory0``, ``u_window_memory1``
      - ``fakeregfile_128x64``
      - top, south strip
-     - one combined product F (36 of 64 bits)
+     - one combined product F (40 of 64 bits)
 
 Each delay line is a circular buffer, written every cycle and read at a fixed
 distance behind the write pointer. The stored valid bit is not trusted after
@@ -446,7 +450,7 @@ delay line, cleared by the datapath reset, forces the read valid low until
 as many words have been written as the line delays.
 
 The four stage-1 phases of a word wait beside ``u_stage2_delay`` in a register
-file of 32 rows of 40 bits, written every cycle and read at the same distance
+file of 32 rows of 40 bits (64 rows at one lane), written every cycle and read at the same distance
 as the macro. Each row has its own clock gate.
 
 The window stores the products alternately in the two window memories, so

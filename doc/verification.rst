@@ -65,10 +65,10 @@ its last line or ``BENCH FAIL`` with the first mismatch, and has a watchdog.
      - ``in_valid`` on alternate cycles and in bursts, frequency offset 0.02
        (R13, R10, review case on invalid words)
    * - ``test=extremes_low``
-     - W 1, both exponents 0, frequency offset -0.12 (largest)
+     - W 1, both exponents 0, frequency offset -0.10 (largest)
    * - ``test=extremes_high``
      - W at its maximum, frequency exponent 8, lane exponent 4, frequency
-       offset 0.12, taps all 255
+       offset 0.10, taps all 255
    * - ``test=reset_core``
      - ``rst_n`` alone in mid-traffic, a new word in the first cycle that
        accepts it, an AXI4-Lite access in the first cycle after; no stale
@@ -97,3 +97,172 @@ The partition bench has the same structure with ``workload``, ``qam16``,
 Review findings that a lane count other than the built one decides (R1 at
 lane counts 1 and 3) are covered by the model's own tests
 (``tests/test_model.py``), which run the model at every lane count.
+
+Case table
+----------
+
+The cases are made for the built ``ESTIMATOR_LANES``, which the model holds
+and ``tests/test_tables.py`` compares with the package. After a change of the
+model, the lane count or a case, we regenerate them with
+``python3 tests/gen_cases.py`` (about 30 s) and commit the result. The files
+are deterministic, and each begins with one ``//`` line.
+
+A bench plays one stimulus line per cycle, never pausing, and after the last
+line drives ``in_valid`` low until it has seen every expected word. Line 0 of
+every case is valid. Cycles before line 0 do not change the expected data, so
+a case may start in any cycle at which the design accepts words, which is 8
+cycles or more after ``rst_n`` rises. Both numbers in ``NAME.count`` are hex,
+as ``$readmemh`` reads them. Invalid lines of the gaps cases carry random data
+that must not reach any output.
+
+Configuration is set before the case starts and held. At the top it is
+written through AXI4-Lite while ``rst_n`` is asserted, so that W is copied.
+The partition bench drives ``cfg_*`` directly and sets
+``cfg_block_cycles`` while ``rst_n`` is low. Values outside the ranges are
+deliberate (a W of 0 is taken as 1 and 63 as the maximum, exponents above 8
+and 4 as 8 and 4).
+
+A reset or a BIST run in mid-traffic splits a case into segments. The bench
+asserts the reset (or starts BIST) in the cycle in which it drives the line
+given below, and the words it sees leave before that must be a prefix of the
+segment's expected list. The next segment starts from a freshly reset model,
+once the design accepts words again (after ``BIST_STATUS`` reads done for
+BIST), and is checked in full unless it is itself split.
+
+``cpr_registers`` and ``cpr_registers_new`` share one stimulus. The bench
+changes the format from 64-QAM to 16-QAM with its writes between lines 600
+and 700, and also writes W, which must have no effect. Output word k is
+compared with ``cpr_registers.expect`` for k below 536 and with
+``cpr_registers_new.expect`` from k = 764 on. Between them only the count is
+checked. We change only the format mid-traffic because the slicer keeps no
+state beyond one block. The taps, the exponents and the hold bit feed the
+unwrap reference or the ramp, which carry history, so after such a change the
+data can differ from a run that started with the new values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - lines
+     - words
+     - configuration
+     - channel
+     - event
+   * - ``cpr_workload``
+     - 3000
+     - 3000
+     - defaults
+     - 64-QAM, 0.01, 24 dB
+     -
+   * - ``cpr_qam16``
+     - 1500
+     - 1500
+     - ``CONTROL`` 0x0, ``EXPONENT`` 0x405, ``BLOCK`` 0x4
+     - 16-QAM, 0.03, 20 dB
+     -
+   * - ``cpr_gaps``
+     - 1500
+     - 904
+     - defaults
+     - 64-QAM, 0.02, 24 dB
+     - alternate cycles in lines 0 to 373, then bursts and one gap of 80
+       cycles
+   * - ``cpr_extremes_low``
+     - 1500
+     - 1500
+     - ``EXPONENT`` 0x000, ``BLOCK`` 0x0
+     - 64-QAM, -0.12, 26 dB
+     -
+   * - ``cpr_extremes_high``
+     - 1500
+     - 1500
+     - ``EXPONENT`` 0x70F, ``BLOCK`` 0x3F, ``TAPS0`` 0xFFFFFFFF,
+       ``TAPS1`` 0xFF
+     - 64-QAM, 0.12, 26 dB
+     -
+   * - ``cpr_reset_core_a``, ``_b``
+     - 900, 1000
+     - 900, 1000
+     - defaults
+     - 64-QAM, 0.01, 24 dB
+     - ``rst_n`` alone at line 600 of a
+   * - ``cpr_reset_reg``
+     - 1000
+     - 1000
+     - defaults
+     - 64-QAM, 0.01, 24 dB
+     - ``reg_rst_n`` alone at line 500, data unaffected
+   * - ``cpr_reset_joint_a``, ``_b``
+     - 900, 1000
+     - 900, 1000
+     - defaults, ``BLOCK`` 0x3 written at line 300 of a
+     - 64-QAM, 0.01, 24 dB
+     - both resets at line 600 of a, b runs with the default W
+   * - ``cpr_registers``, ``_new``
+     - 1500
+     - 1500
+     - defaults, then ``CONTROL`` 0x0 and ``BLOCK`` 0x2
+     - 16-QAM, 0.03, 20 dB
+     - writes between lines 600 and 700
+   * - ``cpr_tap``
+     - 1000
+     - 1000
+     - defaults
+     - 64-QAM, 0.01, 24 dB
+     - ``trst_n`` alone at line 500, data unaffected
+   * - ``cpr_bist_a``, ``_b``, ``_c``
+     - 900, 900, 1000
+     - 900, 900, 1000
+     - defaults
+     - 64-QAM, 0.01, 24 dB
+     - BIST from AXI4-Lite at line 600 of a and from the TAP at line 600
+       of b
+   * - ``cpr_tributary_workload``
+     - 2000
+     - 2000
+     - defaults
+     - 64-QAM, 0.01, 24 dB
+     -
+   * - ``cpr_tributary_qam16``
+     - 2000
+     - 2000
+     - format 0, exponents 5 and 4, W 4
+     - 16-QAM, -0.04, 20 dB
+     -
+   * - ``cpr_tributary_gaps``
+     - 2000
+     - 1289
+     - defaults
+     - 64-QAM, 0.02, 24 dB
+     - alternate cycles in lines 0 to 499, then bursts and one gap of 80
+       cycles
+   * - ``cpr_tributary_extremes_low``
+     - 2000
+     - 2000
+     - exponents 0 and 0, W 1
+     - 64-QAM, -0.12, 26 dB
+     -
+   * - ``cpr_tributary_extremes_high``
+     - 2000
+     - 2000
+     - exponents 8 and 4, W 16, taps all 255
+     - 64-QAM, 0.12, 26 dB
+     -
+   * - ``cpr_tributary_reset_a``, ``_b``
+     - 1000, 1300
+     - 1000, 1300
+     - defaults
+     - 64-QAM, 0.01, 24 dB
+     - ``rst_n`` at line 700 of a
+   * - ``cpr_tributary_bist_a``, ``_b``
+     - 1000, 1300
+     - 1000, 1300
+     - defaults
+     - 64-QAM, 0.01, 24 dB
+     - ``bist_run`` raised at line 700 of a and held until ``bist_done``
+
+The channel column gives the format, the frequency offset (cycles per symbol)
+and the SNR (Es/N0). Every case has a linewidth times symbol period of 1e-5,
+the same offset on all four tributaries, and its own seed. The partition
+cases take ``ramp_phase`` and ``ramp_step`` from the top model run on four
+tributaries, of which the case keeps tributary 0.

@@ -10,19 +10,24 @@ package cpr_pkg;
   localparam int BROADCAST_LATENCY = 1;
   localparam int FREQ_LATENCY = 10;
   localparam int LOOP_LATENCY = 26;
-  localparam int STAGE1_DELAY = 27;
+  localparam int STAGE1_DELAY = 40;
   localparam int ML_LATENCY = 14;
-  localparam int OUTPUT_LATENCY_BASE = 50;
+  localparam int OUTPUT_LATENCY_BASE = 64;
 
   // CORDIC micro-rotation angles, 65536 units for 2 pi
   localparam logic [15:0] CORDIC_ANGLE [0:13] = '{16'd8192, 16'd4836, 16'd2555, 16'd1297, 16'd651, 16'd326, 16'd163, 16'd81, 16'd41, 16'd20, 16'd10, 16'd5, 16'd3, 16'd1};
 
-  // SLICER thresholds, K * 128, K * 256, K * 384
-  localparam int SLICE_THRESHOLD_1 = 211;
-  localparam int SLICE_THRESHOLD_2 = 422;
-  localparam int SLICE_THRESHOLD_3 = 632;
+  // WIENER FIR across cycles
+  localparam int FIR_TAPS = 33;
+  localparam int FIR_COEFFICIENTS = 17;
 
-  // AMPLITUDE weights, round(256 * ((index + 0.5) / 32) ^ (exponent / 2))
+  // SLICER thresholds, 8 K times 10, 20, 30 (64-QAM) and 22 (16-QAM)
+  localparam int SLICE_THRESHOLD_1 = 132;
+  localparam int SLICE_THRESHOLD_2 = 263;
+  localparam int SLICE_THRESHOLD_3 = 395;
+  localparam int SLICE_THRESHOLD_16QAM = 290;
+
+  // AMPLITUDE weights, round(256 * ((index + 0.5) / 32) ^ (exponent / 2)), half to even
   localparam logic [8:0] AMPLITUDE_WEIGHT [0:8][0:31] = '{
     '{9'd256, 9'd256, 9'd256, 9'd256, 9'd256, 9'd256, 9'd256, 9'd256, 9'd256, 9'd256, 9'd256, 9'd256, 9'd256, 9'd256, 9'd256, 9'd256, 9'd256, 9'd256, 9'd256, 9'd256, 9'd256, 9'd256, 9'd256, 9'd256, 9'd256, 9'd256, 9'd256, 9'd256, 9'd256, 9'd256, 9'd256, 9'd256},
     '{9'd32, 9'd55, 9'd72, 9'd85, 9'd96, 9'd106, 9'd115, 9'd124, 9'd132, 9'd139, 9'd147, 9'd153, 9'd160, 9'd166, 9'd172, 9'd178, 9'd184, 9'd189, 9'd195, 9'd200, 9'd205, 9'd210, 9'd215, 9'd219, 9'd224, 9'd229, 9'd233, 9'd237, 9'd242, 9'd246, 9'd250, 9'd254},

@@ -1,0 +1,61 @@
+Integration notes
+=================
+
+The block is delivered as the hardened top ``cpr`` with its four
+``cpr_tributary`` partitions inside. The chip instantiates ``cpr`` once per
+block (eight times on the chip) with no parameter overrides. Ports and
+registers are given in the interface specification.
+
+Placement
+---------
+
+* The equalizer abuts the west edge and the demapper the east edge. Symbol
+  pins of tributary t sit beside partition t, tributary 0 at the bottom.
+* AXI4-Lite, TAP, clock, reset and scan pins are on the south edge.
+* M8 and M9 over the block carry only power. The block expects bumps on a
+  50 um pitch over its whole area, each feeding the M9 strap under it.
+
+Clocks
+------
+
+* ``clk`` is the 1.0625 GHz core clock. It must run through every reset,
+  because both resets are synchronized on it.
+* ``reg_clk_out`` is ``clk`` divided by 2 inside the block. The AXI4-Lite
+  master must run on it, since the ``axil_*`` budgets are set against it at
+  its pin. It is held low while ``rst_n`` and ``reg_rst_n`` are both
+  asserted.
+* ``tck`` is asynchronous to ``clk`` and may be stopped. The TAP is embedded,
+  so ``tdo`` changes on the rising edge of ``tck`` and the 50% budgets hold
+  only as full-cycle paths.
+
+Resets
+------
+
+* ``rst_n`` and ``reg_rst_n`` may be asserted and released at any time, alone
+  or together. At power-up both must be asserted while ``clk`` runs for at
+  least 8 cycles.
+* A master with a synchronous reset on ``reg_clk_out`` sees no clock edge
+  while both block resets are asserted. It must hold its own reset for at
+  least two ``reg_clk_out`` edges after they end.
+* ``trst_n`` must be pulsed low at power-up. It clears the TAP without a
+  ``tck`` edge.
+
+Test
+----
+
+* Test mode is entered through the TAP instruction ``TEST_MODE``. It bypasses
+  the divider and the reset synchronizers, and ``scan_en`` then opens every
+  clock gate.
+* Chains 0 to 3 are the top's. Chain 4 + 8p + i is chain i of partition p.
+  Each chain has its own pair of ports.
+* Memory BIST is started through the TAP (``BIST_CONTROL``) or the register
+  ``BIST_CONTROL``. While it runs, ``out_valid`` stays low and incoming words
+  are dropped. The ten fail bits are read through ``BIST_STATUS`` in either
+  path.
+
+Hand-off views
+--------------
+
+``make handoff`` builds, for the partition and the top, the GDS, LEF, Liberty
+at the slow and fast corners, the netlist, the SPEF and the SDC of each mode
+into ``build/handoff/``.
