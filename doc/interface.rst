@@ -231,8 +231,9 @@ byte addresses, and bits 1 and 0 of an address are ignored.
    * - 0x004
      - ``CONTROL``
      - RW
-     - [0] format (0 = 16-QAM, 1 = 64-QAM), [1] estimator hold
-     - 0x1
+     - [0] format (0 = 16-QAM, 1 = 64-QAM), [1] estimator hold, [11:8]
+       frequency averaging exponent a
+     - 0xE01
    * - 0x008
      - ``EXPONENT``
      - RW

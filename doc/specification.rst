@@ -189,11 +189,15 @@ For the word of cycle n, with symbols x0 (earliest) to x3::
 
     dI = x1I*x0I + x1Q*x0Q ;  dQ = x1Q*x0I - x1I*x0Q        # 15 bits
     sI = dI^2 - dQ^2 ; sQ = 2*dI*dQ                          # 28 bits
-    sI = sI >>> 12 ; sQ = sQ >>> 12                          # 16 bits
+    sI = (sI + 2048) >>> 12 ; sQ = (sQ + 2048) >>> 12        # 16 bits
     fI = sI^2 - sQ^2 ; fQ = 2*sI*sQ                          # 32 bits
-    fI = fI >>> 12 ; fQ = fQ >>> 12                          # 18 bits
+    fI = (fI + 2048) >>> 12 ; fQ = (fQ + 2048) >>> 12        # 18 bits
     weight = (T[ef][index(x1)] * T[ef][index(x0)]) >> 8      # 0 to 256
-    freq_i = (fI * weight) >>> 8 ; freq_q = (fQ * weight) >>> 8   # 18 bits
+    freq_i = (fI * weight + 128) >>> 8
+    freq_q = (fQ * weight + 128) >>> 8                       # 18 bits
+
+The shifts of the frequency lane round, because a floor at each of them
+biases the estimate by up to 0.003 cycles per symbol at 64-QAM.
 
 ``ef`` is the frequency exponent (0 to 8). ``freq_i``, ``freq_q`` and
 ``freq_valid`` are zero for a word that was not accepted.
@@ -343,18 +347,29 @@ leaves as zero with ``out_valid`` low.
 Frequency loop
 ~~~~~~~~~~~~~~
 
-The top sums the four partitions' products of each cycle (20 bits) and keeps
-a window sum over the last 256 accepted words (28 bits)::
+The top sums the four partitions' products of each cycle (20 bits), keeps a
+window sum over the last 256 accepted words (28 bits) and averages it::
 
     F(n)  = sum over partitions of (freq_i, freq_q) for the word of cycle n
     V(n)  = sum of F over the last min(count, 256) accepted words up to n
-    step  = sext(vector(VI, VQ, 14), 16) >>> 2
+    Y(n)  = Y(n') + (((V(n) << 16) - Y(n')) >>> a)       # 44 bits
+    step  = sext(vector(YI >>> 16, YQ >>> 16, 14), 16) >>> 2
+
+Y is a first-order average of the window sum, updated once for every
+accepted word (n' is the cycle of the accepted word before n). At the first
+accepted word after a reset or a BIST run, Y takes ``V << 16`` instead, so
+the step has full precision from the start. The averaging exponent a (0 to 15) sets its time
+constant to 2^a accepted words. At a = 0 the step follows the window sum
+alone. The window holds 1,024 products, which leave a step error of about
+0.003 cycles per symbol at 64-QAM, while the 33-cycle stage-1 filter
+tolerates about 0.0005. The default a = 14 brings the error to about 0.0003
+once the average has settled.
 
 ``step(u)``, the step in force in cycle u, is::
 
     if hold: step(u - 1)
     elif no word was accepted at or before cycle u - LOOP_LATENCY: 0
-    else: step computed from V(u - LOOP_LATENCY)
+    else: step computed from Y(u - LOOP_LATENCY)
 
 and the ramp value of the word of cycle u is the sum of ``4 * step`` over the
 accepted words before it, both from 0 after a reset::

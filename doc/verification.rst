@@ -115,6 +115,15 @@ cycles or more after ``rst_n`` rises. Both numbers in ``NAME.count`` are hex,
 as ``$readmemh`` reads them. Invalid lines of the gaps cases carry random data
 that must not reach any output.
 
+Stage 1 filters every cycle with the 16 cycles on each side of it and
+counts a cycle without an accepted word as zero, before line 0 and after the
+last line alike. The expected data therefore hold from line 0 on, and the
+last 17 words assume that ``in_valid`` stays low after the last line, which
+the bench does while it waits for them. The model's own tests take their
+measured figures from cycle 298 of a run on (``SETTLE_CYCLES``). By then the
+step comes from a full window of 256 words, 26 cycles late, and every cycle
+sum that the FIR reads was formed with such a step.
+
 Configuration is set before the case starts and held. At the top it is
 written through AXI4-Lite while ``rst_n`` is asserted, so that W is copied.
 The partition bench drives ``cfg_*`` directly and sets
@@ -127,17 +136,33 @@ asserts the reset (or starts BIST) in the cycle in which it drives the line
 given below, and the words it sees leave before that must be a prefix of the
 segment's expected list. The next segment starts from a freshly reset model,
 once the design accepts words again (after ``BIST_STATUS`` reads done for
-BIST), and is checked in full unless it is itself split.
+BIST), and is checked in full unless it is itself split. A word leaves 64 + W
+cycles after it enters, later than the 17 lines that its stage-1 phase reads
+ahead, so no word seen before the split depends on a line that the split cut
+off.
 
 ``cpr_registers`` and ``cpr_registers_new`` share one stimulus. The bench
 changes the format from 64-QAM to 16-QAM with its writes between lines 600
 and 700, and also writes W, which must have no effect. Output word k is
 compared with ``cpr_registers.expect`` for k below 536 and with
 ``cpr_registers_new.expect`` from k = 764 on. Between them only the count is
-checked. We change only the format mid-traffic because the slicer keeps no
-state beyond one block. The taps, the exponents and the hold bit feed the
-unwrap reference or the ramp, which carry history, so after such a change the
-data can differ from a run that started with the new values.
+checked.
+
+The format reaches only the slicer, which keeps no state beyond one block, so
+the output settles exactly on the new run from the first block that is
+sliced wholly after the change. The 33-cycle span of the FIR does not enter.
+A word reaches the slicer 40 to 54 cycles after it enters (``STAGE1_DELAY``
+and ``STAGE1_DELAY + ML_LATENCY``) and shares its stage-2 phase with up to
+W - 1 = 7 later cycles, so a format that lands at line 600 or later can reach
+words from line 539 on. Words from line 700 on are sliced after the last
+write has landed. ``tests/gen_cases.py`` checks both limits against the model
+with the change placed at lines 546, 600 and 700.
+
+We change only the format in mid-traffic. The taps, the exponents and the
+hold bit feed the unwrap reference or the ramp, which carry history. The
+residuals settle within 33 cycles of such a change, but the unwrap may keep a
+quarter turn, so the data can differ from a run that started with the new
+values.
 
 .. list-table::
    :header-rows: 1
@@ -171,14 +196,14 @@ data can differ from a run that started with the new values.
      - 1500
      - 1500
      - ``EXPONENT`` 0x000, ``BLOCK`` 0x0
-     - 64-QAM, -0.12, 26 dB
+     - 64-QAM, -0.10, 26 dB
      -
    * - ``cpr_extremes_high``
      - 1500
      - 1500
-     - ``EXPONENT`` 0x70F, ``BLOCK`` 0x3F, ``TAPS0`` 0xFFFFFFFF,
-       ``TAPS1`` 0xFF
-     - 64-QAM, 0.12, 26 dB
+     - ``EXPONENT`` 0x70F, ``BLOCK`` 0x3F, ``TAPS0`` to ``TAPS3``
+       0xFFFFFFFF, ``TAPS4`` 0xFF
+     - 64-QAM, 0.10, 26 dB
      -
    * - ``cpr_reset_core_a``, ``_b``
      - 900, 1000
@@ -240,13 +265,13 @@ data can differ from a run that started with the new values.
      - 2000
      - 2000
      - exponents 0 and 0, W 1
-     - 64-QAM, -0.12, 26 dB
+     - 64-QAM, -0.10, 26 dB
      -
    * - ``cpr_tributary_extremes_high``
      - 2000
      - 2000
      - exponents 8 and 4, W 16, taps all 255
-     - 64-QAM, 0.12, 26 dB
+     - 64-QAM, 0.10, 26 dB
      -
    * - ``cpr_tributary_reset_a``, ``_b``
      - 1000, 1300
