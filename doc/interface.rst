@@ -173,7 +173,7 @@ Partition ports (``cpr_tributary``)
      - amplitude exponents; above 8 and 4 taken as 8 and 4
    * - ``cfg_taps``
      - in
-     - 136
+     - 72
      - south
      - FIR coefficient c_k in bits 8k+7 to 8k
    * - ``cfg_block_cycles``
@@ -257,29 +257,19 @@ byte addresses, and bits 1 and 0 of an address are ignored.
    * - 0x018
      - ``TAPS2``
      - RW
-     - c8 to c11
-     - 0x40404040
-   * - 0x01C
-     - ``TAPS3``
-     - RW
-     - c12 to c15
-     - 0x40404040
-   * - 0x020
-     - ``TAPS4``
-     - RW
-     - c16 in [7:0]
+     - c8 in [7:0]
      - 0x40
-   * - 0x024
+   * - 0x01C
      - ``PHASE_STEP``
      - RO
      - [15:0] the step in force, two's complement, 65536 units for 2 pi
      - 0x0
-   * - 0x028
+   * - 0x020
      - ``BIST_CONTROL``
      - WO
      - [0] write 1 to start BIST; reads as 0
      - 0x0
-   * - 0x02C
+   * - 0x024
      - ``BIST_STATUS``
      - RO
      - [0] busy, [1] done, [17:8] fail bit of each macro
@@ -389,8 +379,9 @@ accepts a transfer while the logic behind it is in reset.
        TCK may be stopped
      - everything on ``clk`` and ``reg_clk``
 
-After ``rst_n`` rises at the port, the first word accepted is the one in the
-cycle ``RESET_RELEASE_LATENCY`` (8) cycles later or after. After
+After ``rst_n`` rises at the port alone, the first word accepted is the one
+4 cycles later or after. After a joint release it is 8 cycles later or
+after, and if ``reg_rst_n`` rises last, 7 cycles after it or later. After
 ``reg_rst_n`` rises, the slave accepts a request from the fourth rising edge of
 ``reg_clk_out`` on.
 

@@ -40,7 +40,8 @@ a fixed number of cycles later. Inside it, in pipeline order:
    raises its symbol to the fourth power, weights it and removes four times
    the symbol's ramp phase. The lane samples of a cycle are added, and a
    symmetric 33-tap Wiener FIR filters these sums across cycles, so the
-   filter spans 33 cycles of lane samples in symbol order. The arctangent of
+   filter spans 33 cycles of lane samples in symbol order. Its taps come in
+   pairs, so nine coefficients and nine multipliers a component serve it. The arctangent of
    the filter output gives the residual phase of the cycle.
 4. The residual is unwrapped against the previous cycle's unwrapped
    residual. This is the only loop in the partition.
@@ -235,16 +236,21 @@ residual near zero. ``el`` is the lane exponent (0 to 4).
 
 The lane samples of cycle n are added, ``a(n) = sum over lanes of g``
 (20 bits). The sum of a word that was not accepted is zero. The FIR has 33
-taps with 17 programmable unsigned 8-bit coefficients c0 to c16::
+taps with nine programmable unsigned 8-bit coefficients c0 to c8. Tap m
+takes coefficient ``c[ceil(|m| / 2)]``, so the taps at distance 2k - 1 and 2k
+from the centre share c_k::
 
-    h(n) = sum over m = -16 .. 16 of c[|m|] * a(n+m)          # 31 bits
+    b_k(n) = a(n+2k-1) + a(n+2k) + a(n-2k+1) + a(n-2k)        # k = 1 .. 8
+    h(n) = c0 * a(n) + sum over k = 1 .. 8 of c_k * b_k(n)   # 31 bits
     h(n) = h(n) >>> 12                                        # 19 bits
     theta = wrap((vector(hI(n), hQ(n), 12) + 8) >> 4, 12)     # 4096 units
     res(n) = sext(theta, 12) >>> 4                            # -128 to 127
 
 The FIR reads 16 cycles ahead of the cycle it filters. Sharing one filter
 across the lanes keeps its span long enough for 64-QAM (33 cycles hold 66
-lane samples at two lanes) for the cost of one filter.
+lane samples at two lanes) for the cost of one filter, and the paired taps
+halve its multipliers. A Wiener filter for this phase noise is close to flat
+over its span, so pairs of equal taps cost little.
 
 Unwrap
 ~~~~~~
@@ -361,9 +367,10 @@ accepted word after a reset or a BIST run, Y takes ``V << 16`` instead, so
 the step has full precision from the start. The averaging exponent a (0 to 15) sets its time
 constant to 2^a accepted words. At a = 0 the step follows the window sum
 alone. The window holds 1,024 products, which leave a step error of about
-0.003 cycles per symbol at 64-QAM, while the 33-cycle stage-1 filter
-tolerates about 0.0005. The default a = 14 brings the error to about 0.0003
-once the average has settled.
+0.005 cycles per symbol RMS at 64-QAM, while the 33-cycle stage-1 filter
+needs about 0.00025 for a symbol error rate of 1e-2. The default a = 14
+brings the error to about 0.0004 RMS once the average has settled, after
+about 30,000 words. The model's figures are in the verification plan.
 
 ``step(u)``, the step in force in cycle u, is::
 
@@ -376,7 +383,7 @@ accepted words before it, both from 0 after a reset::
 
     R(u) = wrap(sum over accepted cycles v < u of 4 * step(v), 16)
 
-The hold bit stops the step, never the ramp. ``LOOP_LATENCY`` is 26 cycles.
+The hold bit stops the step, never the ramp. ``LOOP_LATENCY`` is 24 cycles.
 
 Acceptance
 ~~~~~~~~~~
@@ -405,17 +412,18 @@ Pipeline and latency
      - 10
      - the word in cycle n gives ``freq_*`` in cycle n + 10
    * - ``LOOP_LATENCY``
-     - 26
+     - 24
      - see Frequency loop
    * - ``STAGE1_DELAY`` (D1)
-     - 40
-     - cycles that ``u_stage1_delay`` holds a word
+     - 37
+     - distance between the write and read addresses of ``u_stage1_delay``
    * - ``ML_LATENCY``
      - 14
-     - D2 = W - 1 + ``ML_LATENCY``
+     - D2 = W - 1 + ``ML_LATENCY``, the address distance of
+       ``u_stage2_delay``
    * - ``OUTPUT_LATENCY``
-     - 64 + W
-     - the word in cycle n leaves on ``out_data`` in cycle n + 64 + W
+     - 65 + W
+     - the word in cycle n leaves on ``out_data`` in cycle n + 65 + W
 
 The table gives the values for ``ESTIMATOR_LANES = 2``. D1 and D2 stay within
 2 to 63 cycles for every lane count and every W, so a delay line never reads

@@ -39,7 +39,7 @@ Each case NAME has these files, all read with ``$readmemh``:
      - ``out_data`` (64 or 16 hex digits)
    * - ``NAME.freq``
      - accepted word, in order (partition only)
-     - ``{freq_q, freq_i}`` (8 hex digits)
+     - ``{freq_q, freq_i}``, 18 bits each (9 hex digits)
    * - ``NAME.count``
      - one line
      - number of stimulus lines, then number of expected lines (two lines)
@@ -98,6 +98,45 @@ Review findings that a lane count other than the built one decides (R1 at
 lane counts 1 and 3) are covered by the model's own tests
 (``tests/test_model.py``), which run the model at every lane count.
 
+Model performance
+-----------------
+
+We run the bit-exact model of the top for 49,152 cycles at the default
+configuration (two lanes, a = 14), linewidth times symbol period 1e-5, and
+count symbol errors of tributary 0 up to the quadrant ambiguity from cycle
+32,768 on. The figures come from ``tests/test_model.py`` at the commit that
+adds this section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - format, SNR
+     - offset
+     - largest settled step error
+     - symbol error rate
+   * - 64-QAM, 24 dB
+     - 0.01
+     - 0.00084
+     - 2.77%
+   * - 64-QAM, 24 dB
+     - 0.05
+     - 0.00103
+     - 3.10%
+   * - 64-QAM, 24 dB
+     - -0.08
+     - 0.00050
+     - 0.80%
+   * - 16-QAM, 20 dB
+     - -0.08
+     - 0.00072
+     - 0.003%
+
+With the exact step, 64-QAM at 24 dB gives 0.62%, and 2.7% and 1.8% at a
+fixed step error of +0.0005 and -0.0005. The averaged step error wanders
+over about 16,000 cycles, so the 64-QAM error rate swings between 0.6% and 4%
+from stretch to stretch. 64-QAM misses its bound of 1e-2 at two of the three
+offsets. The miss is listed as open, and the tests that show it are kept.
+
 Case table
 ----------
 
@@ -119,10 +158,13 @@ Stage 1 filters every cycle with the 16 cycles on each side of it and
 counts a cycle without an accepted word as zero, before line 0 and after the
 last line alike. The expected data therefore hold from line 0 on, and the
 last 17 words assume that ``in_valid`` stays low after the last line, which
-the bench does while it waits for them. The model's own tests take their
-measured figures from cycle 298 of a run on (``SETTLE_CYCLES``). By then the
-step comes from a full window of 256 words, 26 cycles late, and every cycle
-sum that the FIR reads was formed with such a step.
+the bench does while it waits for them.
+
+The cases are bit-exact checks and too short to show performance. At the
+default a = 14 the average of the window sum still weighs every window about
+equally when a case ends, so the step has not settled. The model's own tests
+measure the settled loop instead. They run 49,152 cycles at a = 14 and take
+their figures from cycle 32,768 on, two time constants after the start.
 
 Configuration is set before the case starts and held. At the top it is
 written through AXI4-Lite while ``rst_n`` is asserted, so that W is copied.
@@ -143,10 +185,10 @@ off.
 
 ``cpr_registers`` and ``cpr_registers_new`` share one stimulus. The bench
 changes the format from 64-QAM to 16-QAM with its writes between lines 600
-and 700, and also writes W, which must have no effect. Output word k is
-compared with ``cpr_registers.expect`` for k below 536 and with
-``cpr_registers_new.expect`` from k = 764 on. Between them only the count is
-checked.
+and 700, by writing ``CONTROL`` 0xE00, which keeps a at 14. It also writes
+W, which must have no effect. Output word k is compared with
+``cpr_registers.expect`` for k below 536 and with ``cpr_registers_new.expect``
+from k = 764 on. Between them only the count is checked.
 
 The format reaches only the slicer, which keeps no state beyond one block, so
 the output settles exactly on the new run from the first block that is
@@ -158,11 +200,11 @@ words from line 539 on. Words from line 700 on are sliced after the last
 write has landed. ``tests/gen_cases.py`` checks both limits against the model
 with the change placed at lines 546, 600 and 700.
 
-We change only the format in mid-traffic. The taps, the exponents and the
-hold bit feed the unwrap reference or the ramp, which carry history. The
-residuals settle within 33 cycles of such a change, but the unwrap may keep a
-quarter turn, so the data can differ from a run that started with the new
-values.
+We change only the format in mid-traffic. The taps, the exponents, the hold
+bit and a feed the unwrap reference, the average or the ramp, which carry
+history. The residuals settle within 33 cycles of such a change, but the
+unwrap may keep a quarter turn, so the data can differ from a run that
+started with the new values.
 
 .. list-table::
    :header-rows: 1
@@ -176,113 +218,113 @@ values.
    * - ``cpr_workload``
      - 3000
      - 3000
-     - defaults
+     - defaults (``CONTROL`` 0xE01)
      - 64-QAM, 0.01, 24 dB
      -
    * - ``cpr_qam16``
      - 1500
      - 1500
-     - ``CONTROL`` 0x0, ``EXPONENT`` 0x405, ``BLOCK`` 0x4
+     - ``CONTROL`` 0xE00, ``EXPONENT`` 0x405, ``BLOCK`` 0x4
      - 16-QAM, 0.03, 20 dB
      -
    * - ``cpr_gaps``
      - 1500
      - 904
-     - defaults
+     - ``CONTROL`` 0x401 (a = 4)
      - 64-QAM, 0.02, 24 dB
      - alternate cycles in lines 0 to 373, then bursts and one gap of 80
        cycles
    * - ``cpr_extremes_low``
      - 1500
      - 1500
-     - ``EXPONENT`` 0x000, ``BLOCK`` 0x0
+     - ``CONTROL`` 0x001 (a = 0), ``EXPONENT`` 0x000, ``BLOCK`` 0x0
      - 64-QAM, -0.10, 26 dB
      -
    * - ``cpr_extremes_high``
      - 1500
      - 1500
-     - ``EXPONENT`` 0x70F, ``BLOCK`` 0x3F, ``TAPS0`` to ``TAPS3``
-       0xFFFFFFFF, ``TAPS4`` 0xFF
+     - ``CONTROL`` 0xF01 (a = 15), ``EXPONENT`` 0x70F, ``BLOCK`` 0x3F,
+       ``TAPS0`` to ``TAPS3`` 0xFFFFFFFF, ``TAPS4`` 0xFF
      - 64-QAM, 0.10, 26 dB
      -
    * - ``cpr_reset_core_a``, ``_b``
      - 900, 1000
      - 900, 1000
-     - defaults
+     - defaults (``CONTROL`` 0xE01)
      - 64-QAM, 0.01, 24 dB
      - ``rst_n`` alone at line 600 of a
    * - ``cpr_reset_reg``
-     - 1000
-     - 1000
-     - defaults
+     - 1500
+     - 1500
+     - defaults (``CONTROL`` 0xE01)
      - 64-QAM, 0.01, 24 dB
      - ``reg_rst_n`` alone at line 500, data unaffected
    * - ``cpr_reset_joint_a``, ``_b``
      - 900, 1000
      - 900, 1000
-     - defaults, ``BLOCK`` 0x3 written at line 300 of a
+     - defaults (``CONTROL`` 0xE01), ``BLOCK`` 0x3 written at line 300 of a
      - 64-QAM, 0.01, 24 dB
      - both resets at line 600 of a, b runs with the default W
    * - ``cpr_registers``, ``_new``
      - 1500
      - 1500
-     - defaults, then ``CONTROL`` 0x0 and ``BLOCK`` 0x2
+     - defaults (``CONTROL`` 0xE01), then ``CONTROL`` 0xE00 and ``BLOCK`` 0x2
      - 16-QAM, 0.03, 20 dB
      - writes between lines 600 and 700
    * - ``cpr_tap``
-     - 1000
-     - 1000
-     - defaults
+     - 1500
+     - 1500
+     - defaults (``CONTROL`` 0xE01)
      - 64-QAM, 0.01, 24 dB
      - ``trst_n`` alone at line 500, data unaffected
    * - ``cpr_bist_a``, ``_b``, ``_c``
      - 900, 900, 1000
      - 900, 900, 1000
-     - defaults
+     - defaults (``CONTROL`` 0xE01)
      - 64-QAM, 0.01, 24 dB
      - BIST from AXI4-Lite at line 600 of a and from the TAP at line 600
        of b
    * - ``cpr_tributary_workload``
      - 2000
      - 2000
-     - defaults
+     - defaults, a = 14
      - 64-QAM, 0.01, 24 dB
      -
    * - ``cpr_tributary_qam16``
      - 2000
      - 2000
-     - format 0, exponents 5 and 4, W 4
+     - format 0, exponents 5 and 4, W 4, a = 14
      - 16-QAM, -0.04, 20 dB
      -
    * - ``cpr_tributary_gaps``
      - 2000
      - 1289
-     - defaults
+     - defaults, a = 4
      - 64-QAM, 0.02, 24 dB
      - alternate cycles in lines 0 to 499, then bursts and one gap of 80
        cycles
    * - ``cpr_tributary_extremes_low``
      - 2000
      - 2000
-     - exponents 0 and 0, W 1
+     - exponents 0 and 0, W 1, a = 0
      - 64-QAM, -0.10, 26 dB
      -
    * - ``cpr_tributary_extremes_high``
      - 2000
      - 2000
-     - exponents 8 and 4, W 16, taps all 255
+     - exponents 8 and 4, W 16, taps all 255, a = 15
      - 64-QAM, 0.10, 26 dB
      -
    * - ``cpr_tributary_reset_a``, ``_b``
      - 1000, 1300
      - 1000, 1300
-     - defaults
+     - defaults, a = 14
      - 64-QAM, 0.01, 24 dB
      - ``rst_n`` at line 700 of a
    * - ``cpr_tributary_bist_a``, ``_b``
      - 1000, 1300
      - 1000, 1300
-     - defaults
+     - defaults, a = 14
      - 64-QAM, 0.01, 24 dB
      - ``bist_run`` raised at line 700 of a and held until ``bist_done``
 
@@ -290,4 +332,9 @@ The channel column gives the format, the frequency offset (cycles per symbol)
 and the SNR (Es/N0). Every case has a linewidth times symbol period of 1e-5,
 the same offset on all four tributaries, and its own seed. The partition
 cases take ``ramp_phase`` and ``ramp_step`` from the top model run on four
-tributaries, of which the case keeps tributary 0.
+tributaries with the configuration given, of which the case keeps tributary
+0. The partition has no port for a, which acts only through that ramp.
+
+The gaps cases run at a = 4, so that the average follows the window within a
+few dozen words and a word that is not accepted visibly leaves it alone. The
+extremes cases take the two ends of the field.

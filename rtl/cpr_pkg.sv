@@ -9,17 +9,17 @@ package cpr_pkg;
   // LATENCY
   localparam int BROADCAST_LATENCY = 1;
   localparam int FREQ_LATENCY = 10;
-  localparam int LOOP_LATENCY = 26;
-  localparam int STAGE1_DELAY = 40;
+  localparam int LOOP_LATENCY = 24;
+  localparam int STAGE1_DELAY = 37;
   localparam int ML_LATENCY = 14;
-  localparam int OUTPUT_LATENCY_BASE = 64;
+  localparam int OUTPUT_LATENCY_BASE = 65;
 
   // CORDIC micro-rotation angles, 65536 units for 2 pi
   localparam logic [15:0] CORDIC_ANGLE [0:13] = '{16'd8192, 16'd4836, 16'd2555, 16'd1297, 16'd651, 16'd326, 16'd163, 16'd81, 16'd41, 16'd20, 16'd10, 16'd5, 16'd3, 16'd1};
 
   // WIENER FIR across cycles
   localparam int FIR_TAPS = 33;
-  localparam int FIR_COEFFICIENTS = 17;
+  localparam int FIR_COEFFICIENTS = 9;
 
   // SLICER thresholds, 8 K times 10, 20, 30 (64-QAM) and 22 (16-QAM)
   localparam int SLICE_THRESHOLD_1 = 132;

@@ -1,0 +1,205 @@
+Floorplan
+=========
+
+Both levels are placed from the data flow. Symbols enter on the west edge
+and leave on the east edge, and everything that links a partition to the
+top comes in from the south. The flow settings are in ``flow/<level>/config.mk``
+and the floorplan, pin and grid scripts in ``flow/scripts/``. They find every
+macro and pin by query, so the scripts hold no instance coordinates.
+
+Partition
+---------
+
+Outline
+~~~~~~~
+
+The core is sized from the first synthesis of the partition at
+``ESTIMATOR_LANES = 2``, with scan flops counted as they will be after the
+swap. Utilization counts cells, taps and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+     - source
+   * - standard cells
+     - 10,899
+     - synthesis report, macros taken out
+   * - scan flops
+     - 578
+     - 7,922 flops, 0.0729 um2 more each as ``SDFHx1``
+   * - delay-line macros
+     - 468
+     - two ``fakeregfile_64x64``, 8.36 by 28.0 um
+   * - taps
+     - 73
+     - estimate, 444 rows
+   * - total
+     - 12,018
+     -
+
+At 56% this needs 21,460 um2 of core. At 3:2 that is 179.4 by 119.6 um.
+Rows are 0.27 um and sites 0.054 um, and the top places each partition on a
+2.16 um grid, where rows, sites and the M1 to M5 tracks all meet. The die
+is therefore a whole number of 2.16 um steps, and the core lies 0.54 um
+inside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - die
+     - 181.44 by 120.96 um (84 by 56 steps)
+   * - core
+     - 180.36 by 119.88 um (3,340 sites by 444 rows)
+   * - aspect
+     - 1.50
+   * - utilization at synthesis
+     - 55.6%
+
+Repair, the clock tree and hold buffers raise the cell area after this.
+We do not size for that growth, because the 56% target is set on the
+synthesized design.
+
+Delay lines
+~~~~~~~~~~~
+
+The two delay lines bound the pipeline. ``u_stage1_delay`` stands against
+the west wall of the core and is mirrored (``MY``), so its pins face east
+towards the estimator lanes. ``u_stage2_delay`` stands against the east wall
+in ``R0``, so its pins face west towards the ML stage, and the output rotator
+lies between it and the east pins. Both are centred vertically. Their bottom
+edges are rounded to the 2.16 um grid, so every macro pin lies on an M4
+track.
+
+Each macro carries a keep-out of 2.16 um (eight rows, 40 sites). Tapcell
+cuts the rows inside it, so no cell is placed there. The 210 signal pins of
+a macro sit on every second M4 track of its 28 um edge, and the keep-out
+gives their escapes and their first turns onto M5 room clear of cell pins.
+Because both macros touch the core wall, no row is left shorter than the
+tap distance beside them.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+   * - ``in_data``, ``in_valid``
+     - west, one group in bit order
+     - M4
+   * - ``out_data``, ``out_valid``
+     - east, one group in bit order
+     - M4
+   * - ``clk``, ``rst_n``, ``freq_*``, ``ramp_*``, ``cfg_*``, ``bist_*``,
+       ``scan_*``, ``test_mode``
+     - south
+     - M5
+
+The delay lines block M1 to M4 up to the core wall, so the west and east
+pins are kept out of the macro span plus its keep-out. The pin placer
+chooses the position along each edge from the placed cells.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails on every row boundary
+     - 0.018
+     - 0.54
+   * - M5
+     - vertical straps
+     - 0.12
+     - 5.4
+   * - M6
+     - horizontal straps, the block's supply pins
+     - 0.288
+     - 5.4
+
+The M2 copy of the rails halves their resistance, which matters because the
+partition's share of the drop is only 0.4%. The straps keep the stock pitch.
+The macros' supply pins are M4 bars across their full width. The core's M5
+straps pass over the macros, and a macro grid adds the M4 to M5 vias, so
+every bar is joined. The top joins the M6 pins from M7.
+
+Layers
+~~~~~~
+
+Signals route on M2 to M6 (``MIN_ROUTING_LAYER`` and ``MAX_ROUTING_LAYER``),
+and the pins use M4 and M5. M7 and above are left to the top.
+
+Top
+---
+
+The four partitions stand in one column, tributary 0 at the bottom, all in
+``R0``. Their west and east edges lie on the core walls, so each symbol pin
+of the top stands on the die edge level with the partition pin on its net,
+and symbols run straight across on M4. ``in_valid`` feeds every partition
+and stands beside partition 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - reason
+   * - die margin
+     - 0.54 um
+     - as in the partition
+   * - south strip
+     - 40.50 um
+     - window memories (33.6 um) with their keep-outs
+   * - channel
+     - 6.48 um
+     - two 2.16 um keep-outs and eight rows for repeaters and lockup latches
+   * - window gap
+     - 21.60 um
+     - between the two window memories, for the window logic
+
+The strip along the south edge holds the top's logic and the two window
+memories. Both memories stand on the south wall at the middle of the strip
+with their pins facing each other (``u_window_memory0`` in ``MY``,
+``u_window_memory1`` in ``R0``), so the logic that writes one and reads the
+other sits between them. The AXI4-Lite, TAP, clock, reset and scan pins
+share the south edge on M5, clear of the memories.
+
+Signals between the strip and the upper partitions run on M7 over the lower
+ones and drop into the channel below their partition. A channel holds only
+repeaters and lockup latches.
+
+The top grid repeats the partition's rails and M5 and M6 straps in the
+strip and the channels. M7 straps (0.544 um, a pair every 10.8 um) run over
+the whole block and join the partitions' M6 pins. M8 and M9 carry only
+power, with one 1.6 um strap of each rail every 50 um under the bumps.
+Signals route on M2 to M7.
+
+Checks
+------
+
+``make ci-flow`` runs the partition through global placement and then:
+
+* ``flow/scripts/check_placed.tcl`` reads the committed SDC on the placed
+  design and fails on any object that matches nothing, on any finding of
+  ``check_setup`` (an unconstrained endpoint among them), on a macro that is
+  not fixed, leaves the core, overlaps another or stands on a row, and on a
+  supply pin that is not joined to the grid.
+* ``scripts/check_floorplan.py`` holds the placed design and the flow's
+  settings to this plan: utilization within 3 points of 56%, an aspect
+  between 1.4 and 1.6, the keep-outs, the macro walls and the side their pins
+  face, the pin edges and layers, supply pins on M6, signal layers up to M6
+  and no flop left without scan.
+* ``tests/test_check_floorplan.py`` shows that the check fails on a wrong
+  settings file and on a database with ``u_stage1_delay`` turned back to
+  ``R0``.
