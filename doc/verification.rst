@@ -178,7 +178,7 @@ asserts the reset (or starts BIST) in the cycle in which it drives the line
 given below, and the words it sees leave before that must be a prefix of the
 segment's expected list. The next segment starts from a freshly reset model,
 once the design accepts words again (after ``BIST_STATUS`` reads done for
-BIST), and is checked in full unless it is itself split. A word leaves 64 + W
+BIST), and is checked in full unless it is itself split. A word leaves 65 + W
 cycles after it enters, later than the 17 lines that its stage-1 phase reads
 ahead, so no word seen before the split depends on a line that the split cut
 off.
@@ -193,12 +193,12 @@ from k = 764 on. Between them only the count is checked.
 The format reaches only the slicer, which keeps no state beyond one block, so
 the output settles exactly on the new run from the first block that is
 sliced wholly after the change. The 33-cycle span of the FIR does not enter.
-A word reaches the slicer 40 to 54 cycles after it enters (``STAGE1_DELAY``
+A word reaches the slicer 37 to 51 cycles after it enters (``STAGE1_DELAY``
 and ``STAGE1_DELAY + ML_LATENCY``) and shares its stage-2 phase with up to
 W - 1 = 7 later cycles, so a format that lands at line 600 or later can reach
-words from line 539 on. Words from line 700 on are sliced after the last
+words from line 542 on. Words from line 700 on are sliced after the last
 write has landed. ``tests/gen_cases.py`` checks both limits against the model
-with the change placed at lines 546, 600 and 700.
+with the change placed at lines 549, 600 and 700.
 
 We change only the format in mid-traffic. The taps, the exponents, the hold
 bit and a feed the unwrap reference, the average or the ramp, which carry
@@ -244,7 +244,7 @@ started with the new values.
      - 1500
      - 1500
      - ``CONTROL`` 0xF01 (a = 15), ``EXPONENT`` 0x70F, ``BLOCK`` 0x3F,
-       ``TAPS0`` to ``TAPS3`` 0xFFFFFFFF, ``TAPS4`` 0xFF
+       ``TAPS0`` and ``TAPS1`` 0xFFFFFFFF, ``TAPS2`` 0xFF
      - 64-QAM, 0.10, 26 dB
      -
    * - ``cpr_reset_core_a``, ``_b``
