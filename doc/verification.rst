@@ -102,40 +102,65 @@ Model performance
 -----------------
 
 We run the bit-exact model of the top for 49,152 cycles at the default
-configuration (two lanes, a = 14), linewidth times symbol period 1e-5, and
-count symbol errors of tributary 0 up to the quadrant ambiguity from cycle
-32,768 on. The figures come from ``tests/test_model.py`` at the commit that
-adds this section.
+configuration (a = 14, every coefficient 0x40), linewidth times symbol period
+1e-5, and count symbol errors of tributary 0 up to the quadrant ambiguity
+from cycle 32,768 on. The table comes from ``tests/test_model.py`` with the
+paired taps and a loop latency of 24 cycles.
 
 .. list-table::
    :header-rows: 1
 
    * - format, SNR
+     - lanes
      - offset
      - largest settled step error
      - symbol error rate
    * - 64-QAM, 24 dB
+     - 2
      - 0.01
      - 0.00084
-     - 2.77%
+     - 2.78%
    * - 64-QAM, 24 dB
+     - 2
      - 0.05
      - 0.00103
      - 3.10%
    * - 64-QAM, 24 dB
+     - 2
      - -0.08
      - 0.00050
-     - 0.80%
+     - 0.82%
    * - 16-QAM, 20 dB
+     - 2
      - -0.08
      - 0.00072
-     - 0.003%
+     - 0.005%
+   * - 64-QAM, 24 dB
+     - 1
+     - 0.01
+     - 0.00084
+     - 8.19%
+   * - 64-QAM, 24 dB
+     - 3
+     - 0.01
+     - 0.00084
+     - 1.49%
 
-With the exact step, 64-QAM at 24 dB gives 0.62%, and 2.7% and 1.8% at a
-fixed step error of +0.0005 and -0.0005. The averaged step error wanders
-over about 16,000 cycles, so the 64-QAM error rate swings between 0.6% and 4%
-from stretch to stretch. 64-QAM misses its bound of 1e-2 at two of the three
-offsets. The miss is listed as open, and the tests that show it are kept.
+At the reset coefficients the paired filter has 33 equal taps, exactly as a
+filter with one coefficient per tap would, so pairing does not move these
+figures. With the exact step, 64-QAM at 24 dB gives 0.62%, and 2.7% and
+1.8% at a fixed step error of +0.0005 and -0.0005. The averaged step error
+wanders over about 16,000 cycles, so the 64-QAM error rate swings between
+0.5% and 4.6% from one stretch of 4,096 cycles to the next.
+
+The rows for one and three lanes set the lane count in the model only, and
+the package keeps two. The lane count does not reach the frequency loop, so
+these runs share the channel, the seed and the step error of the two-lane
+run at 0.01, and only stage 1 and the ML stage differ.
+
+64-QAM misses its bound of 1e-2 at two of the three offsets with two lanes,
+and at 0.01 with every lane count. The miss is listed as open, and the tests
+that show it are kept.
 
 Case table
 ----------

@@ -3,7 +3,7 @@ from dataclasses import dataclass, field
 
 
 # SIZE
-ESTIMATOR_LANES = 2
+ESTIMATOR_LANES = 1
 LANE_POSITION = {1: (0,), 2: (0, 2), 3: (0, 1, 2)}
 WINDOW_WORDS = 256
 FIR_TAPS = 33

@@ -1,0 +1,549 @@
+// Self-checking testbench of one tributary partition.
+`timescale 1ns/1ps
+
+module cpr_tributary_tb;
+
+  // LATENCY
+  // Figures of the specification in clk cycles, still provisional. Every
+  // latency that the bench relies on is kept in this block.
+  localparam int OUTPUT_LATENCY_BASE = 65;           // out = in + 65 + W
+  localparam int FREQ_LATENCY = 10;                  // freq_* = in + 10
+  localparam int BROADCAST_LATENCY = 1;              // ramp and step follow their word
+  localparam int BIST_CYCLES_MIN = 640;              // March C- on a 64-word macro, one operation a cycle
+  localparam int BIST_CYCLES_MAX = 720;
+  localparam int RESET_SYNC_CYCLES = 12;             // a reset at the port has reached every flip-flop
+
+  // CONFIGURATION
+  localparam logic [71:0] DEFAULT_TAPS = {9{8'd64}};
+  localparam logic [71:0] HIGH_TAPS = {9{8'd255}};
+  localparam int BLOCK_CYCLES_MAX = 32 / cpr_pkg::ESTIMATOR_LANES;
+
+  // Line of part a at which its reset or BIST starts, from the case table.
+  localparam int EVENT_LINE = 700;
+
+  // CASE FILES
+  localparam int STIMULUS_LINES_MAX = 4096;
+  localparam int EXPECTED_LINES_MAX = 4096;
+  localparam realtime INPUT_DELAY = 100ps;
+
+  // PORTS
+  logic clk;
+  logic rst_n;
+  logic [55:0] in_data;
+  logic in_valid;
+  logic [63:0] out_data;
+  logic out_valid;
+  logic [17:0] freq_i;
+  logic [17:0] freq_q;
+  logic freq_valid;
+  logic [15:0] ramp_phase;
+  logic [15:0] ramp_step;
+  logic cfg_format;
+  logic [3:0] cfg_freq_exponent;
+  logic [2:0] cfg_lane_exponent;
+  logic [71:0] cfg_taps;
+  logic [5:0] cfg_block_cycles;
+  logic bist_run;
+  logic bist_done;
+  logic [1:0] bist_fail;
+  logic scan_en;
+  logic test_mode;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  cpr_tributary dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_data(in_data),
+    .in_valid(in_valid),
+    .out_data(out_data),
+    .out_valid(out_valid),
+    .freq_i(freq_i),
+    .freq_q(freq_q),
+    .freq_valid(freq_valid),
+    .ramp_phase(ramp_phase),
+    .ramp_step(ramp_step),
+    .cfg_format(cfg_format),
+    .cfg_freq_exponent(cfg_freq_exponent),
+    .cfg_lane_exponent(cfg_lane_exponent),
+    .cfg_taps(cfg_taps),
+    .cfg_block_cycles(cfg_block_cycles),
+    .bist_run(bist_run),
+    .bist_done(bist_done),
+    .bist_fail(bist_fail),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // RUN STATE
+  string test;
+  real period_ns;
+  realtime clock_high;
+  realtime clock_low;
+  int cycle;                                         // rising edges of clk so far
+  int line;                                          // stimulus line driven last
+  int errors;
+  string first_error;
+
+  logic [91:0] stimulus [0:STIMULUS_LINES_MAX-1];
+  logic [64:0] expected [0:EXPECTED_LINES_MAX-1];        // top bit set until read
+  logic [36:0] expected_freq [0:EXPECTED_LINES_MAX-1];
+  logic [31:0] counts [0:1];
+  int stimulus_lines [0:1];                          // per part of a case
+  int expected_lines [0:1];
+  int parts;
+
+  initial begin
+    errors = 0;
+    first_error = "";
+    cycle = 0;
+    line = -1;
+    parts = 0;
+    stimulus_lines = '{0, 0};
+    expected_lines = '{0, 0};
+  end
+
+  function automatic void fail(string message);
+    if (errors == 0)
+      first_error = message;
+    errors++;
+    $display("BENCH FAIL %s (cycle %0d, line %0d)", message, cycle, line);
+  endfunction
+
+  // CLOCK
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.941;
+    clock_high = real'(int'(period_ns * 500.0)) * 1ps;
+    clock_low = period_ns * 1ns - clock_high;
+    clk = 1'b0;
+    forever begin
+      #(clock_low);
+      clk = 1'b1;
+      cycle++;
+      #(clock_high);
+      clk = 1'b0;
+    end
+  end
+
+  // SCOREBOARD
+  // One queue for out_* and one for freq_*, both indexed by accepted word.
+  int out_due_cycle [$];
+  int out_due_index [$];
+  bit out_due_optional [$];                          // in flight at a reset, may be dropped
+  int freq_due_cycle [$];
+  int freq_due_index [$];
+  bit freq_due_optional [$];
+  int accepted_words;
+  int block_cycles_in_force;
+  bit output_checking;
+  int outputs_seen;
+  int outputs_dropped;
+  int first_output_cycle;
+  int last_output_cycle;
+
+  initial begin
+    accepted_words = 0;
+    block_cycles_in_force = 8;
+    output_checking = 1'b0;
+    outputs_seen = 0;
+    outputs_dropped = 0;
+    first_output_cycle = -1;
+    last_output_cycle = -1;
+  end
+
+  function automatic void pop_out();
+    void'(out_due_cycle.pop_front());
+    void'(out_due_index.pop_front());
+    void'(out_due_optional.pop_front());
+  endfunction
+
+  function automatic void pop_freq();
+    void'(freq_due_cycle.pop_front());
+    void'(freq_due_index.pop_front());
+    void'(freq_due_optional.pop_front());
+  endfunction
+
+  // OUTPUT MONITORS
+  // Outputs are read at the falling edge of clk, so the value seen with
+  // cycle = m is the one registered at rising edge m.
+  always @(negedge clk) begin
+    if (output_checking) begin
+      bit due_now;
+      due_now = out_due_cycle.size() > 0 && out_due_cycle[0] == cycle;
+      if (out_due_cycle.size() > 0 && out_due_cycle[0] < cycle)
+        fail($sformatf("word %0d due in cycle %0d was never seen", out_due_index[0], out_due_cycle[0]));
+      if (out_valid === 1'b1) begin
+        if (!due_now) begin
+          fail("out_valid high with no word due");
+        end else begin
+          if (out_data !== expected[out_due_index[0]][63:0])
+            fail($sformatf("out_data word %0d: expected %016h seen %016h", out_due_index[0], expected[out_due_index[0]][63:0], out_data));
+          if (first_output_cycle < 0)
+            first_output_cycle = cycle;
+          last_output_cycle = cycle;
+          outputs_seen++;
+          pop_out();
+        end
+      end else begin
+        if (out_valid !== 1'b0)
+          fail($sformatf("out_valid is %b", out_valid));
+        if (out_data !== '0)
+          fail($sformatf("out_data %016h while out_valid is low", out_data));
+        if (due_now && !out_due_optional[0])
+          fail($sformatf("word %0d did not leave in cycle %0d", out_due_index[0], cycle));
+        while (due_now && out_due_cycle.size() > 0 && out_due_optional[0]) begin
+          pop_out();
+          outputs_dropped++;
+        end
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    if (output_checking) begin
+      bit due_now;
+      due_now = freq_due_cycle.size() > 0 && freq_due_cycle[0] == cycle;
+      if (freq_due_cycle.size() > 0 && freq_due_cycle[0] < cycle)
+        fail($sformatf("product %0d due in cycle %0d was never seen", freq_due_index[0], freq_due_cycle[0]));
+      if (freq_valid === 1'b1) begin
+        if (!due_now) begin
+          fail("freq_valid high with no product due");
+        end else begin
+          if ({freq_q, freq_i} !== expected_freq[freq_due_index[0]][35:0])
+            fail($sformatf("freq product %0d: expected %09h seen %09h", freq_due_index[0],
+                           expected_freq[freq_due_index[0]][35:0], {freq_q, freq_i}));
+          pop_freq();
+        end
+      end else begin
+        if (freq_valid !== 1'b0)
+          fail($sformatf("freq_valid is %b", freq_valid));
+        if (freq_i !== '0 || freq_q !== '0)
+          fail($sformatf("freq_q freq_i %05h %05h while freq_valid is low", freq_q, freq_i));
+        if (due_now && !freq_due_optional[0])
+          fail($sformatf("product %0d did not leave in cycle %0d", freq_due_index[0], cycle));
+        while (due_now && freq_due_cycle.size() > 0 && freq_due_optional[0])
+          pop_freq();
+      end
+    end
+  end
+
+  // BIST MONITOR
+  // bist_done and bist_fail hold until the next rising edge of bist_run.
+  bit bist_checking;
+  logic bist_done_held;
+  logic [1:0] bist_fail_held;
+  logic bist_run_seen;
+
+  initial begin
+    bist_checking = 1'b0;
+    bist_done_held = 1'b0;
+    bist_fail_held = '0;
+    bist_run_seen = 1'b0;
+  end
+
+  always @(negedge clk) begin
+    if (bist_checking) begin
+      if (bist_fail !== 2'b00)
+        fail($sformatf("bist_fail %b", bist_fail));
+      if (!bist_run_seen && (bist_done !== bist_done_held || bist_fail !== bist_fail_held))
+        fail($sformatf("bist_done %b bist_fail %b changed with no rising edge of bist_run", bist_done, bist_fail));
+    end
+    bist_done_held = bist_done;
+    bist_fail_held = bist_fail;
+    bist_run_seen = bist_run;
+  end
+
+  // STIMULUS
+  function automatic int output_latency();
+    return OUTPUT_LATENCY_BASE + block_cycles_in_force;
+  endfunction
+
+  function automatic int clamp_block(int value);
+    if (value == 0)
+      return 1;
+    if (value > BLOCK_CYCLES_MAX)
+      return BLOCK_CYCLES_MAX;
+    return value;
+  endfunction
+
+  function automatic void flight_may_drop();
+    for (int i = 0; i < out_due_cycle.size(); i++)
+      if (out_due_cycle[i] > cycle + 1)
+        out_due_optional[i] = 1'b1;
+    for (int i = 0; i < freq_due_cycle.size(); i++)
+      if (freq_due_cycle[i] > cycle + 1)
+        freq_due_optional[i] = 1'b1;
+  endfunction
+
+  // One slot: the word, with the ramp and step of the word before it. A
+  // word is accepted when rst_n was high and bist_run low in the slot
+  // before, which is what they hold at the rising edge that opens this one.
+  task automatic drive_slot(input logic valid, input logic [55:0] data, input logic [31:0] ramp,
+                            input int stimulus_line = -1);
+    bit open;
+    @(posedge clk);
+    open = rst_n && !bist_run;
+    #(INPUT_DELAY);
+    in_valid = valid;
+    in_data = data;
+    {ramp_step, ramp_phase} = ramp;
+    if (stimulus_line >= 0)
+      line = stimulus_line;
+    if (valid && open) begin
+      if (stimulus_line < 0)
+        fail("a word that must be refused is accepted");
+      out_due_cycle.push_back(cycle + output_latency());
+      out_due_index.push_back(accepted_words);
+      out_due_optional.push_back(1'b0);
+      freq_due_cycle.push_back(cycle + FREQ_LATENCY);
+      freq_due_index.push_back(accepted_words);
+      freq_due_optional.push_back(1'b0);
+      accepted_words++;
+    end
+  endtask
+
+  // Plays lines 0 to last of a part from the next slot on, every line in
+  // its own cycle, and leaves the inputs idle after it. Ramp and step of a
+  // line go out BROADCAST_LATENCY slots after its word. A part that is cut
+  // short ends with its event line, in whose slot the caller starts the
+  // event.
+  task automatic play(input int part, input int last = -1);
+    int first;
+    int count;
+    logic [31:0] ramp [$];
+    first = part == 0 ? 0 : stimulus_lines[0];
+    count = last < 0 ? stimulus_lines[part] : last + 1;
+    accepted_words = part == 0 ? 0 : expected_lines[0];
+    repeat (BROADCAST_LATENCY)
+      ramp.push_back($urandom);
+    for (int i = first; i < first + count; i++) begin
+      ramp.push_back(stimulus[i][87:56]);
+      drive_slot(stimulus[i][88], stimulus[i][55:0], ramp.pop_front(), i);
+    end
+    if (last >= 0)
+      return;
+    while (ramp.size() > 0)
+      drive_slot(1'b0, '0, ramp.pop_front());
+    if (accepted_words != (part == 0 ? expected_lines[0] : expected_lines[0] + expected_lines[1]))
+      fail($sformatf("part %0d: %0d words accepted, %0d expected", part, accepted_words, expected_lines[part]));
+  endtask
+
+  task automatic refused(input int slots);
+    repeat (slots)
+      drive_slot(1'b1, 56'({$urandom, $urandom}), $urandom);
+  endtask
+
+  task automatic idle(input int slots);
+    repeat (slots)
+      drive_slot(1'b0, '0, '0);
+  endtask
+
+  task automatic drain();
+    int limit;
+    limit = cycle + output_latency() + 8;
+    while ((out_due_cycle.size() > 0 || freq_due_cycle.size() > 0) && cycle < limit)
+      @(posedge clk);
+    repeat (4)
+      @(posedge clk);
+    if (out_due_cycle.size() != 0 || freq_due_cycle.size() != 0)
+      fail($sformatf("%0d words and %0d products never left", out_due_cycle.size(), freq_due_cycle.size()));
+  endtask
+
+  // Reset from the slot of the event line on. rst_n rises in the slot of
+  // the last junk word, which stays on the inputs, so the caller must play
+  // at once: its first word lands in the first accepting cycle.
+  task automatic core_reset(input int length);
+    rst_n = 1'b0;
+    flight_may_drop();
+    refused(length);
+    block_cycles_in_force = clamp_block(int'(cfg_block_cycles));
+    rst_n = 1'b1;
+  endtask
+
+  // BIST from the slot of the event line on. The engines must take at
+  // least BIST_CYCLES_MIN and set bist_done with no fail bit. Junk words
+  // are refused while bist_run is high, and the caller must play at once
+  // after it, as after a reset.
+  task automatic bist();
+    int start_cycle;
+    bist_run = 1'b1;
+    flight_may_drop();
+    start_cycle = cycle;
+    repeat (4)
+      refused(1);
+    if (bist_done !== 1'b0)
+      fail("bist_done still high after the rising edge of bist_run");
+    while (bist_done !== 1'b1 && cycle - start_cycle <= BIST_CYCLES_MAX)
+      refused(1);
+    if (bist_done !== 1'b1)
+      fail($sformatf("bist_done not set %0d cycles after the start", BIST_CYCLES_MAX));
+    else if (cycle - start_cycle < BIST_CYCLES_MIN)
+      fail($sformatf("bist_done set %0d cycles after the start", cycle - start_cycle));
+    $display("note: bist_done seen %0d cycles after the start", cycle - start_cycle);
+    if (bist_fail !== 2'b00)
+      fail($sformatf("bist_fail %b", bist_fail));
+    refused(8);
+    bist_run = 1'b0;
+  endtask
+
+  // CONFIGURATION
+  task automatic case_configuration();
+    cfg_format = 1'b1;
+    cfg_freq_exponent = 4'd8;
+    cfg_lane_exponent = 3'd4;
+    cfg_taps = DEFAULT_TAPS;
+    cfg_block_cycles = 6'd8;
+    case (test)
+      "qam16": begin
+        cfg_format = 1'b0;
+        cfg_freq_exponent = 4'd5;
+        cfg_block_cycles = 6'd4;
+      end
+      "extremes_low": begin
+        cfg_freq_exponent = 4'd0;
+        cfg_lane_exponent = 3'd0;
+        cfg_block_cycles = 6'd1;
+      end
+      "extremes_high": begin
+        cfg_taps = HIGH_TAPS;
+        cfg_block_cycles = 6'(BLOCK_CYCLES_MAX);
+      end
+      default: ;
+    endcase
+  endtask
+
+  // CASE FILES
+  task automatic load_part(input string name, input int part);
+    int stimulus_first;
+    int expected_first;
+    stimulus_first = part == 0 ? 0 : stimulus_lines[0];
+    expected_first = part == 0 ? 0 : expected_lines[0];
+    counts[0] = '1;
+    counts[1] = '1;
+    $readmemh({"tests/cases/", name, ".count"}, counts);
+    if (counts[0] === '1 || counts[1] === '1 || counts[0] == 0 || counts[1] == 0
+        || stimulus_first + counts[0] > STIMULUS_LINES_MAX || expected_first + counts[1] > EXPECTED_LINES_MAX) begin
+      fail($sformatf("case %s: count file missing or out of range", name));
+      finish_run();
+    end
+    stimulus_lines[part] = counts[0];
+    expected_lines[part] = counts[1];
+    stimulus[stimulus_first + counts[0] - 1] = '1;
+    expected[expected_first + counts[1] - 1] = '1;
+    expected_freq[expected_first + counts[1] - 1] = '1;
+    $readmemh({"tests/cases/", name, ".stim"}, stimulus, stimulus_first, stimulus_first + counts[0] - 1);
+    $readmemh({"tests/cases/", name, ".expect"}, expected, expected_first, expected_first + counts[1] - 1);
+    $readmemh({"tests/cases/", name, ".freq"}, expected_freq, expected_first, expected_first + counts[1] - 1);
+    if (stimulus[stimulus_first + counts[0] - 1][91:89] !== 3'b000 || expected[expected_first + counts[1] - 1][64]
+        || expected_freq[expected_first + counts[1] - 1][36]) begin
+      fail($sformatf("case %s: stimulus, expected words or products missing", name));
+      finish_run();
+    end
+    parts = part + 1;
+  endtask
+
+  task automatic load_case();
+    case (test)
+      "reset", "bist": begin
+        load_part({"cpr_tributary_", test, "_a"}, 0);
+        load_part({"cpr_tributary_", test, "_b"}, 1);
+      end
+      default:
+        load_part({"cpr_tributary_", test}, 0);
+    endcase
+  endtask
+
+  // VERDICT
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d error(s), first: %s", errors, first_error);
+    $finish;
+  endtask
+
+  always @(posedge clk)
+    if (errors >= 8)
+      finish_run();
+
+  initial begin : watchdog
+    int limit;
+    limit = 0;
+    wait (parts > 0);
+    limit = stimulus_lines[0] + stimulus_lines[1] + 1000;
+    if (test == "bist")
+      limit += 2 * BIST_CYCLES_MAX;
+    wait (cycle >= limit);
+    fail("watchdog");
+    finish_run();
+  end
+
+  // RUNS
+  task automatic power_up();
+    rst_n = 1'b0;
+    bist_run = 1'b0;
+    in_valid = 1'b0;
+    in_data = '0;
+    ramp_phase = '0;
+    ramp_step = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    repeat (RESET_SYNC_CYCLES)
+      @(posedge clk);
+    output_checking = 1'b1;
+    repeat (RESET_SYNC_CYCLES)
+      @(posedge clk);
+    if (bist_done !== 1'b0 || bist_fail !== 2'b00)
+      fail($sformatf("bist_done %b bist_fail %b after reset", bist_done, bist_fail));
+    bist_checking = 1'b1;
+    block_cycles_in_force = clamp_block(int'(cfg_block_cycles));
+    @(posedge clk);
+    #(INPUT_DELAY);
+    rst_n = 1'b1;
+  endtask
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    case_configuration();
+    load_case();
+    power_up();
+    case (test)
+      "workload", "qam16", "gaps", "extremes_low", "extremes_high": begin
+        play(0);
+        drain();
+        if (test == "workload" && outputs_seen > 0)
+          $display("FIGURE symbols_per_cycle %0.3f", 4.0 * outputs_seen / (last_output_cycle - first_output_cycle + 1));
+      end
+      "reset": begin
+        play(0, EVENT_LINE);
+        core_reset(RESET_SYNC_CYCLES);
+        play(1);
+        drain();
+        if (outputs_dropped == 0)
+          fail("no word was in flight at the reset");
+      end
+      "bist": begin
+        play(0, EVENT_LINE);
+        bist();
+        play(1);
+        drain();
+        if (outputs_dropped == 0)
+          fail("no word was in flight at the start of BIST");
+        @(posedge clk);
+        #(INPUT_DELAY);
+        bist();
+        idle(RESET_SYNC_CYCLES);
+      end
+      default:
+        fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
