@@ -53,7 +53,8 @@
       "+test=extremes_low",
       "+test=extremes_high",
       "+test=reset",
-      "+test=bist"
+      "+test=bist",
+      "+test=bist_fault +memory_fault"
     ],
     "timescale": "1ns/1ps"
   },

@@ -233,11 +233,13 @@ module cpr_tributary_tb;
   // BIST MONITOR
   // bist_done and bist_fail hold until the next rising edge of bist_run.
   bit bist_checking;
+  logic [1:0] fail_expected;  // both macros with +memory_fault
   logic bist_done_held;
   logic [1:0] bist_fail_held;
   logic bist_run_seen;
 
   initial begin
+    fail_expected = $test$plusargs("memory_fault") ? 2'b11 : 2'b00;
     bist_checking = 1'b0;
     bist_done_held = 1'b0;
     bist_fail_held = '0;
@@ -246,7 +248,7 @@ module cpr_tributary_tb;
 
   always @(negedge clk) begin
     if (bist_checking) begin
-      if (bist_fail !== 2'b00)
+      if (bist_fail !== 2'b00 && bist_fail !== fail_expected)
         fail($sformatf("bist_fail %b", bist_fail));
       if (!bist_run_seen && (bist_done !== bist_done_held || bist_fail !== bist_fail_held))
         fail($sformatf("bist_done %b bist_fail %b changed with no rising edge of bist_run", bist_done, bist_fail));
@@ -383,8 +385,8 @@ module cpr_tributary_tb;
     else if (cycle - start_cycle < BIST_CYCLES_MIN)
       fail($sformatf("bist_done set %0d cycles after the start", cycle - start_cycle));
     $display("note: bist_done seen %0d cycles after the start", cycle - start_cycle);
-    if (bist_fail !== 2'b00)
-      fail($sformatf("bist_fail %b", bist_fail));
+    if (bist_fail !== fail_expected)
+      fail($sformatf("bist_fail %b, expected %b", bist_fail, fail_expected));
     refused(8);
     bist_run = 1'b0;
   endtask
@@ -451,6 +453,8 @@ module cpr_tributary_tb;
         load_part({"cpr_tributary_", test, "_a"}, 0);
         load_part({"cpr_tributary_", test, "_b"}, 1);
       end
+      "bist_fault":
+        load_part("cpr_tributary_bist_a", 0);
       default:
         load_part({"cpr_tributary_", test}, 0);
     endcase
@@ -475,7 +479,7 @@ module cpr_tributary_tb;
     limit = 0;
     wait (parts > 0);
     limit = stimulus_lines[0] + stimulus_lines[1] + 1000;
-    if (test == "bist")
+    if (test == "bist" || test == "bist_fault")
       limit += 2 * BIST_CYCLES_MAX;
     wait (cycle >= limit);
     fail("watchdog");
@@ -535,6 +539,16 @@ module cpr_tributary_tb;
         drain();
         if (outputs_dropped == 0)
           fail("no word was in flight at the start of BIST");
+        @(posedge clk);
+        #(INPUT_DELAY);
+        bist();
+        idle(RESET_SYNC_CYCLES);
+      end
+      "bist_fault": begin
+        if (fail_expected != 2'b11)
+          fail("bist_fault needs +memory_fault");
+        bist();
+        idle(RESET_SYNC_CYCLES);
         @(posedge clk);
         #(INPUT_DELAY);
         bist();
