@@ -13,9 +13,11 @@ Partition
 Outline
 ~~~~~~~
 
-The core is sized from the first synthesis of the partition at
-``ESTIMATOR_LANES = 2``, with scan flops counted as they will be after the
-swap. Utilization counts cells, taps and macros over the core.
+The core is sized so that the placed partition sits at 56%, counting cells,
+taps and macros over the core. The cell area is taken from synthesis at
+``ESTIMATOR_LANES = 2``, with every flop counted as the scan flop it becomes,
+and grown by what global placement added to it on the previous outline
+(upsizing and buffers for timing, net of the synthesis buffers it removed).
 
 .. list-table::
    :header-rows: 1
@@ -24,26 +26,29 @@ swap. Utilization counts cells, taps and macros over the core.
      - area (um2)
      - source
    * - standard cells
-     - 10,899
+     - 10,049
      - synthesis report, macros taken out
    * - scan flops
-     - 578
-     - 7,922 flops, 0.0729 um2 more each as ``SDFHx1``
+     - 610
+     - 8,362 flops, 0.0729 um2 more each as ``SDFHx1``
+   * - placement growth
+     - 1,119
+     - 10.5%, measured on the previous outline
    * - delay-line macros
      - 468
      - two ``fakeregfile_64x64``, 8.36 by 28.0 um
    * - taps
-     - 73
-     - estimate, 444 rows
+     - 71
+     - 2,440 cells in 452 rows
    * - total
-     - 12,018
+     - 12,317
      -
 
-At 56% this needs 21,460 um2 of core. At 3:2 that is 179.4 by 119.6 um.
-Rows are 0.27 um and sites 0.054 um, and the top places each partition on a
-2.16 um grid, where rows, sites and the M1 to M5 tracks all meet. The die
-is therefore a whole number of 2.16 um steps, and the core lies 0.54 um
-inside it:
+At 56% this needs 22,000 um2 of core, 181.7 by 121.1 um at 3:2. Rows are
+0.27 um and sites 0.054 um, and the top places each partition on a 2.16 um
+grid, where rows, sites and the M1 to M5 tracks all meet. The die is
+therefore a whole number of 2.16 um steps, and the core lies 0.54 um inside
+it:
 
 .. list-table::
    :header-rows: 1
@@ -51,17 +56,19 @@ inside it:
    * - quantity
      - value
    * - die
-     - 181.44 by 120.96 um (84 by 56 steps)
+     - 183.60 by 123.12 um (85 by 57 steps)
    * - core
-     - 180.36 by 119.88 um (3,340 sites by 444 rows)
+     - 182.52 by 122.04 um (3,380 sites by 452 rows)
    * - aspect
      - 1.50
-   * - utilization at synthesis
-     - 55.6%
+   * - utilization at synthesis, with scan flops
+     - 50.3%
+   * - utilization when placed, expected
+     - 55.3%
 
-Repair, the clock tree and hold buffers raise the cell area after this.
-We do not size for that growth, because the 56% target is set on the
-synthesized design.
+The clock tree and hold buffers come on top of the placed figure. The
+outline is derived again whenever synthesis moves the cell area by more
+than a few percent.
 
 Delay lines
 ~~~~~~~~~~~
@@ -75,7 +82,7 @@ edges are rounded to the 2.16 um grid, so every macro pin lies on an M4
 track.
 
 Each macro carries a keep-out of 2.16 um (eight rows, 40 sites). Tapcell
-cuts the rows inside it, so no cell is placed there. The 210 signal pins of
+cuts the rows inside it, so no cell is placed there. The 208 signal pins of
 a macro sit on every second M4 track of its 28 um edge, and the keep-out
 gives their escapes and their first turns onto M5 room clear of cell pins.
 Because both macros touch the core wall, no row is left shorter than the
@@ -140,14 +147,32 @@ Layers
 Signals route on M2 to M6 (``MIN_ROUTING_LAYER`` and ``MAX_ROUTING_LAYER``),
 and the pins use M4 and M5. M7 and above are left to the top.
 
+Scan flops
+~~~~~~~~~~
+
+The flow's own scan insertion does not serve ASAP7, so right after the
+floorplan every flop that synthesis mapped (``DFFHQNx1`` to ``x3``) is
+rebuilt as the ``SDFH`` flop of the same drive and Vt, under its own name
+and on its own nets. ``SE`` joins ``scan_en``. Until the chains are stitched
+after placement, ``SI`` takes the flop's own ``QN``, which loads the output
+as a chain will and adds no failing endpoint. Synthesis may not use
+``DFFHQx4``, which has no scan twin. So the partition is timed with its scan
+flops from the floorplan on, at 0.0729 um2 more per flop.
+
+A flop that drives a generated clock keeps its cell, because the clock is
+defined on its pin. At the top this is the clock divider's flop. The TAP's
+flops (``DFFASRHQNx1``, with asynchronous reset) and the two negative-edge
+flops of the clock switch have no scan twin and stay as they are.
+
 Top
 ---
 
 The four partitions stand in one column, tributary 0 at the bottom, all in
-``R0``. Their west and east edges lie on the core walls, so each symbol pin
-of the top stands on the die edge level with the partition pin on its net,
-and symbols run straight across on M4. ``in_valid`` feeds every partition
-and stands beside partition 0.
+``R0``. The core is exactly one partition wide, so each partition's west and
+east edges lie on the core walls. Each symbol pin of the top stands on the
+die edge level with the partition pin on its net, and symbols run straight
+across on M4. ``in_valid`` feeds every partition and stands beside
+partition 0.
 
 .. list-table::
    :header-rows: 1
@@ -156,34 +181,44 @@ and stands beside partition 0.
      - value
      - reason
    * - die margin
-     - 0.54 um
-     - as in the partition
+     - 2.16 um
+     - keeps every partition corner on the 2.16 um grid
    * - south strip
-     - 40.50 um
-     - window memories (33.6 um) with their keep-outs
+     - 36.72 um
+     - window memories (33.6 um) and their keep-out, rounded up to the grid
    * - channel
      - 6.48 um
      - two 2.16 um keep-outs and eight rows for repeaters and lockup latches
    * - window gap
      - 21.60 um
-     - between the two window memories, for the window logic
+     - 17 um of rows between the memories' pin edges
+   * - core
+     - 183.60 by 548.64 um
+     - strip, four partitions of 123.12 um and three channels
+   * - die
+     - 187.92 by 552.96 um
+     -
 
 The strip along the south edge holds the top's logic and the two window
-memories. Both memories stand on the south wall at the middle of the strip
-with their pins facing each other (``u_window_memory0`` in ``MY``,
-``u_window_memory1`` in ``R0``), so the logic that writes one and reads the
-other sits between them. The AXI4-Lite, TAP, clock, reset and scan pins
-share the south edge on M5, clear of the memories.
+memories. The top synthesizes to 2,174 um2 of cells, so with scan flops and
+the growth seen in the partition's placement the strip is about 46% used.
+Its height is set by the memories, not by the logic. Both memories stand on
+the south wall at the middle of the strip with their pins facing each other
+(``u_window_memory0`` in ``MY``, ``u_window_memory1`` in ``R0``), so the
+logic that writes one and reads the other sits between them. The AXI4-Lite,
+TAP, clock, reset and scan pins share the south edge on M5, clear of the
+memories.
 
 Signals between the strip and the upper partitions run on M7 over the lower
-ones and drop into the channel below their partition. A channel holds only
-repeaters and lockup latches.
+ones and drop into the channel below their partition. The partition's
+abstract blocks M1 to M6 over its whole area. A channel holds only repeaters
+and lockup latches.
 
-The top grid repeats the partition's rails and M5 and M6 straps in the
-strip and the channels. M7 straps (0.544 um, a pair every 10.8 um) run over
-the whole block and join the partitions' M6 pins. M8 and M9 carry only
-power, with one 1.6 um strap of each rail every 50 um under the bumps.
-Signals route on M2 to M7.
+The top grid repeats the partition's rails and M5 and M6 straps in the strip
+and the channels. M7 straps (0.544 um, a pair every 10.8 um) run over the
+whole block and join the partitions' M6 pins. M8 and M9 carry only power,
+with one 1.6 um strap of each rail every 50 um under the bumps, and the M9
+straps are the block's supply pins. Signals route on M2 to M7.
 
 Checks
 ------

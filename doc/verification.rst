@@ -249,7 +249,8 @@ started with the new values.
    * - ``cpr_qam16``
      - 1500
      - 1500
-     - ``CONTROL`` 0xE00, ``EXPONENT`` 0x405, ``BLOCK`` 0x4
+     - ``CONTROL`` 0xE00, ``EXPONENT`` 0x405, ``BLOCK`` 0x4, ``TAPS0``
+       0x60708090, ``TAPS1`` 0x20304050, ``TAPS2`` 0x10
      - 16-QAM, 0.03, 20 dB
      -
    * - ``cpr_gaps``
@@ -318,7 +319,7 @@ started with the new values.
    * - ``cpr_tributary_qam16``
      - 2000
      - 2000
-     - format 0, exponents 5 and 4, W 4, a = 14
+     - format 0, exponents 5 and 4, W 4, a = 14, taps 0x90 down to 0x10 (c0 to c8)
      - 16-QAM, -0.04, 20 dB
      -
    * - ``cpr_tributary_gaps``

@@ -11,7 +11,10 @@ module cpr_tap (
 );
 
   // STATES
-  localparam logic [3:0] EXIT2_DR = 4'h0;
+  // Test-Logic-Reset is the all-zero state, so a two-state simulator that
+  // starts every flop at zero starts the TAP in reset even when trst_n is
+  // low from time zero and gives no falling edge.
+  localparam logic [3:0] TEST_LOGIC_RESET = 4'h0;
   localparam logic [3:0] EXIT1_DR = 4'h1;
   localparam logic [3:0] SHIFT_DR = 4'h2;
   localparam logic [3:0] PAUSE_DR = 4'h3;
@@ -26,7 +29,7 @@ module cpr_tap (
   localparam logic [3:0] RUN_TEST_IDLE = 4'hC;
   localparam logic [3:0] UPDATE_IR = 4'hD;
   localparam logic [3:0] CAPTURE_IR = 4'hE;
-  localparam logic [3:0] TEST_LOGIC_RESET = 4'hF;
+  localparam logic [3:0] EXIT2_DR = 4'hF;
 
   // INSTRUCTIONS
   localparam logic [3:0] IDCODE = 4'b0001;
@@ -81,10 +84,12 @@ module cpr_tap (
       instruction_shift <= {tdi, instruction_shift[3:1]};
   end
 
+  // The instruction loads IDCODE while the TAP stays in Test-Logic-Reset, and
+  // not only as it enters, for the same two-state start.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n)
       instruction <= IDCODE;
-    else if (state_next == TEST_LOGIC_RESET)
+    else if (state == TEST_LOGIC_RESET)
       instruction <= IDCODE;
     else if (state == UPDATE_IR)
       instruction <= instruction_shift;

@@ -649,6 +649,7 @@ module cpr_tb;
   logic [31:0] case_exponent;
   logic [31:0] case_block;
   logic [31:0] case_taps;
+  logic [31:0] case_taps1;
   logic [31:0] case_taps2;
 
   task automatic case_configuration();
@@ -656,21 +657,30 @@ module cpr_tb;
     case_exponent = RESET_EXPONENT;
     case_block = RESET_BLOCK;
     case_taps = RESET_TAPS;
+    case_taps1 = RESET_TAPS;
     case_taps2 = RESET_TAPS2;
     case (test)
       "qam16": begin
         case_control = 32'h0000_0E00;
         case_exponent = 32'h0000_0405;
         case_block = 32'h4;
+        case_taps = 32'h6070_8090;
+        case_taps1 = 32'h2030_4050;
+        case_taps2 = 32'h0000_0010;
       end
+      "gaps":
+        case_control = 32'h0000_0401;
       "extremes_low": begin
+        case_control = 32'h0000_0001;
         case_exponent = 32'h0000_0000;
         case_block = 32'h0;
       end
       "extremes_high": begin
+        case_control = 32'h0000_0F01;
         case_exponent = 32'h0000_070F;
         case_block = 32'h3F;
         case_taps = 32'hFFFF_FFFF;
+        case_taps1 = 32'hFFFF_FFFF;
         case_taps2 = 32'h0000_00FF;
       end
       default: ;
@@ -681,8 +691,8 @@ module cpr_tb;
     register_write(ADDRESS_CONTROL, case_control);
     register_write(ADDRESS_EXPONENT, case_exponent);
     register_write(ADDRESS_BLOCK, case_block);
-    for (int i = 0; i < 2; i++)
-      register_write(ADDRESS_TAPS0 + 12'(4 * i), case_taps);
+    register_write(ADDRESS_TAPS0, case_taps);
+    register_write(ADDRESS_TAPS0 + 12'h4, case_taps1);
     register_write(ADDRESS_TAPS2, case_taps2);
     register_check(ADDRESS_BLOCK, case_block);
   endtask

@@ -16,6 +16,7 @@ module cpr_tributary_tb;
   // CONFIGURATION
   localparam logic [71:0] DEFAULT_TAPS = {9{8'd64}};
   localparam logic [71:0] HIGH_TAPS = {9{8'd255}};
+  localparam logic [71:0] QAM16_TAPS = 72'h10_2030_4050_6070_8090;  // c8 down to c0
   localparam int BLOCK_CYCLES_MAX = 32 / cpr_pkg::ESTIMATOR_LANES;
 
   // Line of part a at which its reset or BIST starts, from the case table.
@@ -400,6 +401,7 @@ module cpr_tributary_tb;
     cfg_block_cycles = 6'd8;
     case (test)
       "qam16": begin
+        cfg_taps = QAM16_TAPS;
         cfg_format = 1'b0;
         cfg_freq_exponent = 4'd5;
         cfg_block_cycles = 6'd4;

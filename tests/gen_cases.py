@@ -50,10 +50,14 @@ class Case:
 # The gaps case takes a = 4, so that the average moves visibly within the case
 # and the words it skips show. The extremes cases take the ends of the field.
 
+# The 16-QAM cases take nine different coefficients, so that a coefficient
+# applied to the wrong pair of taps shows.
+QAM16_TAPS = (0x90, 0x80, 0x70, 0x60, 0x50, 0x40, 0x30, 0x20, 0x10)
+
 TOP_CASES = (
     Case("workload", 3000, DEFAULT, WORKLOAD_CHANNEL, 101),
     Case("qam16", 1500,
-         replace(DEFAULT, format=0, freq_exponent=5, lane_exponent=4, block_cycles=4),
+         replace(DEFAULT, format=0, freq_exponent=5, lane_exponent=4, block_cycles=4, taps=QAM16_TAPS),
          QAM16_CHANNEL, 102),
     Case("gaps", 1500, replace(DEFAULT, average_exponent=4),
          Channel(qam64=True, frequency_offset=0.02, linewidth_ts=1e-5, snr_db=24.0), 103, "gaps"),
@@ -81,7 +85,7 @@ TOP_CASES = (
 TRIBUTARY_CASES = (
     Case("workload", 2000, DEFAULT, WORKLOAD_CHANNEL, 201),
     Case("qam16", 2000,
-         replace(DEFAULT, format=0, freq_exponent=5, lane_exponent=4, block_cycles=4),
+         replace(DEFAULT, format=0, freq_exponent=5, lane_exponent=4, block_cycles=4, taps=QAM16_TAPS),
          Channel(qam64=False, frequency_offset=-0.04, linewidth_ts=1e-5, snr_db=20.0), 202),
     Case("gaps", 2000, replace(DEFAULT, average_exponent=4),
          Channel(qam64=True, frequency_offset=0.02, linewidth_ts=1e-5, snr_db=24.0), 203, "gaps"),

@@ -28,7 +28,7 @@ def scalar(text, name):
 
 
 def array_body(text, name):
-    match = re.search(r"localparam\s+[^;=]*\b%s\b[^=]*=\s*'\{(.*?)\}\s*;" % name, text, re.S)
+    match = re.search(r"localparam\s+[^;=]*\b%s\b[^=]*=\s*'?\{(.*?)\}\s*;" % name, text, re.S)
     assert match, "%s not found in the package" % name
     return match.group(1)
 
@@ -38,7 +38,7 @@ def numbers(body):
 
 
 def rows(body):
-    return [numbers(row) for row in re.findall(r"'\{([^{}]*)\}", body)]
+    return [numbers(row) for row in re.findall(r"'?\{([^{}]*)\}", body)]
 
 
 # FORMULAS

@@ -13,7 +13,6 @@ module fakeregfile_128x64 (
 
   reg [63:0] memory [0:127];
 
-  // A read and a write of one address on the same edge return the old word.
   // POWER-UP CONTENTS AND FAULT
   // The array starts from a pattern that differs from both March
   // backgrounds, so a write that never happens is seen. With +memory_fault,
@@ -27,6 +26,7 @@ module fakeregfile_128x64 (
       memory[word] = {8{8'h5a ^ word[7:0]}};
   end
 
+  // A read and a write of one address on the same edge return the old word.
   always @(posedge rclk) begin
     if (ren_in)
       rdata_out <= memory[raddr_in] | {63'b0, stuck_at_one && raddr_in == 7'd5};

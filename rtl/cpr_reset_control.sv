@@ -1,0 +1,79 @@
+// Core, register-domain and datapath resets, formed on the core clock.
+module cpr_reset_control (
+  input  logic clk,
+  input  logic rst_n,               // port, asynchronous
+  input  logic reg_rst_n,           // port, asynchronous
+  input  logic test_mode,           // synchronized to clk
+  input  logic bist_run,
+  output logic divider_hold,
+  output logic register_reset_n,    // to the register file on reg_clk
+  output logic core_reset_n,        // to the partitions, memories and BIST controller
+  output logic datapath_reset_n     // top datapath, in step with the partition boundaries
+);
+
+  logic [1:0] synchronized_n;
+  logic       core_request_n;
+  logic       register_request_n;
+  logic       register_request_delayed_n;
+  logic [1:0] register_low_cycles;
+  logic       reg_clk_high;
+
+  // SYNCHRONIZERS
+  cpr_synchronizer #(
+    .WIDTH (2)
+  ) u_reset_synchronizer (
+    .clk      (clk),
+    .data_in  ({reg_rst_n, rst_n}),
+    .data_out (synchronized_n)
+  );
+
+  assign core_request_n = test_mode ? rst_n : synchronized_n[0];
+  assign register_request_n = test_mode ? reg_rst_n : synchronized_n[1];
+
+  // DIVIDER HOLD
+  assign divider_hold = !core_request_n && !register_request_n;
+
+  // REGISTER-DOMAIN RESET
+  // A copy of the divider flop, high while the divided clock is high.
+  always_ff @(posedge clk) begin
+    reg_clk_high <= !divider_hold && !reg_clk_high;
+  end
+
+  // The extra stage puts the first accepted AXI4-Lite request on the fourth
+  // reg_clk_out edge after reg_rst_n rises, for either phase of the divider.
+  always_ff @(posedge clk) begin
+    register_request_delayed_n <= register_request_n;
+  end
+
+  // Keep the reset low for four running clk cycles, so that the register
+  // file sees at least two reg_clk edges of it, also after the divider starts.
+  always_ff @(posedge clk) begin
+    if (register_reset_n || divider_hold)
+      register_low_cycles <= '0;
+    else if (register_low_cycles != 2'd3)
+      register_low_cycles <= register_low_cycles + 2'd1;
+  end
+
+  // Release only on a falling edge of the divided clock. In zero-delay
+  // simulation reg_clk follows the divider flop a delta late, and a release
+  // on a rising edge would reach the register file one edge early there.
+  always_ff @(posedge clk) begin
+    if (!register_request_delayed_n)
+      register_reset_n <= 1'b0;
+    else if (reg_clk_high && register_low_cycles == 2'd3)
+      register_reset_n <= 1'b1;
+  end
+
+  // CORE RESET
+  // A core reset ends only after the register-domain reset, so the partitions
+  // copy the default W after a joint reset.
+  always_ff @(posedge clk) begin
+    core_reset_n <= core_request_n && (core_reset_n || register_reset_n);
+  end
+
+  // DATAPATH RESET
+  always_ff @(posedge clk) begin
+    datapath_reset_n <= core_reset_n && !bist_run;
+  end
+
+endmodule

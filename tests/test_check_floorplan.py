@@ -1,0 +1,62 @@
+import re
+import subprocess
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CONFIG = ROOT / "flow" / "cpr_tributary" / "config.mk"
+PLACED = ROOT / "build" / "cpr_tributary" / "3_3_place_gp.odb"
+
+
+def run_check(config, database):
+    command = [
+        "openroad", "-no_init", "-no_splash", "-exit", "-python",
+        str(ROOT / "scripts" / "check_floorplan.py"),
+        "--config", str(config), "--odb", str(database),
+    ]
+    return subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=300)
+
+
+def test_placed_database_exists():
+    assert PLACED.is_file(), f"{PLACED} is missing: run make ci-flow first"
+
+
+def test_wrong_settings_fail(tmp_path):
+    settings = CONFIG.read_text()
+    settings = re.sub(r"^export MAX_ROUTING_LAYER = .*$", "export MAX_ROUTING_LAYER = M7", settings, flags=re.M)
+    settings = re.sub(r"^export MACRO_HALO = .*$", "export MACRO_HALO = 0", settings, flags=re.M)
+    wrong = tmp_path / "config.mk"
+    wrong.write_text(settings)
+
+    result = run_check(wrong, PLACED)
+
+    assert "NOTE database:" in result.stdout, result.stdout + result.stderr
+    assert result.returncode == 1
+    assert "FAIL settings.max_routing_layer" in result.stdout
+    assert "FAIL settings.halo" in result.stdout
+
+
+def test_turned_macro_fails(tmp_path):
+    turned = tmp_path / "turned.odb"
+    script = tmp_path / "turn.py"
+    script.write_text(
+        "import odb, sys\n"
+        "database = odb.read_db(odb.dbDatabase.create(), sys.argv[1])\n"
+        "block = database.getChip().getBlock()\n"
+        "for inst in block.getInsts():\n"
+        "    if inst.getMaster().isBlock() and 'u_stage1_delay' in inst.getName():\n"
+        "        inst.setPlacementStatus('PLACED')\n"
+        "        inst.setOrient('R0')\n"
+        "        inst.setPlacementStatus('LOCKED')\n"
+        "odb.write_db(database, sys.argv[2])\n"
+    )
+    subprocess.run(
+        ["openroad", "-no_init", "-no_splash", "-exit", "-python", str(script), str(PLACED), str(turned)],
+        check=True, capture_output=True, timeout=300,
+    )
+
+    result = run_check(CONFIG, turned)
+
+    assert "NOTE database:" in result.stdout, result.stdout + result.stderr
+    assert result.returncode == 1
+    assert "FAIL macro.u_stage1_delay.pins" in result.stdout
+    assert "FAIL macro.u_stage2_delay" not in result.stdout
