@@ -27,4 +27,4 @@ latency, which moves ``STAGE1_DELAY``, ``FREQ_LATENCY`` and
 it. The area changes committed in 55821c5 came after this run and were not
 placed.
 
-.. image:: images/cpr_tributary_placed_run1.png
+.. image:: images/cpr_tributary_placed_run2.png
