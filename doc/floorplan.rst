@@ -15,7 +15,7 @@ Outline
 
 The core is sized so that the placed partition sits at 56%, counting cells,
 taps and macros over the core. The cell area is taken from synthesis at
-``ESTIMATOR_LANES = 2``, with every flop counted as the scan flop it becomes,
+``ESTIMATOR_LANES = 1``, with every flop counted as the scan flop it becomes,
 and grown by what global placement added to it on the previous outline
 (upsizing and buffers for timing, net of the synthesis buffers it removed).
 
@@ -26,25 +26,25 @@ and grown by what global placement added to it on the previous outline
      - area (um2)
      - source
    * - standard cells
-     - 10,049
+     - 9,479
      - synthesis report, macros taken out
    * - scan flops
-     - 610
-     - 8,362 flops, 0.0729 um2 more each as ``SDFHx1``
+     - 605
+     - 8,304 flops, 0.0729 um2 more each as ``SDFHx1``
    * - placement growth
-     - 1,119
+     - 1,059
      - 10.5%, measured on the previous outline
    * - delay-line macros
      - 468
      - two ``fakeregfile_64x64``, 8.36 by 28.0 um
    * - taps
-     - 71
-     - 2,440 cells in 452 rows
+     - 67
+     - about 2,300 cells in 436 rows
    * - total
-     - 12,317
+     - 11,678
      -
 
-At 56% this needs 22,000 um2 of core, 181.7 by 121.1 um at 3:2. Rows are
+At 56% this needs 20,860 um2 of core, 176.9 by 117.9 um at 3:2. Rows are
 0.27 um and sites 0.054 um, and the top places each partition on a 2.16 um
 grid, where rows, sites and the M1 to M5 tracks all meet. The die is
 therefore a whole number of 2.16 um steps, and the core lies 0.54 um inside
@@ -56,15 +56,15 @@ it:
    * - quantity
      - value
    * - die
-     - 183.60 by 123.12 um (85 by 57 steps)
+     - 179.28 by 118.80 um (83 by 55 steps)
    * - core
-     - 182.52 by 122.04 um (3,380 sites by 452 rows)
+     - 178.20 by 117.72 um (3,300 sites by 436 rows)
    * - aspect
-     - 1.50
+     - 1.51
    * - utilization at synthesis, with scan flops
-     - 50.3%
+     - 50.6%
    * - utilization when placed, expected
-     - 55.3%
+     - 55.7%
 
 The clock tree and hold buffers come on top of the placed figure. The
 outline is derived again whenever synthesis moves the cell area by more
@@ -193,15 +193,15 @@ partition 0.
      - 21.60 um
      - 17 um of rows between the memories' pin edges
    * - core
-     - 183.60 by 548.64 um
-     - strip, four partitions of 123.12 um and three channels
+     - 179.28 by 531.36 um
+     - strip, four partitions of 118.80 um and three channels
    * - die
-     - 187.92 by 552.96 um
+     - 183.60 by 535.68 um
      -
 
 The strip along the south edge holds the top's logic and the two window
 memories. The top synthesizes to 2,174 um2 of cells, so with scan flops and
-the growth seen in the partition's placement the strip is about 46% used.
+the growth seen in the partition's placement the strip is about 47% used.
 Its height is set by the memories, not by the logic. Both memories stand on
 the south wall at the middle of the strip with their pins facing each other
 (``u_window_memory0`` in ``MY``, ``u_window_memory1`` in ``R0``), so the
