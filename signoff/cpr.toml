@@ -107,3 +107,4 @@ reason = "the top's chains and the lockup latches at the partition hops are stit
 
 [power]
 workload = "test=workload"
+
