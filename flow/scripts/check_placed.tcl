@@ -1,6 +1,4 @@
 # PLACED DESIGN CHECK
-# Run from flow/orfs.mk in the flow's own environment. Every failure is
-# printed with a CHECK FAIL line, and the session exits 1 if there is any.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
