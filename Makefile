@@ -27,6 +27,7 @@ $(addprefix synth-,$(LEVELS)): synth-%:
 
 $(addprefix floorplan-,$(LEVELS)): floorplan-%:
 	$(call orfs,$*,floorplan)
+	cp $(call results,$*)/1_2_yosys.v $(BUILD)/$*/1_synth.v
 	cp $(call results,$*)/2_floorplan.odb $(BUILD)/$*/2_floorplan.odb
 
 $(addprefix place-,$(LEVELS)): place-%:
@@ -43,8 +44,8 @@ $(addprefix report-place-,$(LEVELS)): report-place-%:
 	$(call orfs,$*,do-report-placed)
 
 # PARTITION ABSTRACT
-# The top reads the partition as a LEF abstract and a timing model, taken from
-# the placed partition until a routed one exists.
+# The LEF abstract and timing model are taken from the placed partition until
+# a routed one exists. The top's floorplan reads the abstract.
 abstract-cpr_tributary:
 	$(call orfs,cpr_tributary,do-generate_abstract ABSTRACT_SOURCE=3_place)
 	mkdir -p $(BUILD)/cpr_tributary/abstract
