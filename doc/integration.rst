@@ -56,6 +56,7 @@ Test
 Hand-off views
 --------------
 
-``make handoff`` builds, for the partition and the top, the GDS, LEF, Liberty
-at the slow and fast corners, the netlist, the SPEF and the SDC of each mode
-into ``build/handoff/``.
+The hand-off views (GDS, LEF, Liberty at the slow and fast corners, netlist,
+SPEF and the SDC of each mode) come from routed databases, which do not exist
+yet. Until then the partition's abstract is written from its placed database
+by ``make abstract-cpr_tributary`` and serves only the top's floorplan.

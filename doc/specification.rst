@@ -425,7 +425,7 @@ Pipeline and latency
      - 65 + W
      - the word in cycle n leaves on ``out_data`` in cycle n + 65 + W
 
-The table gives the values for ``ESTIMATOR_LANES = 2``. D1 and D2 stay within
+The values are the same for every lane count. D1 and D2 stay within
 2 to 63 cycles for every lane count and every W, so a delay line never reads
 and writes one address in the same cycle.
 
