@@ -92,7 +92,9 @@ its last line or ``BENCH FAIL`` with the first mismatch, and has a watchdog.
        resumes bit-exact (R10, review case on BIST release)
 
 The partition bench has the same structure with ``workload``, ``qam16``,
-``gaps``, ``extremes_low``, ``extremes_high``, ``reset`` and ``bist``.
+``gaps``, ``extremes_low``, ``extremes_high``, ``reset`` and ``bist``, and
+one more run, ``bist_fault``, in which the macro models read bit 0 of word 5
+stuck at 1 (plusarg ``+memory_fault``) and both fail bits must be set.
 
 Review findings that a lane count other than the built one decides (R1 at
 lane counts 1 and 3) are covered by the model's own tests
