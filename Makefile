@@ -93,8 +93,8 @@ ci-cases:
 	test -z "$$(git status --porcelain -- tests/cases)" || { git status --short -- tests/cases; echo "tests/cases differ from tests/gen_cases.py"; exit 1; }
 
 ci-function:
-	$(SIGNOFF) run signoff/cpr_tributary.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpr_tributary.function
-	$(SIGNOFF) run signoff/cpr.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpr.function
+	$(SIGNOFF) run signoff/cpr_tributary.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpr_tributary.function
+	$(SIGNOFF) run signoff/cpr.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpr.function
 
 ci-early: synth-cpr
 	$(SIGNOFF) run signoff/cpr_tributary.toml --early $(BUILD)/cpr_tributary/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpr_tributary.early
