@@ -26,5 +26,3 @@ latency, which moves ``STAGE1_DELAY``, ``FREQ_LATENCY`` and
 ``LOOP_LATENCY`` of the specification, so the model and the cases change with
 it. The area changes committed in 55821c5 came after this run and were not
 placed.
-
-.. image:: images/cpr_tributary_placed_run2.png

@@ -42,3 +42,5 @@ coefficients change only by a register write, so the recoded digits can be
 registered once, which takes the recoding out of the path without changing
 the latency of the data. That change and one micro-rotation a stage in the
 arctangents are the next run. The target of -47 ps is not met.
+
+.. image:: images/cpr_tributary_placed_run3.png

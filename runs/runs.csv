@@ -1,4 +1,5 @@
 run,level,commit,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_area_um2,placed_cells,utilization_pct,note
+0,cpr_tributary,3290f3e+,detailed placement,-105,-35.18,,,,,,61,first trial with two lanes at 89k cells; TNS counted twice because SI was tied to D; core later resized; no record
 1,cpr_tributary,3290f3e+,detailed placement,-333.9,-86.08,11.0,0,,12576,99779,46,first RTL at two lanes with per-lane 9-tap filters; scan flops swapped in; clock ideal
 2,cpr_tributary,06c29a5+,detailed placement,-349.5,-80.98,10.1,0,,11879,94584,56,one lane with the 33-cycle filter before the area changes of 55821c5; core sized for this netlist
 3,cpr_tributary,104e2ec,detailed placement,-197.6,-26.38,10.4,0,,11063,85283,55,RTL of 55821c5 (bounded widths, Booth-recoded FIR) on a core resized to 178.20 by 117.72 um
