@@ -7,7 +7,6 @@
     "rtl/cpr_bist_controller.sv",
     "rtl/cpr_clock_divider.sv",
     "rtl/cpr_clock_gate.sv",
-    "rtl/cpr_clock_switch.sv",
     "rtl/cpr_cordic_rotate.sv",
     "rtl/cpr_cordic_vector.sv",
     "rtl/cpr_delay_line.sv",

@@ -26,7 +26,8 @@ Clocks
      - 941 ps
      - 4000 ps
    * - ``reg_clk``
-     - QN of ``u_clock_divider.u_divider_flop``, divided by 2 from ``clk``
+     - ``GCLK`` of ``u_clock_divider.u_clock_gate.u_cell``, edges 1, 2 and
+       5 of ``clk``
      - 1882 ps
      - not created
    * - ``reg_clk_out``
@@ -41,23 +42,29 @@ Clocks
 Every clock carries 28 ps of setup and 8 ps of hold uncertainty. The
 partition has only ``clk``.
 
-We create ``reg_clk`` on the divider flop's own output rather than after the
-clock switch. The gate of the switch's divided branch then has a clock at its
-``CLK`` pin, so the check of its enable against the divided clock is timed.
-A clock created at the gate's output or at the switch's ``OR`` leaves that
-enable as an unconstrained endpoint. A small trial of the same structure
-built its clock tree with the clock on the flop's ``QN``, but the flow run of
-the top must confirm it.
+``reg_clk`` is created on the output of the divider's clock gate, which
+passes every other ``clk`` pulse. It is high for one ``clk`` high phase
+(470.5 ps) and low for 1411.5 ps, a duty cycle of 25%. We describe it with
+``-edges {1 2 5}`` rather than ``-divide_by 2``, which would give it a 50%
+duty cycle that the gate does not make. Only rising edges of ``reg_clk`` and
+``reg_clk_out`` are used, so every path between ``reg_clk`` and ``clk``
+keeps one ``clk`` cycle and the AXI4-Lite budgets keep half the 1882 ps
+period. The high phase is as long as that of ``clk``, so the pulse-width
+checks of the register file are no tighter than those of the core.
 
-In test mode the clock switch passes ``clk`` through its direct branch, so
-the register file runs on ``clk`` itself and no ``reg_clk`` is created. The
-specification's limits allow that, since they mark ``reg_clk`` as optional in
-``shift`` and ``capture``.
+The gate's enable comes from the divider flop on ``clk`` and is checked
+against the rising edge of ``clk`` at the gate's ``CLK`` pin, as the
+library's setup and hold arcs of ``ENA`` give it.
+
+In test mode the gate's test pin holds it open, so the register file runs on
+``clk`` itself and no ``reg_clk`` is created. The specification's limits
+allow that, since they mark ``reg_clk`` as optional in ``shift`` and
+``capture``.
 
 ``reg_clk_out`` is a generated clock on its output port, so the AXI4-Lite
 delays count from the edge at that pin, where the master takes its clock. It
-is created with ``-combinational``, which keeps the timer from tracing its
-latency through the switch's enable registers.
+is created with ``-combinational``, so its latency is traced along the wire
+from the gate to the port only.
 
 Modes
 -----
@@ -72,23 +79,23 @@ mode times one setting of them.
    * - mode
      - ``test_mode``
      - ``scan_en``
-     - clock switch (top)
+     - register clock gate (top)
    * - ``func``
      - 0
      - 0
-     - direct branch closed
+     - every other pulse
    * - ``shift``
      - 1
      - 1
-     - divided branch closed
+     - held open
    * - ``capture``
      - 1
      - 0
-     - divided branch closed
+     - held open
    * - ``bist``
      - 0
      - 0
-     - direct branch closed
+     - every other pulse
 
 ``bist`` times the same paths as ``func``. BIST runs at core speed on the
 functional clocks, and the multiplexers in the memory wrappers are not held,
@@ -100,10 +107,9 @@ reset bypass from that flop's ``QN`` as well as from the ``test_mode`` net,
 so a case on the net alone leaves the bypass live. We set the case on the
 ``QN`` pin of the last stage, with the inverted value.
 
-The clock switch is held by a case of 0 on the ``ENA`` pin of the closed
-branch's clock gate. Its enable flop holds 0 in that mode, and the case stops
-the other clock at the gate. A case of 1 on an ``ENA`` pin is never used,
-because the timer then passes no rising edge through the gate.
+The register clock's gate needs no case of its own. Its test pin is driven
+by ``test_mode``, so the case on the synchronizer holds it at 0 in ``func``
+and ``bist`` and at 1 in ``shift`` and ``capture``.
 
 Top port budgets
 ----------------
@@ -254,9 +260,6 @@ assertion.
      - reason
    * - case analysis on ``test_mode`` and ``scan_en``
      - both, all
-     - see Modes
-   * - case 0 on the ``ENA`` of the closed clock-switch gate
-     - top, all
      - see Modes
    * - ``set_max_delay -ignore_clock_latency`` 10000 ps from ``trst_n``,
        hold cut

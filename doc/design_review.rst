@@ -126,7 +126,9 @@ partition bench).
      - ``test_mode`` comes from ``tck`` and switched the divider bypass while
        ``clk`` ran, which could cut a ``reg_clk`` pulse short.
      - moderate
-     - The bypass is a glitch-free clock switch behind a synchronizer.
+     - ``reg_clk`` is a clock gate on ``clk`` whose test pin, driven by the
+       synchronized ``test_mode``, holds it open. Its latch takes a new
+       enable only while ``clk`` is low.
      - ``cpr:tap`` (test mode entered and left while ``clk`` runs)
    * - R15
      - About 250 um of M7 to partition 3 scales less from SS to FF than the

@@ -160,9 +160,10 @@ as a chain will and adds no failing endpoint. Synthesis may not use
 flops from the floorplan on, at 0.0729 um2 more per flop.
 
 A flop that drives a generated clock keeps its cell, because the clock is
-defined on its pin. At the top this is the clock divider's flop. The TAP's
-flops (``DFFASRHQNx1``, with asynchronous reset) and the two negative-edge
-flops of the clock switch have no scan twin and stay as they are.
+defined on its pin. The top's register clock is defined on a clock gate, so
+the divider flop is swapped like any other. The TAP's flops
+(``DFFASRHQNx1``, with asynchronous reset) have no scan twin and stay as
+they are.
 
 Top
 ---

@@ -20,10 +20,11 @@ Clocks
 
 * ``clk`` is the 1.0625 GHz core clock. It must run through every reset,
   because both resets are synchronized on it.
-* ``reg_clk_out`` is ``clk`` divided by 2 inside the block. The AXI4-Lite
-  master must run on it, since the ``axil_*`` budgets are set against it at
-  its pin. It is held low while ``rst_n`` and ``reg_rst_n`` are both
-  asserted.
+* ``reg_clk_out`` is ``clk`` divided by 2 inside the block, by a clock gate
+  that passes every other ``clk`` pulse. It is high for 470.5 ps and low for
+  1411.5 ps (25% duty cycle). The AXI4-Lite master must run on its rising
+  edge, since the ``axil_*`` budgets are set against it at its pin. It is
+  held low while ``rst_n`` and ``reg_rst_n`` are both asserted.
 * ``tck`` is asynchronous to ``clk`` and may be stopped. The TAP is embedded,
   so ``tdo`` changes on the rising edge of ``tck`` and the 50% budgets hold
   only as full-cycle paths.
@@ -43,9 +44,10 @@ Resets
 Test
 ----
 
-* Test mode is entered through the TAP instruction ``TEST_MODE``. It bypasses
-  the divider and the reset synchronizers, and ``scan_en`` then opens every
-  clock gate.
+* Test mode is entered through the TAP instruction ``TEST_MODE``. It holds
+  the register clock's gate open, so ``reg_clk_out`` runs at the ``clk``
+  rate, and it bypasses the reset synchronizers. ``scan_en`` then opens the
+  other clock gates.
 * Chains 0 to 3 are the top's. Chain 4 + 8p + i is chain i of partition p.
   Each chain has its own pair of ports.
 * Memory BIST is started through the TAP (``BIST_CONTROL``) or the register

@@ -60,7 +60,7 @@ Top ports (``cpr``)
      - 1
      -
      - south
-     - ``reg_clk`` (``clk`` / 2) for the AXI4-Lite master
+     - ``reg_clk`` (``clk`` / 2, 25% high) for the AXI4-Lite master
    * - ``reg_rst_n``
      - in
      - 1
@@ -119,6 +119,11 @@ Top ports (``cpr``)
 
 AXI4-Lite uses no ``awprot`` or ``arprot``. The master must drive ``axil_*``
 from ``reg_clk_out``.
+
+``reg_clk_out`` rises with every other rising edge of ``clk`` and falls with
+the falling edge that follows, so it is high for one ``clk`` high phase and
+low for three. Only its rising edges carry meaning for the master. In test
+mode it equals ``clk``.
 
 Partition ports (``cpr_tributary``)
 -----------------------------------
@@ -386,9 +391,9 @@ after, and if ``reg_rst_n`` rises last, 7 cycles after it or later. After
 ``reg_clk_out`` on.
 
 An AXI4-Lite master with a synchronous reset on ``reg_clk_out`` gets no clock
-edge while both block resets are asserted, because the divider is held then.
-It must keep its own reset for at least two ``reg_clk_out`` edges after they
-end.
+edge while both block resets are asserted, because the held divider keeps
+``reg_clk_out`` low then. It must keep its own reset for at least two
+``reg_clk_out`` edges after they end.
 
 Abutting blocks
 ---------------

@@ -1,4 +1,4 @@
-// Integrated clock gate, opened by scan enable in test.
+// Integrated clock gate with a test enable that holds it open.
 module cpr_clock_gate (
   input  logic clk,
   input  logic enable,

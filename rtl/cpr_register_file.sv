@@ -61,7 +61,11 @@ module cpr_register_file (
   logic [9:0]  write_index;
   logic [9:0]  read_index;
   logic        write_ready;
+  logic        write_response;
+  logic [1:0]  write_status;
   logic        read_ready;
+  logic        read_response;
+  logic [1:0]  read_status;
   logic        write_allowed;
   logic [31:0] read_value;
   logic        read_allowed;
@@ -69,22 +73,32 @@ module cpr_register_file (
   assign write_index = axil_awaddr[11:2];
   assign read_index = axil_araddr[11:2];
 
+  // HANDSHAKE OUTPUTS
+  // reg_clk is parked while both block resets are asserted, so these
+  // registers take their reset only once the divider runs. The reset, formed
+  // on clk, masks them until then, which keeps every handshake output low
+  // and known throughout the reset.
+  assign axil_awready = write_ready && rst_n;
+  assign axil_wready = write_ready && rst_n;
+  assign axil_bvalid = write_response && rst_n;
+  assign axil_bresp = axil_bvalid ? write_status : OKAY;
+  assign axil_arready = read_ready && rst_n;
+  assign axil_rvalid = read_response && rst_n;
+  assign axil_rresp = axil_rvalid ? read_status : OKAY;
+
   // WRITE CHANNEL
   // Ready is registered and raised only once both valids are seen, so no
   // input reaches an output within the cycle.
-  assign axil_awready = write_ready;
-  assign axil_wready = write_ready;
-
   always_ff @(posedge reg_clk) begin
     if (!rst_n) begin
       write_ready <= 1'b0;
-      axil_bvalid <= 1'b0;
+      write_response <= 1'b0;
     end else begin
-      write_ready <= !write_ready && axil_awvalid && axil_wvalid && !axil_bvalid;
+      write_ready <= !write_ready && axil_awvalid && axil_wvalid && !write_response;
       if (write_ready)
-        axil_bvalid <= 1'b1;
+        write_response <= 1'b1;
       else if (axil_bready)
-        axil_bvalid <= 1'b0;
+        write_response <= 1'b0;
     end
   end
 
@@ -97,7 +111,7 @@ module cpr_register_file (
 
   always_ff @(posedge reg_clk) begin
     if (write_ready)
-      axil_bresp <= write_allowed ? OKAY : SLVERR;
+      write_status <= write_allowed ? OKAY : SLVERR;
   end
 
   // CONFIGURATION REGISTERS
@@ -128,10 +142,15 @@ module cpr_register_file (
           if (axil_wstrb[0])
             block_cycles <= axil_wdata[5:0];
         end
-        TAPS0, TAPS1: begin
+        TAPS0: begin
           for (int i = 0; i < 4; i++)
             if (axil_wstrb[i])
-              taps[32*write_index[0] + 8*i +: 8] <= axil_wdata[8*i +: 8];
+              taps[8*i +: 8] <= axil_wdata[8*i +: 8];
+        end
+        TAPS1: begin
+          for (int i = 0; i < 4; i++)
+            if (axil_wstrb[i])
+              taps[32 + 8*i +: 8] <= axil_wdata[8*i +: 8];
         end
         TAPS2: begin
           if (axil_wstrb[0])
@@ -150,18 +169,16 @@ module cpr_register_file (
   end
 
   // READ CHANNEL
-  assign axil_arready = read_ready;
-
   always_ff @(posedge reg_clk) begin
     if (!rst_n) begin
       read_ready <= 1'b0;
-      axil_rvalid <= 1'b0;
+      read_response <= 1'b0;
     end else begin
-      read_ready <= !read_ready && axil_arvalid && !axil_rvalid;
+      read_ready <= !read_ready && axil_arvalid && !read_response;
       if (read_ready)
-        axil_rvalid <= 1'b1;
+        read_response <= 1'b1;
       else if (axil_rready)
-        axil_rvalid <= 1'b0;
+        read_response <= 1'b0;
     end
   end
 
@@ -188,7 +205,7 @@ module cpr_register_file (
   always_ff @(posedge reg_clk) begin
     if (read_ready) begin
       axil_rdata <= read_value;
-      axil_rresp <= read_allowed ? OKAY : SLVERR;
+      read_status <= read_allowed ? OKAY : SLVERR;
     end
   end
 

@@ -34,7 +34,8 @@ module cpr_reset_control (
   assign divider_hold = !core_request_n && !register_request_n;
 
   // REGISTER-DOMAIN RESET
-  // A copy of the divider flop, high while the divided clock is high.
+  // A copy of the divider flop, high in the clk cycles that begin with a
+  // reg_clk pulse.
   always_ff @(posedge clk) begin
     reg_clk_high <= !divider_hold && !reg_clk_high;
   end
@@ -54,9 +55,8 @@ module cpr_reset_control (
       register_low_cycles <= register_low_cycles + 2'd1;
   end
 
-  // Release only on a falling edge of the divided clock. In zero-delay
-  // simulation reg_clk follows the divider flop a delta late, and a release
-  // on a rising edge would reach the register file one edge early there.
+  // Release only at a clk edge that carries no reg_clk pulse, so the register
+  // file sees the release a whole clk cycle before its next edge.
   always_ff @(posedge clk) begin
     if (!register_request_delayed_n)
       register_reset_n <= 1'b0;

@@ -178,6 +178,13 @@ module cpr_axil_master (
     #(DRIVE_DELAY);
     awvalid = 1'b0;
     wvalid = 1'b0;
+
+    // The request lines move once valid falls, as a master may let them, so
+    // a response that follows them instead of the handshake is seen.
+    awaddr = ~address;
+    wdata = ~data;
+    wstrb = ~strobe;
+
     if (response_delay == 0)
       bready = 1'b1;
     @(negedge clock);
@@ -216,6 +223,8 @@ module cpr_axil_master (
     @(posedge clock);
     #(DRIVE_DELAY);
     arvalid = 1'b0;
+    araddr = ~address;
+
     if (response_delay == 0)
       rready = 1'b1;
     @(negedge clock);

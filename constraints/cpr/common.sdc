@@ -4,27 +4,21 @@ set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # REGISTER CLOCK
-set clock_switch u_clock_divider.u_clock_switch
+set register_gate u_clock_divider.u_clock_gate.u_cell
 if {!$test_mode} {
-  # The divided clock is created on the divider flop's own output, because
-  # the gate of the switch's divided branch must be clocked for its enable
-  # check to be timed.
-  create_generated_clock -name reg_clk -source [get_ports clk] -divide_by 2 \
-    [get_pins u_clock_divider.u_divider_flop/QN]
+  # The divider's gate passes every other clk pulse, so reg_clk is high for
+  # the high phase of one clk cycle in two. It rises with clk edge 1, falls
+  # with edge 2 and rises again with edge 5.
+  create_generated_clock -name reg_clk -source [get_ports clk] -edges {1 2 5} \
+    [get_pins $register_gate/GCLK]
   set_clock_uncertainty -setup 28 [get_clocks reg_clk]
   set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 
-  # Outside test mode the direct branch of the clock switch stays closed, so
-  # clk is stopped at its gate and only reg_clk reaches the register file.
-  set_case_analysis 0 [get_pins $clock_switch.u_direct_gate.u_cell/ENA]
-
-  create_generated_clock -name reg_clk_out -source [get_pins u_clock_divider.u_divider_flop/QN] \
+  create_generated_clock -name reg_clk_out -source [get_pins $register_gate/GCLK] \
     -master_clock reg_clk -combinational [get_ports reg_clk_out]
 } else {
-  # In test mode the divided branch of the clock switch stays closed, and the
-  # register file runs on clk through the direct branch.
-  set_case_analysis 0 [get_pins $clock_switch.u_divided_gate.u_cell/ENA]
-
+  # In test mode the gate is held open by its test pin, and the register file
+  # runs on clk itself.
   create_generated_clock -name reg_clk_out -source [get_ports clk] \
     -master_clock clk -combinational [get_ports reg_clk_out]
 }
