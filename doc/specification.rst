@@ -415,22 +415,23 @@ Pipeline and latency
      - 24
      - see Frequency loop
    * - ``STAGE1_DELAY`` (D1)
-     - 37
+     - 43
      - distance between the write and read addresses of ``u_stage1_delay``
    * - ``ML_LATENCY``
-     - 14
+     - 20
      - D2 = W - 1 + ``ML_LATENCY``, the address distance of
        ``u_stage2_delay``
    * - ``OUTPUT_LATENCY``
-     - 65 + W
-     - the word in cycle n leaves on ``out_data`` in cycle n + 65 + W
+     - 77 + W
+     - the word in cycle n leaves on ``out_data`` in cycle n + 77 + W
 
 The values are the same for every lane count. D1 and D2 stay within
 2 to 63 cycles for every lane count and every W, so a delay line never reads
 and writes one address in the same cycle.
 
 Every multiplier wider than 8 by 8 bits has two pipeline stages or more. A
-CORDIC takes one or two micro-rotations a stage. SRAM inputs come straight
+CORDIC takes one or two micro-rotations a stage, and the two arctangents of
+the partition take one. SRAM inputs come straight
 from registers, and SRAM outputs are registered before any logic.
 
 Block length W
@@ -538,7 +539,7 @@ Clocks and resets
    * - ``reg_clk``
      - ``clk`` divided by 2 in the top
      - 1882 ps
-     - 4 ns, divider bypassed
+     - 4 ns, ``clk`` itself
    * - ``tck``
      - port ``tck``, asynchronous
      - 20 ns
@@ -550,25 +551,36 @@ together. A path from ``reg_clk`` to ``clk`` is a synchronous path of one
 to both, and every crossing from or to it goes through a two-stage
 synchronizer. ``reg_clk_out`` forwards ``reg_clk`` to the AXI4-Lite master.
 
-``rst_n`` and ``reg_rst_n`` are both synchronized on ``clk``, which runs through
-every reset. The divider is held only while both are asserted. The
-register-domain reset is formed on ``clk`` and held for at least two
-``reg_clk`` edges after the divider starts. The core reset is held until the
-register-domain reset has ended and the configuration, W included, has
-reached the partitions, so the default W is in force after a joint reset.
-``trst_n`` clears the TAP asynchronously. Flip-flops outside the TAP have a
-synchronous reset or none, because no ASAP7 scan flop has an asynchronous
-reset. The interface specification gives what each reset alone does.
+``reg_clk`` comes from a clock gate on ``clk`` in ``u_clock_divider``. The
+gate's enable comes from a divider flop that toggles every ``clk`` cycle, so
+the gate passes every other ``clk`` pulse. ``reg_clk`` is high for one
+``clk`` high phase and low for three (a duty cycle of 25%), and only its
+rising edges are used. Each of them is a ``clk`` edge passed through the
+gate rather than a flop output, so a ``reg_clk`` register samples
+``clk``-domain data from before the edge, in zero-delay simulation too.
+
+``rst_n`` and ``reg_rst_n`` are both synchronized on ``clk``, which runs
+through every reset. The divider is held only while both are asserted, and
+the gate then parks ``reg_clk`` low. The register-domain reset is formed on
+``clk`` and held for at least two ``reg_clk`` edges after the divider starts.
+The core reset is held until the register-domain reset has ended and the
+configuration, W included, has reached the partitions, so the default W is
+in force after a joint reset. ``trst_n`` clears the TAP asynchronously.
+Flip-flops outside the TAP have a synchronous reset or none, because no
+ASAP7 scan flop has an asynchronous reset. The interface specification
+gives what each reset alone does.
 
 Test
 ~~~~
 
-In test mode the divider is bypassed by a glitch-free clock switch, so
-``reg_clk`` runs from ``clk``, and the reset synchronizers are bypassed.
-``scan_en`` opens every clock gate. Scan flops and chains (8 per partition, 4
-at the top, chain 4 + 8p + i for chain i of partition p) are added after
-synthesis, with lockup latches at every clock crossing in a chain and at
-every partition-to-top hop. Until then the scan outputs are tied low.
+In test mode the test pin of the register clock's gate holds it open, so
+``reg_clk`` is ``clk``, and the reset synchronizers are bypassed. The gate's
+latch takes a new enable only while ``clk`` is low, so entering or leaving
+test mode never cuts a ``reg_clk`` pulse short. ``scan_en`` opens the other
+clock gates. Scan flops and chains (8 per partition, 4 at the top, chain
+4 + 8p + i for chain i of partition p) are added after synthesis, with
+lockup latches at every clock crossing in a chain and at every
+partition-to-top hop. Until then the scan outputs are tied low.
 
 Floorplan
 ---------
@@ -598,3 +610,18 @@ rail at 1.25 times that power, so we judge the drop at the measured power
 against 2.4%: 0.4% inside a partition, from its M6 pins, and 2.0% at the top,
 from the bumps to the partition pins and the top's own cells. Each 64x64
 macro counts 2 mW and each 128x64 macro 3 mW.
+
+Scan chains
+-----------
+
+The partition placed at commit fec6e7a holds 8,304 scan flops, so each of
+its eight chains has 1,038 and the 2% balance allows a spread of 20 flops
+between the longest and the shortest. Loading a chain takes 1,038 shift
+cycles, 4.15 us at the 4 ns shift period. The partition has only ``clk``, so
+its chains need no lockup latch.
+
+A scan flop has only a ``QN`` output, and the next flop's ``SI`` is joined to
+it, so every flop of a chain inverts. With ``test_mode`` and ``scan_en`` at 1,
+the value on ``scan_in[i]`` in shift cycle c appears on ``scan_out[i]`` in
+cycle c + L, where L is the length of chain i, and inverted when L is odd.
+The chain report of the stitch gives L for every chain.

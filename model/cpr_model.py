@@ -16,9 +16,9 @@ FIR_REACH = (FIR_TAPS - 1) // 2         # cycles on each side of the filtered on
 BROADCAST_LATENCY = 1
 FREQ_LATENCY = 10
 LOOP_LATENCY = 24
-STAGE1_DELAY = 37
-ML_LATENCY = 14
-OUTPUT_LATENCY_BASE = 65
+STAGE1_DELAY = 43
+ML_LATENCY = 20
+OUTPUT_LATENCY_BASE = 77
 
 # The step of a cycle rests on a full window once WINDOW_WORDS + LOOP_LATENCY
 # cycles have been accepted, and the FIR reads cycle sums back to FIR_REACH

@@ -12,30 +12,44 @@ module cpr_estimator_lane
 );
 
   // SQUARE
+  // The multiplier operands of the fourth power are formed here from the
+  // symbol, so that no adder stands before a multiplier. With s = x^2,
+  // s_q + s_i = i^2 - q^2 + 2iq and s_q - s_i = q^2 - i^2 + 2iq. |s| is at
+  // most 8192, so all four operands fit 15 bits.
+  logic signed [13:0] square_i;
+  logic signed [13:0] square_q;
+  logic signed [14:0] product_iq;
   logic signed [14:0] s_i;
-  logic signed [14:0] s_q;
+  logic signed [14:0] s_q_negative;
+  logic signed [14:0] s_sum;
+  logic signed [14:0] s_difference;
+
+  assign square_i = in_i * in_i;
+  assign square_q = in_q * in_q;
+  assign product_iq = 15'(in_i * in_q) <<< 1;
 
   always_ff @(posedge clk) begin
-    s_i <= (15'(in_i) + 15'(in_q)) * (15'(in_i) - 15'(in_q));
-    s_q <= 15'(in_i * in_q) <<< 1;
+    s_i <= 15'(square_i) - 15'(square_q);
+    s_q_negative <= -product_iq;
+    s_sum <= 15'(square_i) - 15'(square_q) + product_iq;
+    s_difference <= 15'(square_q) - 15'(square_i) + product_iq;
   end
 
   // NEGATIVE FOURTH POWER
-  // |s| is at most 8192, so s_q + s_i, s_q - s_i and -s_q all fit 15 bits.
   logic signed [15:0] f_i;
   logic signed [15:0] f_q;
 
   cpr_multiplier #(.A_WIDTH(15), .B_WIDTH(15), .SHIFT(12), .PRODUCT_WIDTH(16)) u_fourth_i (
     .clk    (clk),
-    .a      (s_q + s_i),
-    .b      (s_q - s_i),
+    .a      (s_sum),
+    .b      (s_difference),
     .product(f_i)
   );
 
   cpr_multiplier #(.A_WIDTH(15), .B_WIDTH(15), .SHIFT(11), .PRODUCT_WIDTH(16)) u_fourth_q (
     .clk    (clk),
     .a      (s_i),
-    .b      (-s_q),
+    .b      (s_q_negative),
     .product(f_q)
   );
 

@@ -34,27 +34,33 @@ module cpr_frequency_lane
   logic signed [6:0]  x1_q;
   logic signed [14:0] d_i;
   logic signed [14:0] d_q;
+  logic signed [14:0] d_sum;
+  logic signed [14:0] d_difference;
 
   assign x0_i = in_symbols[6:0];
   assign x0_q = in_symbols[13:7];
   assign x1_i = in_symbols[20:14];
   assign x1_q = in_symbols[27:21];
 
+  // The sum and difference of d_i and d_q are formed from the symbols in the
+  // same stage, so that no adder stands before the square's multiplier.
+  // |d| = |x1| |x0| is at most 2 * 64^2 = 8192, so d_i + d_q and d_i - d_q
+  // stay within 8192 * sqrt(2) and fit 15 bits.
   always_ff @(posedge clk) begin
     d_i <= 15'(x1_i * x0_i) + 15'(x1_q * x0_q);
     d_q <= 15'(x1_q * x0_i) - 15'(x1_i * x0_q);
+    d_sum <= 15'(x1_i * x0_i) + 15'(x1_q * x0_q) + 15'(x1_q * x0_i) - 15'(x1_i * x0_q);
+    d_difference <= 15'(x1_i * x0_i) + 15'(x1_q * x0_q) - 15'(x1_q * x0_i) + 15'(x1_i * x0_q);
   end
 
   // SQUARE
-  // |d| = |x1| |x0| is at most 2 * 64^2 = 8192, so d_i + d_q and d_i - d_q
-  // stay within 8192 * sqrt(2) and fit 15 bits.
   logic signed [15:0] s_i;
   logic signed [15:0] s_q;
 
   cpr_multiplier #(.A_WIDTH(15), .B_WIDTH(15), .SHIFT(12), .ROUNDING(2048), .PRODUCT_WIDTH(16)) u_square_i (
     .clk    (clk),
-    .a      (d_i + d_q),
-    .b      (d_i - d_q),
+    .a      (d_sum),
+    .b      (d_difference),
     .product(s_i)
   );
 

@@ -13,7 +13,7 @@ module cpr_ml_stage
 );
 
   localparam int ROTATE_LATENCY = 1 + (8 + 1) / 2;
-  localparam int VECTOR_LATENCY = 1 + (12 + 1) / 2;
+  localparam int VECTOR_LATENCY = 1 + 12;                 // one micro-rotation a stage
   localparam int SUM_STAGE = ROTATE_LATENCY + 3;          // decision, product and lane sum registers
   localparam int MARKER_DEPTH = SUM_STAGE + VECTOR_LATENCY;
 
@@ -142,8 +142,9 @@ module cpr_ml_stage
 
   // ARCTANGENT
   cpr_cordic_vector #(
-    .INPUT_WIDTH (20),
-    .ITERATIONS  (12)
+    .INPUT_WIDTH          (20),
+    .ITERATIONS           (12),
+    .ITERATIONS_PER_STAGE (1)
   ) u_vector (
     .clk   (clk),
     .in_i  (block_sum_i),

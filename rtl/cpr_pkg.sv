@@ -12,9 +12,9 @@ package cpr_pkg;
   localparam int BROADCAST_LATENCY = 1;
   localparam int FREQ_LATENCY = 10;
   localparam int LOOP_LATENCY = 24;
-  localparam int STAGE1_DELAY = 37;
-  localparam int ML_LATENCY = 14;
-  localparam int OUTPUT_LATENCY_BASE = 65;
+  localparam int STAGE1_DELAY = 43;
+  localparam int ML_LATENCY = 20;
+  localparam int OUTPUT_LATENCY_BASE = 77;
   /* verilator lint_on UNUSEDPARAM */
 
   // BOUNDS

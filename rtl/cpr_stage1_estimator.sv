@@ -17,7 +17,7 @@ module cpr_stage1_estimator
   localparam int RAMP_STAGE = 5;                                      // lane rotation input
   localparam int SAMPLE_STAGE = 10;                                   // estimator lane
   localparam int FILTER_STAGE = SAMPLE_STAGE + FIR_TAPS / 2 + 3;      // look-ahead, groups, nibbles, sum
-  localparam int RESIDUAL_STAGE = FILTER_STAGE + 8;                   // arctangent, rounding
+  localparam int RESIDUAL_STAGE = FILTER_STAGE + 14;                  // arctangent, rounding
   localparam int UNWRAP_STAGE = RESIDUAL_STAGE + 2;                   // reference, next word
   localparam int STAGE1_LATENCY = UNWRAP_STAGE + 1;                   // interpolation
 
@@ -103,7 +103,7 @@ module cpr_stage1_estimator
   logic [15:0] angle;
   logic [7:0]  residual;
 
-  cpr_cordic_vector #(.INPUT_WIDTH(FILTER_WIDTH), .ITERATIONS(12), .ITERATIONS_PER_STAGE(2)) u_vector (
+  cpr_cordic_vector #(.INPUT_WIDTH(FILTER_WIDTH), .ITERATIONS(12), .ITERATIONS_PER_STAGE(1)) u_vector (
     .clk  (clk),
     .in_i (filtered_i),
     .in_q (filtered_q),

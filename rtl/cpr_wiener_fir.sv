@@ -24,14 +24,21 @@ module cpr_wiener_fir
   localparam int SUM_BOUND = LANES * LANE_SAMPLE_BOUND;
   localparam int SUM_WIDTH = $clog2(SUM_BOUND + 1) + 1;
   localparam int GROUP_WIDTH = $clog2(4 * SUM_BOUND + 1) + 1;
-  localparam int HALF_WIDTH = $clog2(16 * FIR_TAPS * SUM_BOUND + 1) + 1;
   localparam int ROW_WIDTH = GROUP_WIDTH + 1;
   localparam int TOTAL_WIDTH = $clog2(255 * FIR_TAPS * SUM_BOUND + 1) + 1;
+  localparam int PART_COEFFICIENTS = 2;
+  localparam int PARTS = (FIR_COEFFICIENTS + PART_COEFFICIENTS - 1) / PART_COEFFICIENTS;
 
   // A row enters its sum unsigned with the sign bit inverted, which saves
-  // the sign extension. The offsets take 2^(ROW_WIDTH-1) back for every row.
-  localparam logic [HALF_WIDTH-1:0] LOW_OFFSET = HALF_WIDTH'(-(FIR_COEFFICIENTS * ((1 << (ROW_WIDTH - 1)) + (1 << (ROW_WIDTH + 1)))));
-  localparam logic [HALF_WIDTH-1:0] HIGH_OFFSET = HALF_WIDTH'(-(FIR_COEFFICIENTS * ((1 << (ROW_WIDTH - 1)) + (1 << (ROW_WIDTH + 1)) + (1 << (ROW_WIDTH + 3)))));
+  // the sign extension. The offset takes 2^(ROW_WIDTH-1) back for each of the
+  // five rows of every coefficient in a part, 341 = 1 + 4 + 16 + 64 + 256.
+  function automatic logic [TOTAL_WIDTH-1:0] part_offset(input int index);
+    int coefficients;
+    coefficients = FIR_COEFFICIENTS - index * PART_COEFFICIENTS;
+    if (coefficients > PART_COEFFICIENTS)
+      coefficients = PART_COEFFICIENTS;
+    return TOTAL_WIDTH'(-(coefficients * 341 * (1 << (ROW_WIDTH - 1))));
+  endfunction
 
   // FRESH ENTRIES
   // The window is not reset. An entry written before the last reset reads as
@@ -48,21 +55,23 @@ module cpr_wiener_fir
 
   // BOOTH DIGITS
   // Each coefficient is recoded into five radix-4 digits of -2 to 2, so a
-  // product adds five rows instead of eight.
+  // product adds five rows instead of eight. The digits are registered to
+  // keep the recoding out of the product sums, which delays a new set of
+  // taps by one cycle.
   logic [4:0] digit_one [0:FIR_COEFFICIENTS-1];
   logic [4:0] digit_two [0:FIR_COEFFICIENTS-1];
   logic [4:0] digit_negative [0:FIR_COEFFICIENTS-1];
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int k = 0; k < FIR_COEFFICIENTS; k++) begin
       logic [10:0] extended;
       extended = {2'b00, cfg_taps[8*k +: 8], 1'b0};
       for (int digit = 0; digit < 5; digit++) begin
         logic [2:0] triple;
         triple = extended[2*digit +: 3];
-        digit_one[k][digit] = triple[1] ^ triple[0];
-        digit_two[k][digit] = (triple == 3'b011) || (triple == 3'b100);
-        digit_negative[k][digit] = triple[2] && !(triple[1] && triple[0]);
+        digit_one[k][digit] <= triple[1] ^ triple[0];
+        digit_two[k][digit] <= (triple == 3'b011) || (triple == 3'b100);
+        digit_negative[k][digit] <= triple[2] && !(triple[1] && triple[0]);
       end
     end
   end
@@ -125,40 +134,40 @@ module cpr_wiener_fir
     end
 
     // PRODUCTS
-    // The products are split after digit 1 so that they span two stages.
-    // Digits 0 and 1 make the low sum and digits 2 to 4 the high sum, in
-    // units of 16. A negative row is inverted and its one added separately.
-    logic signed [HALF_WIDTH-1:0] low_sum;
-    logic signed [HALF_WIDTH-1:0] high_sum;
-    logic signed [HALF_WIDTH-1:0] low;
-    logic signed [HALF_WIDTH-1:0] high;
+    // The rows of two coefficients at a time make one partial sum, and the
+    // five partial sums are added in the next stage, so that no stage adds
+    // more than ten rows. A negative row is inverted and its one added
+    // separately.
+    logic signed [TOTAL_WIDTH-1:0] part_sum [0:PARTS-1];
+    logic signed [TOTAL_WIDTH-1:0] part [0:PARTS-1];
 
     always_comb begin
-      low_sum = LOW_OFFSET;
-      high_sum = HIGH_OFFSET;
+      for (int index = 0; index < PARTS; index++)
+        part_sum[index] = part_offset(index);
       for (int k = 0; k < FIR_COEFFICIENTS; k++) begin
         for (int digit = 0; digit < 5; digit++) begin
           logic [ROW_WIDTH-1:0] row;
           row = digit_two[k][digit] ? ROW_WIDTH'(tap_input[k]) <<< 1 : digit_one[k][digit] ? ROW_WIDTH'(tap_input[k]) : '0;
           row = row ^ {~digit_negative[k][digit], {(ROW_WIDTH-1){digit_negative[k][digit]}}};
-          if (digit < 2)
-            low_sum = low_sum + (HALF_WIDTH'(row) <<< (2 * digit)) + (HALF_WIDTH'(digit_negative[k][digit]) <<< (2 * digit));
-          else
-            high_sum = high_sum + (HALF_WIDTH'(row) <<< (2 * (digit - 2))) + (HALF_WIDTH'(digit_negative[k][digit]) <<< (2 * (digit - 2)));
+          part_sum[k / PART_COEFFICIENTS] = part_sum[k / PART_COEFFICIENTS] + (TOTAL_WIDTH'(row) <<< (2 * digit)) + (TOTAL_WIDTH'(digit_negative[k][digit]) <<< (2 * digit));
         end
       end
     end
 
     always_ff @(posedge clk) begin
-      low <= low_sum;
-      high <= high_sum;
+      for (int index = 0; index < PARTS; index++)
+        part[index] <= part_sum[index];
     end
 
     // SUM
     logic signed [TOTAL_WIDTH-1:0] total;
     logic signed [OUTPUT_WIDTH-1:0] filtered;
 
-    assign total = (TOTAL_WIDTH'(high) <<< 4) + TOTAL_WIDTH'(low);
+    always_comb begin
+      total = '0;
+      for (int index = 0; index < PARTS; index++)
+        total = total + part[index];
+    end
 
     always_ff @(posedge clk) begin
       filtered <= OUTPUT_WIDTH'(total >>> 12);

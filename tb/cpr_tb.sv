@@ -6,7 +6,7 @@ module cpr_tb;
   // LATENCY
   // Figures of the specification in clk cycles, still provisional. Every
   // latency that the bench relies on is kept in this block.
-  localparam int OUTPUT_LATENCY_BASE = 65;           // out = in + 65 + W
+  localparam int OUTPUT_LATENCY_BASE = 77;           // out = in + 77 + W
   localparam int RESET_RELEASE_LATENCY = 4;          // first word accepted after rst_n rises alone
   localparam int JOINT_RELEASE_LATENCY = 8;          // first word accepted after both resets rise together
   localparam int REGISTER_RELEASE_EDGES = 4;         // first reg_clk_out edge that accepts after reg_rst_n rises
@@ -14,7 +14,7 @@ module cpr_tb;
   localparam int BIST_CYCLES_MIN = 1280;             // March C- on a 128-word macro, one operation a cycle
   localparam int BIST_CYCLES_MAX = 1600;             // a start while busy that restarted would pass this
   localparam int RESET_SYNC_CYCLES = 12;             // a reset at the port has reached every flip-flop
-  localparam int TEST_MODE_SETTLE_CYCLES = 40;       // tck-to-clk synchronizer and clock switch
+  localparam int TEST_MODE_SETTLE_CYCLES = 40;       // tck-to-clk synchronizer and register clock gate
 
   // REGISTERS
   localparam logic [11:0] ADDRESS_ID = 12'h000;
@@ -70,12 +70,12 @@ module cpr_tb;
   localparam int BIST_LINE = 600;
 
   // The registers run changes the format while lines 600 to 700 are played.
-  // Words before line 536 are checked against cpr_registers, words from line
-  // 764 on against cpr_registers_new, and the words between for their timing
+  // Words before line 530 are checked against cpr_registers, words from line
+  // 770 on against cpr_registers_new, and the words between for their timing
   // only.
   localparam int FORMAT_CHANGE_FIRST_LINE = 600;
   localparam int FORMAT_CHANGE_LAST_LINE = 700;
-  localparam int FORMAT_CHANGE_SETTLING = 64;
+  localparam int FORMAT_CHANGE_SETTLING = 70;
   localparam int BLOCK_WRITE_LINE = 610;
   localparam int FORMAT_WRITE_LINE = 650;
   localparam int STEP_NOMINAL = 1966;                // 0.03 cycles a symbol of the registers case

@@ -6,7 +6,7 @@ module cpr_tributary_tb;
   // LATENCY
   // Figures of the specification in clk cycles, still provisional. Every
   // latency that the bench relies on is kept in this block.
-  localparam int OUTPUT_LATENCY_BASE = 65;           // out = in + 65 + W
+  localparam int OUTPUT_LATENCY_BASE = 77;           // out = in + 77 + W
   localparam int FREQ_LATENCY = 10;                  // freq_* = in + 10
   localparam int BROADCAST_LATENCY = 1;              // ramp and step follow their word
   localparam int BIST_CYCLES_MIN = 640;              // March C- on a 64-word macro, one operation a cycle

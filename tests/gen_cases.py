@@ -25,11 +25,11 @@ CHANGE_LAST_LINE = 700
 
 # A word reaches the slicer STAGE1_DELAY to STAGE1_DELAY + ML_LATENCY cycles
 # after it enters, and shares its stage-2 phase with up to W - 1 later cycles.
-# A format that lands at line 600 can therefore reach words from line 542 on.
+# A format that lands at line 600 can therefore reach words from line 530 on.
 # The model applies a change from the word of its line, so that landing is a
-# change at line 549. The FIR span does not enter, because the format never
+# change at line 537. The FIR span does not enter, because the format never
 # reaches stage 1.
-CHANGE_SETTLING = 64
+CHANGE_SETTLING = 70
 EARLIEST_CHANGE = CHANGE_FIRST_LINE - model.STAGE1_DELAY - model.ML_LATENCY
 CHANGED = replace(DEFAULT, format=0)
 QAM16_CHANNEL = Channel(qam64=False, frequency_offset=0.03, linewidth_ts=1e-5, snr_db=20.0)
