@@ -80,9 +80,9 @@ its last line or ``BENCH FAIL`` with the first mismatch, and has a watchdog.
      - both resets together after W was changed; the default W is in force
        afterwards (R3, review case on joint reset)
    * - ``test=registers``
-     - every register, byte strobes, SLVERR, read and write of one register
-       in one cycle, configuration changed in mid-traffic and W written in
-       mid-traffic (R9)
+     - every register, byte strobes, SLVERR, responses held while the
+       request lines move, read and write of one register in one cycle,
+       configuration changed in mid-traffic and W written in mid-traffic (R9)
    * - ``test=tap``
      - ``trst_n`` with TCK stopped, IDCODE, BYPASS, TEST_MODE, ``trst_n``
        alone in mid-traffic (R2)
@@ -205,7 +205,7 @@ asserts the reset (or starts BIST) in the cycle in which it drives the line
 given below, and the words it sees leave before that must be a prefix of the
 segment's expected list. The next segment starts from a freshly reset model,
 once the design accepts words again (after ``BIST_STATUS`` reads done for
-BIST), and is checked in full unless it is itself split. A word leaves 65 + W
+BIST), and is checked in full unless it is itself split. A word leaves 77 + W
 cycles after it enters, later than the 17 lines that its stage-1 phase reads
 ahead, so no word seen before the split depends on a line that the split cut
 off.
@@ -214,18 +214,18 @@ off.
 changes the format from 64-QAM to 16-QAM with its writes between lines 600
 and 700, by writing ``CONTROL`` 0xE00, which keeps a at 14. It also writes
 W, which must have no effect. Output word k is compared with
-``cpr_registers.expect`` for k below 536 and with ``cpr_registers_new.expect``
-from k = 764 on. Between them only the count is checked.
+``cpr_registers.expect`` for k below 530 and with ``cpr_registers_new.expect``
+from k = 770 on. Between them only the count is checked.
 
 The format reaches only the slicer, which keeps no state beyond one block, so
 the output settles exactly on the new run from the first block that is
 sliced wholly after the change. The 33-cycle span of the FIR does not enter.
-A word reaches the slicer 37 to 51 cycles after it enters (``STAGE1_DELAY``
+A word reaches the slicer 43 to 63 cycles after it enters (``STAGE1_DELAY``
 and ``STAGE1_DELAY + ML_LATENCY``) and shares its stage-2 phase with up to
 W - 1 = 7 later cycles, so a format that lands at line 600 or later can reach
-words from line 542 on. Words from line 700 on are sliced after the last
+words from line 530 on. Words from line 700 on are sliced after the last
 write has landed. ``tests/gen_cases.py`` checks both limits against the model
-with the change placed at lines 549, 600 and 700.
+with the change placed at lines 537, 600 and 700.
 
 We change only the format in mid-traffic. The taps, the exponents, the hold
 bit and a feed the unwrap reference, the average or the ramp, which carry
@@ -366,3 +366,182 @@ tributaries with the configuration given, of which the case keeps tributary
 The gaps cases run at a = 4, so that the average follows the window within a
 few dozen words and a word that is not accepted visibly leaves it alone. The
 extremes cases take the two ends of the field.
+
+Scan chains
+-----------
+
+The chains are stitched after detailed placement by
+``flow/scripts/scan_stitch.tcl``. It cuts the scan flops into eight vertical
+slices of equal count and gives them to the chains in the order of their pins
+along the south edge. Each chain climbs one half of its slice and comes down
+the other, so both of its ends lie near the south edge, and its longest hops
+are then shortened by reversing stretches of the chain. The script stops the
+flow on a hop over 40 um, a spread of lengths over 2% or a chain end on the
+first stage of a synchronizer. It writes ``scan_chains.rpt`` into the flow's
+reports, with the length, longest hop, port hops, inversion parity and end
+flops of every chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - what it checks
+     - seen to fail on
+   * - ``scripts/check_scan.py``
+     - eight chains, each traced through buffers and inverters from
+       ``scan_in[i]`` to ``scan_out[i]``; every scan flop on exactly one
+       chain; the longest chain at most 2% longer than the shortest; no hop
+       over 40 um, measured from ``QN`` to the next ``SI`` pin to pin
+       (Manhattan), except a hop at a lockup latch; no chain end on a
+       synchronizer's first stage (``metastable``)
+     - ``tests/test_check_scan.py``, on databases written by
+       ``tests/make_scan_case.py``: a trial stitch of the global placement
+       passes, and it fails with one ``SI`` of chain 3 cut, with 5% of one
+       chain moved to the end of another, and with a chain end named as a
+       synchronizer stage
+   * - ``scripts/scan_flush.py``
+     - the netlist written from the database, simulated with Icarus on the
+       kit's cell models and the macro model (``tb/cpr_tributary_scan_tb.sv``);
+       every chain shifts its own sequence (0011, then a 16-bit LFSR) for
+       L + 257 cycles, and every bit seen on ``scan_out`` after the first L
+       cycles must have the delay and inversion given in the specification,
+       with L and the parity from the chain report; it prints
+       ``SCAN FLUSH PASS`` or ``SCAN FLUSH FAIL``
+     - ``--break-chain N``, which moves ``SI`` of the second flop of chain N
+       onto ``scan_in[N]``, so the chain is one flop short
+
+The kit's cell models are RVT only, so the simulation netlist names every LVT
+and SLVT cell by its RVT twin, which has the same function. Capture is not
+simulated.
+
+Own physical and timing checks
+------------------------------
+
+The sign-off command judges each level on its own. The scripts below cover
+the targets that it does not measure, on the files that the flow leaves in
+``build/<level>/`` (``6_final.odb``, ``6_final.v``, ``6_final.spef``) and
+on the sign-off reports in ``build/signoff/<level>/``. Each prints one line
+per item, ``PASS`` or ``FAIL`` with the measured figure and the limit, and
+exits with 1 on a miss. A missing file, an unread report, a crash or a
+time-out is a ``FAIL`` too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - what it checks
+     - limit
+     - seen to fail on
+   * - ``scripts/check_physical.py partition``
+     - utilization (cells, taps and macros over the core); core aspect;
+       share of SLVT cells; area of the hold repair's ``hold<N>`` buffers
+     - 56% within 3 points; 1.4 to 1.6; at most 32% of cells; under 8% of
+       cell area
+     - the placed partition with every second RVT cell made SLVT, a quarter
+       of the RVT cells renamed as hold buffers and the core halved in height
+   * - ``scripts/check_physical.py top``
+     - channel between each pair of neighbouring partitions, which must stand
+       in one column; SLVT share and hold buffers of the top's own cells
+     - at most 10 um; as above
+     - a small database with a 10.8 um channel
+   * - ``scripts/check_clock_arrival.py flat``
+     - at SS and FF, with both levels' final netlists and parasitics: the mean
+       clock arrival at each partition's flip-flops, and the arrival at every
+       flip-flop behind its symbol and top-link pins, against the mean
+       arrival at the top's own flip-flops
+     - 20 ps on the means and the symbol pins, 190 ps on the top link, the
+       allowances of the partition port budgets (Timing constraints)
+     - a small two-partition hierarchy whose partition clock passes four
+       buffers
+   * - ``scripts/check_clock_arrival.py partition``
+     - the same on one partition database, against the partition's own mean
+       arrival (parasitics from the SPEF, or estimated from placement)
+     - as above
+     - the placed partition, which has no clock tree
+   * - ``scripts/check_ir_sum.py``
+     - sum of the two levels' static drop on their worst rail, from the
+       ``ir_drop_pct`` of each sign-off report
+     - 2.4% of the supply at the measured power (3% at 1.25 times)
+     - a top report at 2.12% with a partition at 0.35%, and a report
+       without an ``ir`` check
+   * - ``scripts/check_reset_sim.py``
+     - four-state reset simulation (Icarus) of the final netlists, described
+       below
+     - no control output unknown, no handshake output active
+     - the partition netlist with ``rst_n`` cut from its loads, and the top
+       netlist with ``trst_n`` cut
+   * - ``scripts/check_flat_timing.py``
+     - one OpenSTA run for every mode at SS and at FF, reading the top's
+       and the partition's final netlists, linking the top, and reading each
+       partition's SPEF under its instance; worst setup and hold slack, and
+       every driver annotated
+     - slack at least 0 ps; no driver without parasitics
+     - a small hierarchy with a 30 ps clock, and with the partition SPEF
+       replaced by the top's
+
+Every failing case above is a test in ``tests/test_check_<name>.py``. The
+small hierarchy, its SPEF and SDC, the sign-off report stand-ins and an idle
+stand-in of the partition for a fast top simulation are in
+``tests/cases/checks/``, with ``make_physical_case.py``, which writes the
+databases of the physical tests.
+
+The SLVT share and the hold buffer area are judged at each level. The block's
+own figure is an average of the two levels weighted by cell count or area,
+so it meets the limit when both levels do. The IR sum takes each level's
+worst rail, because a report gives only that figure, so it can overstate the
+drop of one rail but never understate it.
+
+Reset simulation
+~~~~~~~~~~~~~~~~
+
+The netlist is simulated with the kit's four-state cell models (RVT, as for
+the scan flush) and the macro models, with every flop and memory word
+unknown at time 0. Every input is known and idle, so an unknown output comes
+from logic that its reset does not reach. Outputs are sampled once a cycle
+from cycle 16 on, after the reset synchronizers have filled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sequence
+     - outputs judged
+   * - partition (``tb/cpr_tributary_reset_tb.sv``)
+     - ``rst_n`` low for 64 cycles, then 400 idle cycles, past both delay
+       lines and the ML stage at any W
+     - ``out_valid``, ``freq_valid``, ``bist_done``, ``bist_fail`` known
+       and 0
+   * - top (``tb/cpr_reset_tb.sv``)
+     - ``trst_n``, ``rst_n`` and ``reg_rst_n`` low from time 0 with TCK
+       parked low; ``trst_n`` released at cycle 32 and both block resets at
+       64, TCK still parked; 400 idle cycles; then 12 TCK cycles with TMS
+       high
+     - ``out_valid``, the AXI4-Lite ready and valid outputs and ``tdo``
+       known and 0; ``axil_bresp``, ``axil_rresp`` and ``reg_clk_out`` known;
+       ``reg_clk_out`` low under both resets and rising on every other
+       ``clk`` edge from 16 cycles after their release
+
+``test_mode`` is no port of the top. Unknown or left at 1 during
+``trst_n``, it would make ``reg_clk_out`` unknown or let every ``clk`` pulse
+through, so the rate item covers it.
+
+Running the checks
+~~~~~~~~~~~~~~~~~~
+
+From the project root, once both levels are finished and signed off::
+
+    openroad -no_init -no_splash -exit -python scripts/check_physical.py partition --odb build/cpr_tributary/6_final.odb
+    openroad -no_init -no_splash -exit -python scripts/check_physical.py top --odb build/cpr/6_final.odb
+    python3 scripts/check_clock_arrival.py flat --work build/checks/clock_arrival
+    python3 scripts/check_ir_sum.py
+    python3 scripts/check_reset_sim.py partition --work build/checks/reset_cpr_tributary
+    python3 scripts/check_reset_sim.py top --work build/checks/reset_cpr
+    python3 scripts/check_flat_timing.py --work build/checks/flat_timing
+
+``check_clock_arrival.py partition --odb build/cpr_tributary/4_cts.odb``
+judges the partition's tree before routing, and ``check_reset_sim.py`` takes
+``--odb`` to simulate a netlist written from any database. The flat timing
+takes eight runs of one thread, two at a time by default (``--jobs``).
+The tests run with ``python3 -m pytest -q tests/test_check_*.py``. The top's
+reset test reads the synthesized top netlist (``build/cpr/1_synth.v``), or
+the netlist that ``CPR_TOP_NETLIST`` names.

@@ -1,0 +1,131 @@
+import argparse
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+import openroad
+
+ROOT = Path(__file__).resolve().parent.parent
+CHAINS = 8
+CHAIN_LINE = re.compile(r"^(\d+)\s+(\d+)\s+[\d.]+\s+[\d.]+\s+[\d.]+\s+(odd|even)\s")
+
+
+def fail(message):
+    print(f"SCAN FLUSH FAIL {message}")
+    sys.exit(1)
+
+
+def read_chain_report(path):
+    chains = {}
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        fail(f"cannot read the chain report ({error})")
+    for line in lines:
+        match = CHAIN_LINE.match(line)
+        if match:
+            chains[int(match.group(1))] = (int(match.group(2)), 1 if match.group(3) == "odd" else 0)
+    if sorted(chains) != list(range(CHAINS)):
+        fail(f"the chain report lists chains {sorted(chains)}, wanted 0 to {CHAINS - 1}")
+    return chains
+
+
+def scan_input_load(net, depth=0):
+    """Return the one SI pin that a net reaches, directly or through buffers."""
+    loads = []
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        if iterm.getMTerm().getName() == "SI":
+            loads.append(iterm)
+        elif iterm.getInst().getMaster().getName().startswith("BUF") and depth < 32:
+            for output in iterm.getInst().getITerms():
+                if output.isOutputSignal() and output.getNet() is not None:
+                    found = scan_input_load(output.getNet(), depth + 1)
+                    if found is not None:
+                        loads.append(found)
+    return loads[0] if len(loads) == 1 else None
+
+
+def break_chain(block, chain):
+    """Take the second flop of a chain off the first one, so the chain is one flop short."""
+    scan_in = block.findBTerm(f"scan_in[{chain}]")
+    first = scan_input_load(scan_in.getNet()) if scan_in is not None else None
+    second = scan_input_load(first.getInst().findITerm("QN").getNet()) if first is not None else None
+    if second is None:
+        fail(f"chain {chain} cannot be followed to its second flop, so it cannot be broken")
+    second.disconnect()
+    second.connect(scan_in.getNet())
+    print(f"NOTE broken chain {chain}: {second.getInst().getName()}/SI moved from"
+          f" {first.getInst().getName()}/QN to scan_in[{chain}]")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Flush every scan chain of the stitched partition netlist.")
+    parser.add_argument("--odb", required=True)
+    parser.add_argument("--report", required=True, help="chain report written by scan_stitch.tcl")
+    parser.add_argument("--work", required=True, help="folder for the netlist, the simulation and its log")
+    parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                           "platforms", "asap7"))
+    parser.add_argument("--break-chain", type=int, help="rewire one SI net of this chain, to see the flush fail")
+    parser.add_argument("--timeout", type=int, default=3600)
+    arguments = parser.parse_args()
+
+    work = Path(arguments.work)
+    work.mkdir(parents=True, exist_ok=True)
+    chains = read_chain_report(arguments.report)
+    models = sorted((Path(arguments.platform) / "verilog" / "stdcell").glob("asap7sc7p5t_*_RVT_TT_*.v"))
+    models.append(Path(arguments.platform) / "verilog" / "stdcell" / "empty.v")
+    if len(models) < 6 or not all(model.is_file() for model in models):
+        fail(f"cell models missing under {arguments.platform}")
+
+    # NETLIST
+    tech = openroad.Tech()
+    design = openroad.Design(tech)
+    design.readDb(arguments.odb)
+    block = design.getBlock()
+    if arguments.break_chain is not None:
+        break_chain(block, arguments.break_chain)
+    netlist = work / "cpr_tributary_scan.v"
+    design.evalTclString(f"write_verilog {netlist}")
+
+    # The kit has cell models in RVT only. The function does not depend on
+    # the Vt, so the simulation netlist names every cell by its RVT twin.
+    simulated = work / "cpr_tributary_scan_sim.v"
+    text = netlist.read_text()
+    simulated.write_text(re.sub(r"_ASAP7_75t_(L|SL)\b", "_ASAP7_75t_R", text))
+
+    # SIMULATION
+    program = work / "cpr_tributary_scan_tb.vvp"
+    compile_log = work / "compile.log"
+    command = ["iverilog", "-g2012", "-s", "cpr_tributary_scan_tb", "-o", str(program),
+               str(ROOT / "tb" / "cpr_tributary_scan_tb.sv"), str(simulated),
+               str(ROOT / "rtl" / "sim" / "fakeregfile_64x64.v")] + [str(model) for model in models]
+    result = subprocess.run(command, capture_output=True, text=True)
+    compile_log.write_text(result.stdout + result.stderr)
+    if result.returncode != 0:
+        fail(f"iverilog stopped with code {result.returncode}, see {compile_log}")
+
+    plusargs = []
+    for chain, (length, parity) in sorted(chains.items()):
+        plusargs += [f"+chain{chain}_length={length}", f"+chain{chain}_parity={parity}"]
+    simulation_log = work / "simulation.log"
+    try:
+        result = subprocess.run(["vvp", "-n", str(program)] + plusargs, capture_output=True, text=True,
+                                timeout=arguments.timeout)
+    except subprocess.TimeoutExpired:
+        fail(f"simulation ran past {arguments.timeout} s")
+    simulation_log.write_text(result.stdout + result.stderr)
+    for line in result.stdout.splitlines():
+        if line.startswith("SCAN FLUSH MISMATCH"):
+            print(line)
+    verdicts = [line for line in result.stdout.splitlines() if re.match(r"SCAN FLUSH (PASS|FAIL)", line)]
+    if not verdicts:
+        fail(f"no verdict from the simulation, see {simulation_log}")
+    print(verdicts[-1])
+    sys.exit(0 if verdicts[-1].startswith("SCAN FLUSH PASS") else 1)
+
+
+main()

@@ -1,0 +1,7 @@
+create_clock -name clk -period 941 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+set_input_delay -clock clk -max 380 [get_ports in_valid]
+set_input_delay -clock clk -min 60 [get_ports in_valid]
+set_output_delay -clock clk -max 425 [get_ports {out_valid freq_valid}]
+set_output_delay -clock clk -min 0 [get_ports {out_valid freq_valid}]

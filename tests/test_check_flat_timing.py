@@ -1,0 +1,46 @@
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CASE = ROOT / "tests" / "cases" / "checks" / "flat"
+
+
+def run_check(work, *options, partition_spef=CASE / "cpr_tributary.spef"):
+    command = [sys.executable, str(ROOT / "scripts" / "check_flat_timing.py"),
+               "--top-netlist", str(CASE / "cpr.v"), "--top-spef", str(CASE / "cpr.spef"),
+               "--partition-netlist", str(CASE / "cpr_tributary.v"), "--partition-spef", str(partition_spef),
+               "--constraints", str(CASE / "constraints"), "--work", str(work), *options]
+    return subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=600)
+
+
+def test_small_hierarchy_meets_timing(tmp_path):
+    result = run_check(tmp_path, "--modes", "func")
+
+    assert result.returncode == 0, result.stdout + result.stderr
+    for item in ["setup/func/slow", "hold/func/slow", "setup/func/fast", "hold/func/fast"]:
+        assert f"PASS {item}: worst slack" in result.stdout
+    assert "u_tributary0/" in result.stdout
+
+
+def test_broken_mode_fails(tmp_path):
+    result = run_check(tmp_path, "--modes", "func", "broken")
+
+    assert result.returncode == 1
+    assert "PASS setup/func/slow" in result.stdout
+    assert "FAIL setup/broken/slow: worst slack -" in result.stdout
+    assert "FAIL hold/broken/fast: worst slack -" in result.stdout
+
+
+def test_partition_without_parasitics_fails(tmp_path):
+    result = run_check(tmp_path, "--modes", "func", partition_spef=CASE / "cpr.spef")
+
+    assert result.returncode == 1
+    assert "FAIL parasitics.func/slow:" in result.stdout
+
+
+def test_missing_views_fail(tmp_path):
+    result = run_check(tmp_path, "--modes", "func", partition_spef=tmp_path / "6_final.spef")
+
+    assert result.returncode == 1
+    assert f"FAIL inputs: {tmp_path / '6_final.spef'} does not exist" in result.stdout
