@@ -4,3 +4,7 @@ run,level,commit,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_a
 2,cpr_tributary,06c29a5+,detailed placement,-349.5,-80.98,10.1,0,,11879,94584,56,one lane with the 33-cycle filter before the area changes of 55821c5; core sized for this netlist
 3,cpr_tributary,104e2ec,detailed placement,-197.6,-26.38,10.4,0,,11063,85283,55,RTL of 55821c5 (bounded widths, Booth-recoded FIR) on a core resized to 178.20 by 117.72 um
 4,cpr,104e2ec,floorplan,,,,,,2174,18048,,top's own logic at synthesis with the partitions as black boxes; four partitions in one column with 6.48 um channels on a 183.60 by 535.68 um die
+5,cpr_tributary,e087233+,floorplan,-113.4,-32.08,,,,10174,74511,,registered FIR digits and the multiplier operands of e087233 with Booth multipliers and carry-save trees in synthesis; stopped at the floorplan's repair because its paths showed ripple-carry adders
+6,cpr_tributary,e087233+,floorplan,-91.9,-38.18,,,,10407,76311,,FIR in three partial sums; ABC targets of 450 and 550 ps gave the same netlist because the flow's ABC script ignores the target
+7,cpr_tributary,e087233+,floorplan,-92.9,-20.45,,,,10306,75294,,FIR in five partial sums with the flow's five-round ABC script; stopped when run 8 showed no violation at the same stage
+8,cpr_tributary,e087233+,detailed placement,-38.2,-1.87,-12.3,0,,10304,70460,52,ABC in a single round; scan enable tree and chains stitched (9338 flops in 8 chains); old core of 178.20 by 117.72 um

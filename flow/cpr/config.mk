@@ -30,9 +30,8 @@ export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth_top.tcl
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export SYNTH_HDL_FRONTEND = slang
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -booth -arith_tree
 export ADDER_MAP_FILE :=
-export ABC_CLOCK_PERIOD_IN_PS = 941
 export SYNTH_MEMORY_MAX_BITS = 8192
 
 # FLOORPLAN

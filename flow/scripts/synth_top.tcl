@@ -1,3 +1,4 @@
+source $::env(FLOW_SCRIPTS)/abc_single_round.tcl
 source $::env(SCRIPTS_DIR)/synth.tcl
 
 # PARTITION INSTANCES

@@ -1,0 +1,2 @@
+source $::env(FLOW_SCRIPTS)/abc_single_round.tcl
+source $::env(SCRIPTS_DIR)/synth.tcl
