@@ -17,7 +17,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 
 .PHONY: $(foreach stage,synth floorplan place report-place,$(addprefix $(stage)-,$(LEVELS)))
-.PHONY: global-place-cpr_tributary abstract-cpr_tributary
+.PHONY: global-place-cpr_tributary
 
 # STAGES
 # Each stage leaves its result in build/<level>/ under the flow's own name.
@@ -43,25 +43,90 @@ global-place-cpr_tributary:
 $(addprefix report-place-,$(LEVELS)): report-place-%:
 	$(call orfs,$*,do-report-placed)
 
+# ROUTING STAGES
+# A stage runs again only when the database it starts from is newer than its
+# own result. The flow's do- steps are called, because its own targets would
+# check every stage back to the RTL.
+tributary = $(BUILD)/cpr_tributary
+tributary_results = $(call results,cpr_tributary)
+tributary_reports = $(BUILD)/cpr_tributary/reports/asap7/cpr_tributary/base
+
+.PHONY: cts-cpr_tributary route-cpr_tributary eco-cpr_tributary finish-cpr_tributary
+.PHONY: report-final-cpr_tributary views-cpr_tributary
+
+$(tributary)/3_place.odb:
+	$(MAKE) --no-print-directory place-cpr_tributary
+
+cts-cpr_tributary: $(tributary)/4_cts.odb
+
+$(tributary)/4_cts.odb: $(tributary)/3_place.odb flow/scripts/tributary_cts.tcl \
+  flow/scripts/tributary_cts_repair.tcl
+	$(call orfs,cpr_tributary,do-cts)
+	cp $(tributary_results)/4_cts.odb $@
+
+route-cpr_tributary: $(tributary)/5_route.odb
+
+$(tributary)/5_route.odb: $(tributary)/4_cts.odb flow/scripts/tributary_global_route.tcl
+	$(call orfs,cpr_tributary,do-5_1_grt do-5_2_route do-5_route.sdc)
+	cp $(tributary_results)/5_2_route.odb $@
+
+eco-cpr_tributary: $(tributary)/5_route_eco.odb
+
+$(tributary)/5_route_eco.odb: $(tributary)/5_route.odb flow/scripts/tributary_eco.tcl
+	$(call orfs,cpr_tributary,do-eco)
+	cp $(tributary_results)/5_route_eco.odb $@
+
+# The ECO's database is finished when there is one.
+finish_source = $(firstword $(wildcard $(tributary)/5_route_eco.odb) $(tributary)/5_route.odb)
+
+finish-cpr_tributary: $(tributary)/6_final.gds
+
+$(tributary)/6_final.gds: $(finish_source) flow/scripts/tributary_fill.tcl
+	$(call orfs,cpr_tributary,do-fill FILL_SOURCE=$(finish_source))
+	$(call orfs,cpr_tributary,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	cp $(foreach file,odb v spef sdc,$(tributary_results)/6_final.$(file)) $(tributary)/
+	cp $(tributary_results)/6_final.gds $@
+
+report-final-cpr_tributary: $(tributary)/6_final.gds
+	$(call orfs,cpr_tributary,do-report-routed)
+
+# HAND-OFF VIEWS
+# The netlist, SPEF and GDS are the finish stage's. Timing views come at
+# three corners, each in a session of its own, and the SDC of every mode is
+# written with the reference register it finds on the final layout.
+view_corners = slow typical fast
+view_modes = func shift capture bist
+
+views-cpr_tributary: $(tributary)/cpr_tributary_slow.lib
+
+$(tributary)/cpr_tributary_slow.lib: $(tributary)/6_final.gds flow/scripts/tributary_views.tcl \
+  flow/scripts/tributary_mode_sdc.tcl
+	for corner in $(view_corners); do $(call orfs,cpr_tributary,do-view VIEW_CORNER=$$corner) || exit 1; done
+	for mode in $(view_modes); do $(call orfs,cpr_tributary,do-mode-sdc VIEW_MODE=$$mode) || exit 1; done
+	cp $(tributary_results)/cpr_tributary.lef $(tributary)/
+	cp $(foreach corner,$(view_corners),$(tributary_results)/cpr_tributary_$(corner).lib) $(tributary)/
+	cp $(foreach mode,$(view_modes),$(tributary_results)/cpr_tributary_$(mode).sdc) $(tributary)/
+
 # PARTITION ABSTRACT
-# The LEF abstract and timing model are taken from the placed partition until
-# a routed one exists. The top's floorplan reads the abstract.
-abstract-cpr_tributary:
-	$(call orfs,cpr_tributary,do-generate_abstract ABSTRACT_SOURCE=3_place)
-	mkdir -p $(BUILD)/cpr_tributary/abstract
-	cp $(call results,cpr_tributary)/cpr_tributary.lef $(BUILD)/cpr_tributary/abstract/
-	cp $(call results,cpr_tributary)/cpr_tributary_typ.lib $(BUILD)/cpr_tributary/abstract/cpr_tributary.lib
+# The top reads the routed partition's abstract and timing views. The top's
+# floorplan needs only the outline and pins, but every later stage of the top
+# needs the routed clock latency, so no placed abstract is kept.
+.PHONY: abstract-cpr_tributary
 
-floorplan-cpr place-cpr: $(BUILD)/cpr_tributary/abstract/cpr_tributary.lef
+abstract-cpr_tributary: $(tributary)/abstract/cpr_tributary.lef
 
-$(BUILD)/cpr_tributary/abstract/cpr_tributary.lef:
-	$(MAKE) --no-print-directory place-cpr_tributary abstract-cpr_tributary
+$(tributary)/abstract/cpr_tributary.lef: $(tributary)/cpr_tributary_slow.lib
+	mkdir -p $(tributary)/abstract
+	cp $(tributary)/cpr_tributary.lef $(tributary)/abstract/
+	cp $(foreach corner,$(view_corners),$(tributary)/cpr_tributary_$(corner).lib) $(tributary)/abstract/
+
+floorplan-cpr place-cpr: $(tributary)/abstract/cpr_tributary.lef
 
 # CHECKS
-.PHONY: ci-flow check-placed check-floorplan test-check-floorplan
+.PHONY: ci-flow check-placed check-floorplan test-check-floorplan test-check-scan test-checks
 
 ci-flow: global-place-cpr_tributary
-	$(MAKE) --no-print-directory -k check-placed check-floorplan test-check-floorplan
+	$(MAKE) --no-print-directory -k check-placed check-floorplan test-check-floorplan test-check-scan
 
 check-placed:
 	$(call orfs,cpr_tributary,do-check-placed CHECK_STAGE=3_3_place_gp)
@@ -71,19 +136,81 @@ check-floorplan:
 	  --config flow/cpr_tributary/config.mk --odb $(BUILD)/cpr_tributary/3_3_place_gp.odb
 
 test-check-floorplan:
-	$(PYTHON) -m pytest -q tests/test_check_floorplan.py
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_check_floorplan.py
+
+test-check-scan:
+	SCAN_CASE_ODB=$(BUILD)/cpr_tributary/3_3_place_gp.odb \
+	  $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_check_scan.py
+
+# The own checks' tests use the partition's global placement and the top's
+# synthesis, which CI builds, as their good inputs.
+test-checks:
+	CPR_PLACED_ODB=$(BUILD)/cpr_tributary/3_3_place_gp.odb CPR_TOP_NETLIST=$(BUILD)/cpr/1_synth.v \
+	  $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_check_physical.py tests/test_check_ir_sum.py \
+	  tests/test_check_reset_sim.py tests/test_check_flat_timing.py tests/test_check_clock_arrival.py
+
+# OWN SIGN-OFF CHECKS
+# These cover what the sign-off command does not measure. Each reads the
+# final database or netlist of its level.
+.PHONY: check-scan-cpr_tributary scan-flush-cpr_tributary scan-flush-broken-cpr_tributary
+.PHONY: check-physical-cpr_tributary check-clock-arrival-cpr_tributary check-reset-sim-cpr_tributary
+.PHONY: check-physical-cpr check-clock-arrival check-reset-sim-cpr check-flat-timing check-ir-sum own-checks-cpr_tributary
+
+check-scan-cpr_tributary:
+	$(OPENROAD) -no_init -no_splash -exit -python scripts/check_scan.py --odb $(tributary)/6_final.odb
+
+scan-flush-cpr_tributary:
+	$(OPENROAD) -no_init -no_splash -exit -python scripts/scan_flush.py --odb $(tributary)/6_final.odb \
+	  --report $(tributary_reports)/scan_chains.rpt --work $(BUILD)/checks/scan_flush
+
+# The same flush with one chain cut must fail.
+scan-flush-broken-cpr_tributary:
+	! $(OPENROAD) -no_init -no_splash -exit -python scripts/scan_flush.py --odb $(tributary)/6_final.odb \
+	  --report $(tributary_reports)/scan_chains.rpt --work $(BUILD)/checks/scan_flush_broken --break-chain 5
+
+check-physical-cpr_tributary:
+	$(OPENROAD) -no_init -no_splash -exit -python scripts/check_physical.py partition --odb $(tributary)/6_final.odb
+
+check-clock-arrival-cpr_tributary:
+	$(PYTHON) scripts/check_clock_arrival.py partition --odb $(tributary)/6_final.odb \
+	  --spef $(tributary)/6_final.spef --work $(BUILD)/checks/clock_arrival_cpr_tributary
+
+check-reset-sim-cpr_tributary:
+	$(PYTHON) scripts/check_reset_sim.py partition --netlist $(tributary)/6_final.v \
+	  --work $(BUILD)/checks/reset_cpr_tributary
+
+own-checks-cpr_tributary:
+	$(MAKE) --no-print-directory -k check-scan-cpr_tributary scan-flush-cpr_tributary \
+	  scan-flush-broken-cpr_tributary check-physical-cpr_tributary check-clock-arrival-cpr_tributary \
+	  check-reset-sim-cpr_tributary
+
+check-physical-cpr:
+	$(OPENROAD) -no_init -no_splash -exit -python scripts/check_physical.py top --odb $(BUILD)/cpr/6_final.odb
+
+check-clock-arrival:
+	$(PYTHON) scripts/check_clock_arrival.py flat --work $(BUILD)/checks/clock_arrival
+
+check-reset-sim-cpr:
+	$(PYTHON) scripts/check_reset_sim.py top --work $(BUILD)/checks/reset_cpr
+
+check-flat-timing:
+	$(PYTHON) scripts/check_flat_timing.py --work $(BUILD)/checks/flat_timing
+
+check-ir-sum:
+	$(PYTHON) scripts/check_ir_sum.py
 
 # CONTINUOUS INTEGRATION
 # make ci is the project's test command. It runs the model's tests, checks
 # that the committed cases equal their generator's output, runs the sign-off
 # tool's function checks on both levels, takes the partition through global
-# placement and runs the early constraint checks of both levels.
+# placement with the floorplan and scan checks, runs the early constraint
+# checks of both levels and the tests of the own sign-off checks.
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 
 .PHONY: ci ci-model ci-cases ci-function ci-early
 
-ci: ci-model ci-cases ci-function ci-flow ci-early
+ci: ci-model ci-cases ci-function ci-flow ci-early test-checks
 
 ci-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_tables.py

@@ -16,3 +16,30 @@ do-report-placed:
 	mkdir -p $(REPORTS_DIR)
 	set -o pipefail; QT_QPA_PLATFORM=offscreen $(OPENROAD_CMD) -no_splash \
 	  $(FLOW_SCRIPTS)/report_placed.tcl 2>&1 | tee $(LOG_DIR)/report_placed.log
+
+# ROUTING STAGES
+.PHONY: do-eco do-fill do-report-routed do-view do-mode-sdc
+
+do-eco:
+	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	$(TIME_CMD) $(OPENROAD_CMD) -no_splash $(FLOW_SCRIPTS)/tributary_eco.tcl 2>&1 \
+	  | tee $(LOG_DIR)/5_4_eco.log
+
+do-fill:
+	mkdir -p $(LOG_DIR)
+	$(TIME_CMD) $(OPENROAD_CMD) -no_splash $(FLOW_SCRIPTS)/tributary_fill.tcl 2>&1 \
+	  | tee $(LOG_DIR)/5_3_fillcell.log
+
+do-report-routed:
+	mkdir -p $(REPORTS_DIR)
+	QT_QPA_PLATFORM=offscreen $(OPENROAD_CMD) -no_splash $(FLOW_SCRIPTS)/report_routed.tcl 2>&1 \
+	  | tee $(LOG_DIR)/report_routed.log
+
+# HAND-OFF VIEWS
+do-view:
+	$(TIME_CMD) $(OPENROAD_CMD) -no_splash $(FLOW_SCRIPTS)/tributary_views.tcl 2>&1 \
+	  | tee $(LOG_DIR)/7_view_$(VIEW_CORNER).log
+
+do-mode-sdc:
+	$(OPENROAD_CMD) -no_splash $(FLOW_SCRIPTS)/tributary_mode_sdc.tcl 2>&1 \
+	  | tee $(LOG_DIR)/7_sdc_$(VIEW_MODE).log

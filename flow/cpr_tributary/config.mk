@@ -21,24 +21,27 @@ export GDS_ALLOW_EMPTY = fake.*
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export SYNTH_HDL_FRONTEND = slang
-export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE :=
-export ABC_CLOCK_PERIOD_IN_PS = 941
+
+# Multipliers are Booth-recoded and multi-operand sums become carry-save
+# trees before ABC, which then maps in a single round (abc_single_round.tcl).
+export SYNTH_ARGS = -noabc -booth -arith_tree
+export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth_partition.tcl
 
 # Pipeline arrays are collected as memories before they map to flops. The
 # largest, a 16 by 288 bit FIR history, is over the stock 4,096 bit guard.
 export SYNTH_MEMORY_MAX_BITS = 8192
 
 # FLOORPLAN
-# Outline for 56% at placement. Synthesis gives 9,479 um2 of cells and the
-# scan swap adds 605 um2 (8,304 flops). Placement has grown that by 10.5%,
-# to about 11,144 um2, which with 67 um2 of taps and 468 um2 of macros needs
-# 20,860 um2 of core. At 3:2 the core is 178.20 um (3,300 sites) by
-# 117.72 um (436 rows), 55.7% when placed. The die adds 0.54 um on every
+# Outline for 56% at placement. Synthesis gives 9,677 um2 of cells, and the
+# scan swap, the scan enable tree and repair take that to 10,304 um2 when
+# placed (run 7), which with 67 um2 of taps and 468 um2 of macros needs
+# 19,355 um2 of core. At 3:2 the core is 169.56 um (3,140 sites) by
+# 113.40 um (420 rows), 56.4% when placed. The die adds 0.54 um on every
 # side, so it is a whole number of 2.16 um steps, the grid shared by rows,
 # sites and M1 to M5 tracks on which the top places it.
-export DIE_AREA = 0 0 179.28 118.80
-export CORE_AREA = 0.54 0.54 178.74 118.26
+export DIE_AREA = 0 0 170.64 114.48
+export CORE_AREA = 0.54 0.54 170.10 113.94
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 
 # MACROS
@@ -59,10 +62,62 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.64
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
-export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
+
+# The scan enable tree is built after the resizer's own repair, and the
+# chains are stitched on the legal placement.
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/scan_enable_tree.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # ROUTING LAYERS
 # M7 and above belong to the top.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# CORNERS
+# Synthesis maps at SS alone. Every later stage times SS and FF together, the
+# sign-off corners, so that hold is repaired where it is shortest. The
+# delay-line view is typical only and serves both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# CLOCK TREE
+# LVT buffers, the flops' own Vt, so the tree adds no SLVT cells. The tree
+# builder takes no skew target, so skew and latency are read from the report
+# at the end of the stage.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 25
+export CTS_BUF_DISTANCE = 60
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/tributary_cts.tcl
+
+# Timing repair after the tree runs in the hook, after the SDC is read again
+# with the port budgets counted from the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/tributary_cts_repair.tcl
+export CONSTRAINTS_SDC = $(SDC_FILE)
+
+# TIMING REPAIR
+# Hold is repaired to 10 ps, because hold inside a block timed flat with the
+# top reads a few picoseconds worse than in the block alone.
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/tributary_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
+
+# The technology LEF has no antenna rules, so there is nothing to repair.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# FILL
+# Filler only. Static drop gains nothing from decap, and decap placed after
+# routing can break spacing to the wires.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
+# HAND-OFF VIEWS
+# Timing views are written from a test-mode SDC (Timing constraints, section
+# Drivers, loads and slew).
+export VIEW_SDC = $(PROJECT_ROOT)/constraints/cpr_tributary/shift.sdc

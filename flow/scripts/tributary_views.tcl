@@ -1,0 +1,26 @@
+# TIMING VIEW
+# Each corner is written in a session of its own. With several corners
+# loaded, every view would take the slow corner's clock-to-output.
+source $::env(PLATFORM_TCL)
+set corner $::env(VIEW_CORNER)
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $library
+}
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# The view is read from a test-mode SDC with timing_view set, which keeps
+# the driver off clk and leaves test_mode and scan_en free, so one view
+# holds the arcs of every mode. The SDC's derates stay in, so the view's
+# setup and hold arcs carry the partition's own margin.
+set timing_view 1
+set ::clock_tree_built 1
+source $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
+  $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+
+# ABSTRACT
+if { $corner == "slow" } {
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+}
