@@ -86,7 +86,8 @@
       "+test=reset_joint",
       "+test=registers",
       "+test=tap",
-      "+test=bist"
+      "+test=bist",
+      "+test=bist_fault +memory_fault"
     ],
     "timescale": "1ns/1ps"
   },

@@ -90,15 +90,50 @@ its last line or ``BENCH FAIL`` with the first mismatch, and has a watchdog.
      - BIST from the TAP and from AXI4-Lite, started in mid-traffic; all ten
        pass bits read both ways; ``out_valid`` low throughout; traffic
        resumes bit-exact (R10, review case on BIST release)
+   * - ``test=bist_fault``
+     - with ``+memory_fault``, which makes every macro model read bit 0 of
+       word 5 stuck at 1; BIST from AXI4-Lite and then from the TAP, with no
+       traffic; done and all ten fail bits read both ways after each run
 
 The partition bench has the same structure with ``workload``, ``qam16``,
-``gaps``, ``extremes_low``, ``extremes_high``, ``reset`` and ``bist``, and
-one more run, ``bist_fault``, in which the macro models read bit 0 of word 5
-stuck at 1 (plusarg ``+memory_fault``) and both fail bits must be set.
+``gaps``, ``extremes_low``, ``extremes_high``, ``reset``, ``bist`` and
+``bist_fault``, in which both fail bits must be set.
 
 Review findings that a lane count other than the built one decides (R1 at
 lane counts 1 and 3) are covered by the model's own tests
 (``tests/test_model.py``), which run the model at every lane count.
+
+Mutants
+-------
+
+The sign-off draws mutants from the RTL and counts one as caught when a run
+fails or hangs. The fault runs catch the engine mutants that read too little,
+because a macro whose engine misses the faulty word reports no fail. With the
+macro models, the mutants below change no output under any stimulus, so no
+bench can catch them:
+
+* ``descending`` stuck at 1 (``rtl/cpr_march_engine.sv``, line 53) walks
+  every element downwards, which the macro model cannot tell from the upward
+  order, because each element still reads and writes every word once and the
+  model's only fault is a read stuck at 1.
+* The write enable held high in every read cycle
+  (``rtl/cpr_march_engine.sv``, line 57) writes the value that the word
+  takes in the next cycle, or already holds in the final read-only element,
+  and the read on the same edge returns the old word.
+* ``second_operation`` stuck at 0 in the read enable
+  (``rtl/cpr_march_engine.sv``, line 58) adds a read in the write cycle,
+  which returns the old word, the value that the pair has just read and
+  checked.
+* Bit 0 of ``write_row`` stuck at 1 in the clock-gate enable of an odd row
+  (``rtl/cpr_phase_buffer.sv``, line 52) also writes the row one cycle early
+  with the phase of the row below, and it is rewritten before any read,
+  since rows are read at a distance of at least ``ML_LATENCY`` (20), except
+  after a reset, when the stage-2 fill counter rejects the word that is read.
+* The lost reset of a ``marker_pipe`` stage (``rtl/cpr_ml_stage.sv``, line
+  36) lets a stale marker out within 21 cycles of the release, while the
+  first marker after a reset reaches the ML stage at least 48 cycles after
+  it, and that marker restarts the block sum and loads the block phase of
+  the block before the first word, which no word uses.
 
 Model performance
 -----------------

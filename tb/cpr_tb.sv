@@ -594,14 +594,19 @@ module cpr_tb;
       fail("reg_clk_out runs while rst_n and reg_rst_n are both asserted");
   endtask
 
+  // trst_n is raised for a moment before it is asserted, because the TAP
+  // takes its reset on the falling edge and a simulator may start the
+  // bench's variables low.
   task automatic power_up();
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
-    trst_n = 1'b0;
+    trst_n = 1'b1;
     in_valid = 1'b0;
     in_data = '0;
     scan_en = 1'b0;
     scan_in = '0;
+    #(1ps);
+    trst_n = 1'b0;
     repeat (RESET_SYNC_CYCLES)
       @(posedge clk);
     output_checking = 1'b1;
@@ -754,6 +759,8 @@ module cpr_tb;
         load_part("cpr_bist_b", 1);
         load_part("cpr_bist_c", 2);
       end
+      "bist_fault":
+        load_part("cpr_bist_a", 0);                  // not played, sizes the watchdog
       default:
         load_part({"cpr_", test}, 0);
     endcase
@@ -800,6 +807,8 @@ module cpr_tb;
       limit += 20000;
     if (test == "bist")
       limit += 16000;
+    if (test == "bist_fault")
+      limit += 8000;
     if (test == "registers")
       limit += 3000;
     wait (cycle >= limit);
@@ -1095,9 +1104,12 @@ module cpr_tb;
   // run lasts at least BIST_CYCLES_MIN from the earliest moment it can have
   // started and at most BIST_CYCLES_MAX from the latest.
   bit bist_busy_seen;
+  logic [9:0] fail_expected;                         // all ten macros with +memory_fault
 
-  initial
+  initial begin
     bist_busy_seen = 1'b0;
+    fail_expected = $test$plusargs("memory_fault") ? 10'h3FF : 10'h000;
+  end
 
   task automatic wait_bist_done(input int earliest, input int latest, input string how);
     logic [31:0] status;
@@ -1116,16 +1128,18 @@ module cpr_tb;
       fail($sformatf("BIST started from %s never read busy", how));
     if (cycle - earliest < BIST_CYCLES_MIN)
       fail($sformatf("BIST started from %s done within %0d cycles", how, cycle - earliest));
-    if (status !== 32'h0000_0002)
-      fail($sformatf("BIST_STATUS 0x%08h after the run started from %s", status, how));
+    if (status !== {14'h0, fail_expected, 8'h02})
+      fail($sformatf("BIST_STATUS 0x%08h after the run started from %s, expected 0x%08h", status, how,
+                     {14'h0, fail_expected, 8'h02}));
     bist_busy_seen = 1'b1;
   endtask
 
   task automatic check_bist_status_by_tap(input string how);
     logic [11:0] status;
     tap_bist_status(status);
-    if (status !== 12'b0000_0000_0010)
-      fail($sformatf("TAP BIST_STATUS 0x%03h after the run started from %s", status, how));
+    if (status !== {fail_expected, 2'b10})
+      fail($sformatf("TAP BIST_STATUS 0x%03h after the run started from %s, expected 0x%03h", status, how,
+                     {fail_expected, 2'b10}));
   endtask
 
   // Junk words sent while the run is surely in progress must all be refused.
@@ -1211,6 +1225,38 @@ module cpr_tb;
     drain();
   endtask
 
+  // BIST WITH A MEMORY FAULT
+  // Every macro model reads bit 0 of word 5 stuck at 1, so both runs must
+  // end with all ten fail bits set. The delay lines would carry the fault
+  // into the data, so no traffic is played.
+  task automatic run_bist_fault();
+    logic [63:0] data_out;
+    int earliest;
+    int latest;
+
+    if (fail_expected != 10'h3FF)
+      fail("bist_fault needs +memory_fault");
+
+    // FROM AXI4-LITE
+    accept_from = 32'h7fff_ffff;
+    earliest = cycle;
+    register_write(ADDRESS_BIST_CONTROL, 32'h1);
+    latest = cycle;
+    fork
+      wait_bist_done(earliest, latest, "AXI4-Lite");
+      refused_during_bist(earliest);
+    join
+    check_bist_status_by_tap("AXI4-Lite");
+
+    // FROM THE TAP
+    tap_instruction(INSTRUCTION_BIST_CONTROL);
+    tap_data(1, 64'h1, data_out);
+    latest = cycle;
+    earliest = cycle - int'(UPDATE_DR_RETURN_NS / period_ns) - 1;
+    wait_bist_done(earliest, latest, "TAP");
+    check_bist_status_by_tap("TAP");
+  endtask
+
   // MAIN
   initial begin : main
     if (!$value$plusargs("test=%s", test))
@@ -1233,6 +1279,8 @@ module cpr_tb;
         run_tap();
       "bist":
         run_bist();
+      "bist_fault":
+        run_bist_fault();
       default:
         fail($sformatf("unknown test %s", test));
     endcase
