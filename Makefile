@@ -226,3 +226,22 @@ ci-function:
 ci-early: synth-cpr
 	$(SIGNOFF) run signoff/cpr_tributary.toml --early $(BUILD)/cpr_tributary/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpr_tributary.early
 	$(SIGNOFF) run signoff/cpr.toml --early $(BUILD)/cpr/1_synth.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpr.early
+
+# SIGN-OFF
+# make signoff rebuilds each level from the sources, runs the sign-off
+# command in every mode and the own checks. The partition runs first,
+# because the top reads its views.
+.PHONY: signoff signoff-cpr_tributary signoff-cpr
+
+signoff: signoff-cpr_tributary signoff-cpr
+
+signoff-cpr_tributary: finish-cpr_tributary views-cpr_tributary
+	$(MAKE) --no-print-directory -k own-checks-cpr_tributary signoff-run-cpr_tributary
+
+.PHONY: signoff-run-cpr_tributary
+signoff-run-cpr_tributary:
+	$(SIGNOFF) run signoff/cpr_tributary.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpr_tributary
+
+# The top's flow ends at its floorplan, so its sign-off cannot run yet.
+signoff-cpr: abstract-cpr_tributary floorplan-cpr
+	@echo "signoff-cpr: the top has no placement, clock tree or routing stage yet"; exit 1

@@ -8,3 +8,6 @@ run,level,commit,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_a
 6,cpr_tributary,e087233+,floorplan,-91.9,-38.18,,,,10407,76311,,FIR in three partial sums; ABC targets of 450 and 550 ps gave the same netlist because the flow's ABC script ignores the target
 7,cpr_tributary,e087233+,floorplan,-92.9,-20.45,,,,10306,75294,,FIR in five partial sums with the flow's five-round ABC script; stopped when run 8 showed no violation at the same stage
 8,cpr_tributary,e087233+,detailed placement,-38.2,-1.87,-12.3,0,,10304,70460,52,ABC in a single round; scan enable tree and chains stitched (9338 flops in 8 chains); old core of 178.20 by 117.72 um
+9,cpr_tributary,6959a7c,detailed placement,-32.2,-1.71,-12.3,,,10283,70224,56,core resized to 169.56 by 113.40 um for 56%; scan enable tree of 1434 buffers and 8 chains of 1167 or 1168 flops from the flow's hooks
+9,cpr_tributary,6959a7c,clock tree,-8.1,-0.03,8.7,,,,,57,clock tree of 717 LVT buffers over 66 roots; skew 76.6 ps and latency 318 to 395 ps at SS; repair after the port budgets were read again with the tree
+9,cpr_tributary,6959a7c,global route,-19.5,,,0,,,,,no overflow; M2 50% and M3 30% used; repair after global routing left -19.5 ps and inserted 90 hold buffers

@@ -1,0 +1,59 @@
+Run 9: the partition on its 56% core, through the clock tree
+============================================================
+
+Run 8 placed the partition within the target on the old core, at 52%
+utilization. The core was resized for its netlist to 169.56 by 113.40 um
+(die 170.64 by 114.48 um, on the 2.16 um grid), and run 9 took the same
+synthesis through the whole flow, with the scan enable tree and the chain
+stitch as hooks of the placement stages and the clock tree and routing
+settings of ``doc/flow.rst``.
+
+Report lines::
+
+    worst slack max -32.2                     (placed)
+    tns max -1705.3
+    Placed cells: 70224, cell area 10283.0 um2
+    Design area 10812 um^2 56% utilization.
+    Scan enable tree: 1434 buffers.
+    Scan stitch: 8 chains of 1167 to 1168 flops, 8 tie cells removed
+
+    Total number of Clock Roots: 66.          (clock tree)
+    Total number of Buffers Inserted: 717.
+    318.3   394.9 latency
+             76.6 skew
+    worst slack max -8.1
+    worst slack min 8.7
+
+    Total          2241308        450869           20.12%    0 / 0 / 0
+    [INFO FLW-0009] Clock clk slack -19.517    (global route, after repair)
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - worst setup slack
+     - total negative slack
+     - worst hold slack
+   * - detailed placement
+     - -32.2 ps
+     - -1.71 ns
+     - -12.3 ps (no tree yet)
+   * - clock tree and repair
+     - -8.1 ps
+     - -0.03 ns
+     - +8.7 ps
+   * - global route and repair
+     - -19.5 ps
+     -
+     - repaired to 10 ps
+
+The clock tree's 66 roots are ``clk`` and the 64 gated row clocks of the
+phase buffer. Its skew of 76.6 ps lies between those rows and the datapath;
+the port registers, which the budgets depend on, were not yet read against
+the 20 ps of the port-budget derivation. Global routing found no overflow,
+but M5 and M6 carry under 3% of the wire, so the detailed router works
+mostly on M2 to M4. The repair after global routing spent 27 minutes and
+left -19.5 ps, mostly in the filter's partial sums and the frequency lane's
+multipliers. Detailed routing, fill and GDS are not in this record.
+
+.. image:: images/cpr_tributary_placed_run9.png
