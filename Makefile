@@ -6,6 +6,14 @@ OPENROAD ?= openroad
 
 LEVELS := cpr_tributary cpr
 
+# INPUT DATES
+# A tracked file whose content is unchanged gets back the date of that
+# content, so that a fresh checkout reruns only the stages whose inputs
+# changed. The record lives in the build folder.
+ifneq ($(wildcard .git),)
+$(shell $(PYTHON) scripts/restore_dates.py --record $(BUILD)/input_dates.json)
+endif
+
 # The platform sets DONT_USE_CELLS itself, so the list only holds from the
 # command line. DFFHQx4 is barred because it has no scan twin.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -213,7 +221,7 @@ SIGNOFF_JOBS ?= 4
 ci: ci-model ci-cases ci-function ci-flow ci-early test-checks
 
 ci-model:
-	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_tables.py
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_tables.py tests/test_restore_dates.py
 
 ci-cases:
 	$(PYTHON) tests/gen_cases.py > /dev/null

@@ -5,7 +5,10 @@ The partition is taken from its placed database to GDS by the flow, with the
 settings in ``flow/cpr_tributary/config.mk`` and hooks of our own in
 ``flow/scripts/``. Each stage leaves its result in ``build/cpr_tributary/``
 under the flow's name and runs again only when the database it starts from
-is newer.
+is newer. Dates follow content: before any target runs, the Makefile gives
+every tracked file whose content it has seen before the date it had then
+(``scripts/restore_dates.py``, with its record in the build folder), so a
+fresh checkout of the same sources reruns nothing.
 
 .. list-table::
    :header-rows: 1
