@@ -54,6 +54,26 @@ the 20 ps of the port-budget derivation. Global routing found no overflow,
 but M5 and M6 carry under 3% of the wire, so the detailed router works
 mostly on M2 to M4. The repair after global routing spent 27 minutes and
 left -19.5 ps, mostly in the filter's partial sums and the frequency lane's
-multipliers. Detailed routing, fill and GDS are not in this record.
+multipliers.
+
+The detailed router's first pass took 33 minutes at 8 threads and left
+13,239 violations, most of them on M2::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4 ...
+    EOL                  0    542      0     63      0     30
+    Metal Spacing       72    289      0    705      0    225
+    Recheck             17   3320      0   1870      0    307
+    Short                0    962     18    182     10    131
+    eolKeepOut           0   3678      0    285      0    212
+    Total wire length on LAYER M2 = 87155 um.
+    Total wire length on LAYER M5 = 5968 um.
+    Total wire length on LAYER M6 = 2405 um.
+
+Global routing left M2 half full and M5 and M6 almost empty, so the
+detailed router has to fit most short connections on M2 next to the pin
+shapes. The next run holds back more of M2 to M4 in global routing
+(``tributary_global_route.tcl``: 0.55, 0.45 and 0.30 instead of 0.45, 0.35
+and 0.20), so that longer nets move up. The run was still in its later
+passes at this commit, and fill, GDS and sign-off are not in this record.
 
 .. image:: images/cpr_tributary_placed_run9.png

@@ -11,3 +11,4 @@ run,level,commit,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_a
 9,cpr_tributary,6959a7c,detailed placement,-32.2,-1.71,-12.3,,,10283,70224,56,core resized to 169.56 by 113.40 um for 56%; scan enable tree of 1434 buffers and 8 chains of 1167 or 1168 flops from the flow's hooks
 9,cpr_tributary,6959a7c,clock tree,-8.1,-0.03,8.7,,,,,57,clock tree of 717 LVT buffers over 66 roots; skew 76.6 ps and latency 318 to 395 ps at SS; repair after the port budgets were read again with the tree
 9,cpr_tributary,6959a7c,global route,-19.5,,,0,,,,,no overflow; M2 50% and M3 30% used; repair after global routing left -19.5 ps and inserted 90 hold buffers
+9,cpr_tributary,6959a7c,detailed route (first pass),,,,0,13239,,,,first of the router's passes took 33 minutes at 8 threads and left 13239 violations; 7300 of them on M2 (end-of-line keep-out, recheck, shorts) while M5 and M6 hold 3% of the wire; not finished at this commit

@@ -13,7 +13,7 @@ foreach corner $::env(CORNERS) {
 # TIMING
 foreach corner $::env(CORNERS) {
   foreach delay {max min} {
-    set path [find_timing_paths -path_delay $delay -scenes $corner]
+    set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack] 0]
     puts [format "worst slack %s %s %.1f" $delay $corner [get_property $path slack]]
   }
 }
@@ -27,11 +27,17 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
   -fields {fanout capacitance slew input_pin} -digits 1 > $reports/routed_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $reports/routed_electrical.rpt
+puts "Slew violations: [sta::max_slew_violation_count]"
+puts "Capacitance violations: [sta::max_capacitance_violation_count]"
+puts "Fanout violations: [sta::max_fanout_violation_count]"
 
 # CLOCK TREE
-report_clock_latency -digits 1
-report_clock_skew -setup -digits 1
-report_clock_skew -hold -digits 1
+# The mean arrival is the one the port budgets count from.
+source /opt/signoff/sdc.tcl
+foreach corner $::env(CORNERS) {
+  report_clock_latency -scenes $corner -digits 1
+  puts [format "Mean clock arrival at the registers, %s: %.1f ps" $corner [mean_clock_arrival clk $corner]]
+}
 
 # CELLS
 # Hold buffers are the repair's hold* instances. Fill, taps and macros are
