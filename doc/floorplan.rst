@@ -26,25 +26,23 @@ and grown by what global placement added to it on the previous outline
      - area (um2)
      - source
    * - standard cells
-     - 9,479
+     - 9,677
      - synthesis report, macros taken out
-   * - scan flops
-     - 605
-     - 8,304 flops, 0.0729 um2 more each as ``SDFHx1``
-   * - placement growth
-     - 1,059
-     - 10.5%, measured on the previous outline
+   * - scan flops, scan enable tree and placement growth
+     - 606
+     - 10,283 um2 placed on the previous outline (run 8), with 9,338 scan
+       flops and 1,434 scan enable buffers
    * - delay-line macros
      - 468
      - two ``fakeregfile_64x64``, 8.36 by 28.0 um
    * - taps
      - 67
-     - about 2,300 cells in 436 rows
+     - about 2,200 cells in 420 rows
    * - total
-     - 11,678
+     - 10,818
      -
 
-At 56% this needs 20,860 um2 of core, 176.9 by 117.9 um at 3:2. Rows are
+At 56% this needs 19,318 um2 of core, 170.2 by 113.5 um at 3:2. Rows are
 0.27 um and sites 0.054 um, and the top places each partition on a 2.16 um
 grid, where rows, sites and the M1 to M5 tracks all meet. The die is
 therefore a whole number of 2.16 um steps, and the core lies 0.54 um inside
@@ -56,15 +54,13 @@ it:
    * - quantity
      - value
    * - die
-     - 179.28 by 118.80 um (83 by 55 steps)
+     - 170.64 by 114.48 um (79 by 53 steps)
    * - core
-     - 178.20 by 117.72 um (3,300 sites by 436 rows)
+     - 169.56 by 113.40 um (3,140 sites by 420 rows)
    * - aspect
-     - 1.51
-   * - utilization at synthesis, with scan flops
-     - 50.6%
-   * - utilization when placed, expected
-     - 55.7%
+     - 1.50
+   * - utilization when placed
+     - 56% (run 9)
 
 The clock tree and hold buffers come on top of the placed figure. The
 outline is derived again whenever synthesis moves the cell area by more
@@ -194,15 +190,16 @@ partition 0.
      - 21.60 um
      - 17 um of rows between the memories' pin edges
    * - core
-     - 179.28 by 531.36 um
-     - strip, four partitions of 118.80 um and three channels
+     - 170.64 by 514.08 um
+     - strip, four partitions of 114.48 um and three channels
    * - die
-     - 183.60 by 535.68 um
+     - 174.96 by 518.40 um
      -
 
 The strip along the south edge holds the top's logic and the two window
-memories. The top synthesizes to 2,174 um2 of cells, so with scan flops and
-the growth seen in the partition's placement the strip is about 47% used.
+memories. The top synthesizes to 2,540 um2 of cells (about 2,140 um2 after
+the floorplan's buffer removal, run 10), so the strip of 6,266 um2 less the
+memories and their keep-outs is about 40% used at the floorplan.
 Its height is set by the memories, not by the logic. Both memories stand on
 the south wall at the middle of the strip with their pins facing each other
 (``u_window_memory0`` in ``MY``, ``u_window_memory1`` in ``R0``), so the

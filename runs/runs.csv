@@ -12,3 +12,4 @@ run,level,commit,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_a
 9,cpr_tributary,6959a7c,clock tree,-8.1,-0.03,8.7,,,,,57,clock tree of 717 LVT buffers over 66 roots; skew 76.6 ps and latency 318 to 395 ps at SS; repair after the port budgets were read again with the tree
 9,cpr_tributary,6959a7c,global route,-19.5,,,0,,,,,no overflow; M2 50% and M3 30% used; repair after global routing left -19.5 ps and inserted 90 hold buffers
 9,cpr_tributary,6959a7c,detailed route (first pass),,,,0,13239,,,,first of the router's passes took 33 minutes at 8 threads and left 13239 violations; 7300 of them on M2 (end-of-line keep-out, recheck, shorts) while M5 and M6 hold 3% of the wire; not finished at this commit
+10,cpr,6a6164d+,floorplan,,,,,,2540,15730,92,top synthesized with the single-round ABC (15730 cells) and floorplanned with the abstract of run 9's partition after the clock tree; die 174.96 by 518.40 um with 6.48 um channels

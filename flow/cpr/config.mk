@@ -35,13 +35,13 @@ export ADDER_MAP_FILE :=
 export SYNTH_MEMORY_MAX_BITS = 8192
 
 # FLOORPLAN
-# The core is exactly one partition wide (179.28 um). Its height is the south
-# strip (36.72 um), four partitions of 118.80 um and three channels of
-# 6.48 um, 531.36 um in all. The die adds 2.16 um on every side, so every
+# The core is exactly one partition wide (170.64 um). Its height is the south
+# strip (36.72 um), four partitions of 114.48 um and three channels of
+# 6.48 um, 514.08 um in all. The die adds 2.16 um on every side, so every
 # partition corner lands on the 2.16 um grid of rows, sites and M1 to M5
 # tracks.
-export DIE_AREA = 0 0 183.60 535.68
-export CORE_AREA = 2.16 2.16 181.44 533.52
+export DIE_AREA = 0 0 174.96 518.40
+export CORE_AREA = 2.16 2.16 172.80 516.24
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 
 # MACROS
