@@ -13,3 +13,4 @@ run,level,commit,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_a
 9,cpr_tributary,6959a7c,global route,-19.5,,,0,,,,,no overflow; M2 50% and M3 30% used; repair after global routing left -19.5 ps and inserted 90 hold buffers
 9,cpr_tributary,6959a7c,detailed route (first pass),,,,0,13239,,,,first of the router's passes took 33 minutes at 8 threads and left 13239 violations; 7300 of them on M2 (end-of-line keep-out, recheck, shorts) while M5 and M6 hold 3% of the wire; not finished at this commit
 10,cpr,6a6164d+,floorplan,,,,,,2540,15730,92,top synthesized with the single-round ABC (15730 cells) and floorplanned with the abstract of run 9's partition after the clock tree; die 174.96 by 518.40 um with 6.48 um channels
+9,cpr_tributary,6959a7c,detailed route (second pass),,,,0,1512,,,,second pass took 44 minutes and left 1512 violations (M2 eolKeepOut 450 and recheck 217 the largest); later passes had not finished at this commit
