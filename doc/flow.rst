@@ -63,9 +63,11 @@ and the delay lines on a branch of their own and balances it against the
 register branch.
 
 The tree builder takes no skew target. The sign-off limit binds the
-registers on port paths, which must lie within 5% of the period (47 ps) or
-30 ps of the mean arrival, so skew and latency are read from the stage's
-report at both corners.
+registers on port paths, which must arrive close to the mean of all
+registers, so skew and latency are read from the stage's report at both
+corners. Note that the skew of ``report_clock_latency`` sets the early
+arrival of one register against the late arrival of another, so at SS it
+carries about 40 ps of the 5% derates on 400 ps of latency.
 
 Port budgets and hold
 ---------------------
@@ -93,18 +95,22 @@ detailed router:
    * - layer
      - adjustment
    * - M2
-     - 0.45
+     - 0.55
    * - M3
-     - 0.35
-   * - M4, M5
+     - 0.45
+   * - M4
+     - 0.30
+   * - M5
      - 0.20
    * - M6
      - 0.15
 
-M2 and M3 carry the cell pins' escapes, so they keep the most room, and M4
-to M6 keep most of their tracks for long nets. The placer reads the stock
-figure (0.25 on every layer) from the floorplan, and these figures are set
-only before global routing.
+M2 and M3 carry the cell pins' escapes, so they keep the most room, and M5
+and M6 keep most of their tracks, so that long nets move up. With 0.45,
+0.35 and 0.20 on M2 to M4, global routing left M5 and M6 with about 2% of
+the wire, and the detailed router's first pass left most of its violations
+on M2. The placer reads the stock figure (0.25 on every layer) from the
+floorplan, and these figures are set only before global routing.
 
 The technology LEF has no antenna rules, so antenna repair is left out.
 Fill uses filler cells only, without decap, because static drop gains
