@@ -95,22 +95,23 @@ detailed router:
    * - layer
      - adjustment
    * - M2
-     - 0.55
-   * - M3
      - 0.45
+   * - M3
+     - 0.35
    * - M4
-     - 0.30
+     - 0.20
    * - M5
      - 0.20
    * - M6
      - 0.15
 
-M2 and M3 carry the cell pins' escapes, so they keep the most room, and M5
-and M6 keep most of their tracks, so that long nets move up. With 0.45,
-0.35 and 0.20 on M2 to M4, global routing left M5 and M6 with about 2% of
-the wire, and the detailed router's first pass left most of its violations
-on M2. The placer reads the stock figure (0.25 on every layer) from the
-floorplan, and these figures are set only before global routing.
+M2 and M3 carry the cell pins' escapes, so they keep the most room. With
+these figures global routing leaves M5 and M6 with about 3% of the wire,
+and the detailed router's first pass leaves over 13,000 violations, most on
+M2. It still converged in run 9, to none after four passes and a few
+repair rounds, in 2 h 43 min at 8 threads. The placer reads the stock
+figure (0.25 on every layer) from the floorplan, and these figures are set
+only before global routing.
 
 The technology LEF has no antenna rules, so antenna repair is left out.
 Fill uses filler cells only, without decap, because static drop gains

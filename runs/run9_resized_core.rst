@@ -71,11 +71,25 @@ The detailed router's first pass took 33 minutes at 8 threads and left
 
 Global routing left M2 half full and M5 and M6 almost empty, so the
 detailed router has to fit most short connections on M2 next to the pin
-shapes. The next run holds back more of M2 to M4 in global routing
-(``tributary_global_route.tcl``: 0.55, 0.45 and 0.30 instead of 0.45, 0.35
-and 0.20), so that longer nets move up. The second pass took 44 minutes and brought the count down to 1,512, of
-which 450 are end-of-line keep-outs and 217 rechecks on M2. The run was
-still in its later passes at this commit, and fill, GDS and sign-off are
-not in this record.
+shapes. The second pass brought the count down to 1,512, of which 450 are
+end-of-line keep-outs and 217 rechecks on M2. The router then converged on
+its own, and the run went on through fill and GDS::
+
+    [INFO DRT-0199]   Number of violations = 840.      (third pass)
+    [INFO DRT-0199]   Number of violations = 68.       (fourth pass)
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 14:45:51, elapsed time = 02:43:14, peak = 25567.80 (MB)
+    Total wire length = 257041 um.
+    Total wire length on LAYER M5 = 6061 um.
+    Total wire length on LAYER M6 = 2549 um.
+
+The flow's final report, which loads SS and FF in one session, gave +3.3 ps
+of setup slack, -2.1 ps of hold slack on five endpoints, 79,079 cells and
+59.4% utilization. The layer adjustments stay as run 9 had them (0.45, 0.35
+and 0.20 on M2 to M4), because they routed clean; the higher figures tried
+in the notes for the next run were not needed.
+
+.. image:: images/cpr_tributary_routed_run9.png
+   :width: 360
 
 .. image:: images/cpr_tributary_placed_run9.png

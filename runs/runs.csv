@@ -14,3 +14,5 @@ run,level,commit,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_a
 9,cpr_tributary,6959a7c,detailed route (first pass),,,,0,13239,,,,first of the router's passes took 33 minutes at 8 threads and left 13239 violations; 7300 of them on M2 (end-of-line keep-out, recheck, shorts) while M5 and M6 hold 3% of the wire; not finished at this commit
 10,cpr,6a6164d+,floorplan,,,,,,2540,15730,92,top synthesized with the single-round ABC (15730 cells) and floorplanned with the abstract of run 9's partition after the clock tree; die 174.96 by 518.40 um with 6.48 um channels
 9,cpr_tributary,6959a7c,detailed route (second pass),,,,0,1512,,,,second pass took 44 minutes and left 1512 violations (M2 eolKeepOut 450 and recheck 217 the largest); later passes had not finished at this commit
+9,cpr_tributary,6959a7c,detailed route,,,,0,0,,,,router converged after four passes and repair rounds in 2 h 43 min at 8 threads; 257041 um of wire with M5 and M6 under 4%
+9,cpr_tributary,6959a7c,finish,3.3,0,-2.1,,0,10947,79079,59.4,fill and GDS; the flow's final report with SS and FF loaded together gives hold -2.1 ps on 5 endpoints

@@ -1,10 +1,11 @@
 # LAYER ADJUSTMENTS
 # Capacity is held back most on M2 and M3, where the detailed router reaches
-# the cell pins, and least on M5 and M6, so that long nets leave the lower
-# layers. M7 and above belong to the top.
-set_global_routing_layer_adjustment M2 0.55
-set_global_routing_layer_adjustment M3 0.45
-set_global_routing_layer_adjustment M4 0.30
+# the cell pins, and least on M4 to M6, which carry the long nets. Graded
+# like this, detailed routing needs fewer passes than with one figure for
+# every layer. M7 and above belong to the top.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M5 0.20
 set_global_routing_layer_adjustment M6 0.15
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
