@@ -84,8 +84,9 @@ $(tributary)/5_route_eco.odb: $(tributary)/5_route.odb flow/scripts/tributary_ec
 	$(call orfs,cpr_tributary,do-eco)
 	cp $(tributary_results)/5_route_eco.odb $@
 
-# The ECO's database is finished when there is one.
-finish_source = $(firstword $(wildcard $(tributary)/5_route_eco.odb) $(tributary)/5_route.odb)
+# Finish takes the routed database. The ECO stage is kept apart until its
+# incremental detailed route converges (doc/flow.rst, section ECO).
+finish_source = $(tributary)/5_route.odb
 
 finish-cpr_tributary: $(tributary)/6_final.gds
 

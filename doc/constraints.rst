@@ -248,9 +248,10 @@ on the partition instances too.
 Exceptions
 ----------
 
-Every exception has its reason written right above it in the SDC. None is a
-false path or multicycle path inside one clock, so none needs a proof or an
-assertion.
+Every exception has its reason written right above it in the SDC. One is a
+multicycle path between ``clk`` and ``reg_clk_out``, two clocks of one
+source, and rests on a testbench assertion. The others are not false or
+multicycle paths inside one clock, so they need no proof or assertion.
 
 .. list-table::
    :header-rows: 1
@@ -279,6 +280,20 @@ assertion.
      - both, ``func`` and ``bist``
      - chain data moves only while shifting, and nothing samples
        ``scan_out`` in these modes
+   * - multicycle path of two ``clk`` periods (setup, counted at the start)
+       from ``u_reset_control.register_reset_n`` to the ``axil_*`` outputs,
+       hold at one
+     - top, ``func`` and ``bist``
+     - the register-domain reset masks the handshake and response outputs.
+       It falls only at a ``clk`` edge that starts a ``reg_clk`` pulse, or
+       while ``reg_clk`` is stopped, and rises only while every handshake
+       register is clear, so an output that it moves has a whole
+       ``reg_clk_out`` cycle before the master samples it. The top bench
+       fails any change of those outputs in a ``clk`` cycle without a
+       ``reg_clk_out`` pulse while the divider runs (``test=reset_reg``
+       cancels pending responses at both phases). Without the exception the
+       path from a ``clk`` edge between two ``reg_clk_out`` edges has no
+       budget left beside the master's half period.
 
 We bound the asynchronous inputs and the ``tck`` crossings rather than cut
 them, so a crossing keeps a limit on its routing and skew. One ``clk`` period

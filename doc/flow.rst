@@ -121,11 +121,38 @@ wires.
 ECO
 ---
 
-``tributary_eco.tcl`` mends what is left on the routed database. It takes
-global-route parasitics, runs ``repair_design`` and ``repair_timing``,
-legalizes only new and resized cells (the rest are locked for the step),
-strips the wires of every net on a changed cell and routes again
-incrementally. Finish takes its database when it exists.
+``tributary_eco.tcl`` mends what sign-off finds on the routed database. It
+extracts the routed wires and makes three kinds of change:
+
+* Each delay line gets a clock buffer of its own beside its clock pins. The
+  tree builder had put both macros, at opposite edges, on one leaf buffer in
+  the middle of the block, and their clock pins reached 243 ps of slew
+  against the 200 ps limit (run 9).
+* Each scan port gets a buffer beside its pin. The chains are stitched after
+  the flow's port buffering, so the ports met the first and last scan cells
+  directly.
+* Hold is repaired to the flow's 10 ps margin. The scan inputs are timed for
+  this step with the shift mode's minimum input delay, because the
+  functional SDC cuts them, and their hold in shift and capture mode (up to
+  -55 ps at SS in run 9) was never repaired.
+
+Only new and resized cells are legalized, the rest being locked for the
+step. The wires of every net on a changed cell are stripped, and the nets
+are routed again incrementally.
+
+Timing the shift mode as a second mode in the same session, with
+``read_sdc -mode`` and ``define_scene``, was tried first. The resizer then
+stopped on an assertion in ``setLayerRC``, because its layer resistances
+exist only for the scenes defined when the platform's RC file was read.
+
+The edits and the repair work: on run 9's routed database they gave 237
+hold buffers and left +3.3 ps of setup and +10.0 ps of hold before routing.
+The routing does not. The incremental global route hands guides for every
+net to the detailed router, which then routes the whole block again over
+its existing wires. Its first pass had 544,888 violations at 40% and was
+stopped. Until the router leaves unchanged nets alone, finish takes the
+routed database without the ECO, and the stage is run by hand only
+(``make eco-cpr_tributary``).
 
 Hand-off views
 --------------

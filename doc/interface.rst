@@ -315,6 +315,9 @@ Requests that meet
   value, and the partitions copy W before the core reset ends.
 * A request while ``reg_rst_n`` is asserted is not accepted: the ready
   outputs stay low and no response is given.
+* A response pending when ``reg_rst_n`` is asserted is cancelled:
+  ``axil_bvalid`` or ``axil_rvalid`` falls after a rising edge of
+  ``reg_clk_out``, without the ready.
 
 TAP
 ---

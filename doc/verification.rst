@@ -75,7 +75,9 @@ its last line or ``BENCH FAIL`` with the first mismatch, and has a watchdog.
        ``out_valid`` (R4)
    * - ``test=reset_reg``
      - ``reg_rst_n`` alone in mid-traffic, an AXI4-Lite access on the first
-       edge that accepts it; traffic unaffected
+       edge that accepts it; traffic unaffected; a pending write and read
+       response cancelled by the reset, once at each phase of
+       ``reg_clk_out``
    * - ``test=reset_joint``
      - both resets together after W was changed; the default W is in force
        afterwards (R3, review case on joint reset)
@@ -321,7 +323,8 @@ started with the new values.
      - 1500
      - defaults (``CONTROL`` 0xE01)
      - 64-QAM, 0.01, 24 dB
-     - ``reg_rst_n`` alone at line 500, data unaffected
+     - ``reg_rst_n`` alone at lines 500 and 800, each with a write and a
+       read response pending, data unaffected
    * - ``cpr_reset_joint_a``, ``_b``
      - 900, 1000
      - 900, 1000

@@ -22,7 +22,7 @@ do-report-placed:
 
 do-eco:
 	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
-	$(TIME_CMD) $(OPENROAD_CMD) -no_splash $(FLOW_SCRIPTS)/tributary_eco.tcl 2>&1 \
+	set -o pipefail; $(TIME_CMD) $(OPENROAD_CMD) -no_splash $(FLOW_SCRIPTS)/tributary_eco.tcl 2>&1 \
 	  | tee $(LOG_DIR)/5_4_eco.log
 
 do-fill:

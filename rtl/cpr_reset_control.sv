@@ -55,12 +55,16 @@ module cpr_reset_control (
       register_low_cycles <= register_low_cycles + 2'd1;
   end
 
-  // Release only at a clk edge that carries no reg_clk pulse, so the register
-  // file sees the release a whole clk cycle before its next edge.
+  // Assert only at a clk edge that starts a reg_clk pulse, or while reg_clk is
+  // stopped, because the reset masks the AXI4-Lite outputs, which the master
+  // samples on reg_clk_out. Release only at a clk edge that carries no
+  // reg_clk pulse, so the register file sees the release a whole clk cycle
+  // before its next edge. By then every handshake register is clear, so the
+  // release moves no output.
   always_ff @(posedge clk) begin
-    if (!register_request_delayed_n)
+    if (!register_request_delayed_n && !reg_clk_high)
       register_reset_n <= 1'b0;
-    else if (reg_clk_high && register_low_cycles == 2'd3)
+    else if (register_request_delayed_n && reg_clk_high && register_low_cycles == 2'd3)
       register_reset_n <= 1'b1;
   end
 

@@ -35,6 +35,8 @@ module cpr_axil_master (
   int response_delay;                        // cycles before bready or rready rises
   int last_write_edge;                       // edge of the last write handshake
   int last_read_edge;                        // edge of the last read handshake
+  bit write_cancelled;                       // the last write's response was cut by reg_rst_n
+  bit read_cancelled;
 
   bit write_open;                            // handshake done, response not yet taken
   bit read_open;
@@ -67,6 +69,8 @@ module cpr_axil_master (
     response_delay = 0;
     last_write_edge = 0;
     last_read_edge = 0;
+    write_cancelled = 1'b0;
+    read_cancelled = 1'b0;
     write_open = 1'b0;
     read_open = 1'b0;
     write_taken = 1'b0;
@@ -194,12 +198,18 @@ module cpr_axil_master (
       repeat (response_delay) begin
         @(posedge clock);
         #(DRIVE_DELAY);
+        if (in_reset)
+          break;
       end
-      bready = 1'b1;
+      bready = !in_reset;
       @(negedge clock);
     end
-    while (!bvalid)
+
+    // The slave's reset cancels a response that is still pending, so the
+    // wait ends once reg_rst_n is asserted.
+    while (!bvalid && !in_reset)
       @(negedge clock);
+    write_cancelled = !(bvalid && bready);
     response = bresp;
     @(posedge clock);
     #(DRIVE_DELAY);
@@ -234,12 +244,16 @@ module cpr_axil_master (
       repeat (response_delay) begin
         @(posedge clock);
         #(DRIVE_DELAY);
+        if (in_reset)
+          break;
       end
-      rready = 1'b1;
+      rready = !in_reset;
       @(negedge clock);
     end
-    while (!rvalid)
+
+    while (!rvalid && !in_reset)
       @(negedge clock);
+    read_cancelled = !(rvalid && rready);
     data = rdata;
     response = rresp;
     @(posedge clock);

@@ -10,6 +10,7 @@ module cpr_tb;
   localparam int RESET_RELEASE_LATENCY = 4;          // first word accepted after rst_n rises alone
   localparam int JOINT_RELEASE_LATENCY = 8;          // first word accepted after both resets rise together
   localparam int REGISTER_RELEASE_EDGES = 4;         // first reg_clk_out edge that accepts after reg_rst_n rises
+  localparam int PENDING_RESPONSE_EDGES = 16;        // bready and rready held back across a register reset
   localparam int CONFIG_SETTLE_CYCLES = 4;           // configuration in force after the write response
   localparam int BIST_CYCLES_MIN = 1280;             // March C- on a 128-word macro, one operation a cycle
   localparam int BIST_CYCLES_MAX = 1600;             // a start while busy that restarted would pass this
@@ -64,6 +65,7 @@ module cpr_tb;
   // Line of a part at which its event starts, from the case table.
   localparam int CORE_RESET_LINE = 600;
   localparam int REGISTER_RESET_LINE = 500;
+  localparam int REGISTER_RESET_SECOND_LINE = 800;
   localparam int JOINT_RESET_LINE = 600;
   localparam int JOINT_BLOCK_LINE = 300;
   localparam int TAP_RESET_LINE = 500;
@@ -268,6 +270,37 @@ module cpr_tb;
       last_reg_rise_time = $realtime;
       reg_rises++;
     end
+  end
+
+  // AXI4-LITE OUTPUT TIMING
+  // The handshake and response outputs may change only in a clk cycle that
+  // starts with a reg_clk_out pulse, or while reg_clk_out is stopped. The
+  // SDC's multicycle path from the register-domain reset to these outputs
+  // rests on this. Sampled at the falling edge of clk, when a pulse at the
+  // rising edge has been counted and the outputs have settled. Checking
+  // starts once power-up has held both block resets.
+  logic [8:0] slave_outputs;
+  logic [8:0] slave_outputs_seen;
+  int rises_seen;
+  bit pulse_seen;
+
+  assign slave_outputs = {axil_awready, axil_wready, axil_bvalid, axil_bresp, axil_arready, axil_rvalid, axil_rresp};
+
+  initial begin
+    slave_outputs_seen = 'x;
+    rises_seen = 0;
+    pulse_seen = 1'b1;
+  end
+
+  always @(negedge clk) begin
+    bit pulse;
+    pulse = reg_rises != rises_seen;
+    if (clock_checking && slave_outputs !== slave_outputs_seen && !pulse && pulse_seen)
+      fail($sformatf("AXI4-Lite outputs moved from %b to %b in a clk cycle without a reg_clk_out pulse",
+                     slave_outputs_seen, slave_outputs));
+    slave_outputs_seen = slave_outputs;
+    rises_seen = reg_rises;
+    pulse_seen = pulse;
   end
 
   // SCOREBOARD
@@ -583,6 +616,44 @@ module cpr_tb;
       fail($sformatf("first read after reg_rst_n: 0x%08h response %b", data, response));
   endtask
 
+  // Register-domain reset alone, asserted while a write and a read response
+  // are both held back by the master, so that the reset itself must clear
+  // bvalid and rvalid. The port falls in the slot of a clk edge with a
+  // reg_clk_out pulse or of the edge after it, as pulse_edge selects. The
+  // master's protocol checks stay off while the reset reaches the slave,
+  // because the cancelled responses fall without bready or rready.
+  task automatic register_reset_pending(input bit pulse_edge, input logic [11:0] write_address,
+                                        input logic [11:0] read_address);
+    logic [31:0] data;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    u_master.response_delay = PENDING_RESPONSE_EDGES;
+    fork
+      u_master.write(write_address, 32'h0000_0006, 4'hF, write_response);
+      u_master.read(read_address, data, read_response);
+      begin
+        wait (axil_bvalid === 1'b1 && axil_rvalid === 1'b1);
+        @(posedge reg_clk_out);
+        if (!pulse_edge)
+          @(posedge clk);
+        #(INPUT_DELAY);
+        if (axil_bvalid !== 1'b1 || axil_rvalid !== 1'b1)
+          fail("write and read responses not both pending when reg_rst_n is asserted");
+        reg_rst_n = 1'b0;
+        u_master.checking = 1'b0;
+      end
+    join
+    u_master.response_delay = 0;
+    if (!u_master.write_cancelled || !u_master.read_cancelled)
+      fail($sformatf("response pending at reg_rst_n taken (write %0d, read %0d)",
+                     !u_master.write_cancelled, !u_master.read_cancelled));
+    repeat (RESET_SYNC_CYCLES)
+      @(posedge clk);
+    if (axil_bvalid !== 1'b0 || axil_rvalid !== 1'b0)
+      fail($sformatf("bvalid %b and rvalid %b under reg_rst_n", axil_bvalid, axil_rvalid));
+    u_master.checking = 1'b1;
+  endtask
+
   // reg_clk_out must not move while rst_n and reg_rst_n are both asserted.
   // The slave's outputs mean nothing then, since no edge can take a request.
   task automatic check_register_clock_held(input int cycles);
@@ -852,7 +923,9 @@ module cpr_tb;
 
   // REGISTER-DOMAIN RESET ALONE
   // A W written before it is not in force and reads back as the default
-  // afterwards. The traffic goes on untouched.
+  // afterwards. The traffic goes on untouched. Each reset cancels a pending
+  // write and read response, once from each phase of reg_clk_out, and the
+  // second one cancels SLVERR responses, so bresp and rresp fall too.
   task automatic run_reset_reg();
     start_traffic();
     fork
@@ -861,14 +934,16 @@ module cpr_tb;
         wait_line(REGISTER_RESET_LINE - 200);
         register_write(ADDRESS_BLOCK, 32'h5);
         register_check(ADDRESS_BLOCK, 32'h5);
-        wait_line(REGISTER_RESET_LINE - 1);
-        @(posedge clk);
-        #(INPUT_DELAY);
-        reg_rst_n = 1'b0;
-        repeat (RESET_SYNC_CYCLES)
-          @(posedge clk);
+
+        wait_line(REGISTER_RESET_LINE);
+        register_reset_pending(1'b0, ADDRESS_BLOCK, ADDRESS_ID);
         release_register_reset(1'b0);
         check_defaults();
+
+        wait_line(REGISTER_RESET_SECOND_LINE);
+        register_reset_pending(1'b1, ADDRESS_ID, ADDRESS_FIRST_UNMAPPED);
+        release_register_reset(1'b0);
+        register_check(ADDRESS_FIRST_UNMAPPED, 32'h0, RESPONSE_SLVERR);
       end
     join
     drain();

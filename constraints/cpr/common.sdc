@@ -79,6 +79,17 @@ set axil_outputs [get_ports -filter "direction == output" axil_*]
 set_output_delay -clock reg_clk_out -max $axil_budget $axil_outputs
 set_output_delay -clock reg_clk_out -min 0 $axil_outputs
 
+# The register-domain reset masks the handshake outputs. It is a clk
+# register, but it falls only at a clk edge that starts a reg_clk pulse, or
+# while reg_clk is stopped, and it rises only while every handshake register
+# is clear, so the outputs it moves have a whole reg_clk cycle before the
+# master samples them. The bench asserts both.
+if {!$test_mode} {
+  set register_reset [get_cells u_reset_control.register_reset_n*]
+  set_multicycle_path -setup -start 2 -from $register_reset -to $axil_outputs
+  set_multicycle_path -hold -start 1 -from $register_reset -to $axil_outputs
+}
+
 # TAP
 set tap_outside [at_mean_arrival tck]
 
