@@ -383,7 +383,7 @@ accepted words before it, both from 0 after a reset::
 
     R(u) = wrap(sum over accepted cycles v < u of 4 * step(v), 16)
 
-The hold bit stops the step, never the ramp. ``LOOP_LATENCY`` is 24 cycles.
+The hold bit stops the step, never the ramp. ``LOOP_LATENCY`` is 25 cycles.
 
 Acceptance
 ~~~~~~~~~~
@@ -412,7 +412,7 @@ Pipeline and latency
      - 10
      - the word in cycle n gives ``freq_*`` in cycle n + 10
    * - ``LOOP_LATENCY``
-     - 24
+     - 25
      - see Frequency loop
    * - ``STAGE1_DELAY`` (D1)
      - 43

@@ -144,7 +144,7 @@ We run the bit-exact model of the top for 49,152 cycles at the default
 configuration (a = 14, every coefficient 0x40), linewidth times symbol period
 1e-5, and count symbol errors of tributary 0 up to the quadrant ambiguity
 from cycle 32,768 on. The table comes from ``tests/test_model.py`` with the
-paired taps and a loop latency of 24 cycles.
+paired taps and a loop latency of 25 cycles.
 
 .. list-table::
    :header-rows: 1

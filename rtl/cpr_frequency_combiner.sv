@@ -22,6 +22,7 @@ module cpr_frequency_combiner (
 
   logic signed [17:0] product_i [4];
   logic signed [17:0] product_q [4];
+  logic               product_valid;
   logic signed [18:0] lower_i;
   logic signed [18:0] lower_q;
   logic signed [18:0] upper_i;
@@ -62,9 +63,13 @@ module cpr_frequency_combiner (
   logic [CORDIC_LATENCY+1:0] started;
 
   // PARTITION SUMS
-  for (genvar p = 0; p < 4; p++) begin : g_product
-    assign product_i[p] = freq_i[p];
-    assign product_q[p] = freq_q[p];
+  // The products come from all four partitions, up to 400 um away, so they
+  // are registered in the strip before any addition.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      product_i[p] <= freq_i[p];
+      product_q[p] <= freq_q[p];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -81,10 +86,12 @@ module cpr_frequency_combiner (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      product_valid <= 1'b0;
       pair_valid <= 1'b0;
       sum_valid <= 1'b0;
     end else begin
-      pair_valid <= freq_valid;
+      product_valid <= freq_valid;
+      pair_valid <= product_valid;
       sum_valid <= pair_valid;
     end
   end
