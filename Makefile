@@ -149,7 +149,7 @@ test-check-floorplan:
 
 test-check-scan:
 	SCAN_CASE_ODB=$(BUILD)/cpr_tributary/3_3_place_gp.odb \
-	  $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_check_scan.py
+	  $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_check_scan.py -k "not top"
 
 # The own checks' tests use the partition's global placement and the top's
 # synthesis, which CI builds, as their good inputs.
@@ -164,6 +164,7 @@ test-checks:
 .PHONY: check-scan-cpr_tributary scan-flush-cpr_tributary scan-flush-broken-cpr_tributary
 .PHONY: check-physical-cpr_tributary check-clock-arrival-cpr_tributary check-reset-sim-cpr_tributary
 .PHONY: check-physical-cpr check-clock-arrival check-reset-sim-cpr check-flat-timing check-ir-sum own-checks-cpr_tributary
+.PHONY: check-scan-cpr scan-flush-cpr scan-flush-broken-cpr test-check-scan-cpr own-checks-cpr
 
 check-scan-cpr_tributary:
 	$(OPENROAD) -no_init -no_splash -exit -python scripts/check_scan.py --odb $(tributary)/6_final.odb
@@ -207,6 +208,38 @@ check-flat-timing:
 
 check-ir-sum:
 	$(PYTHON) scripts/check_ir_sum.py
+
+# The top's flush runs its chains through the partition's final netlist and
+# takes the partition's chain lengths from its chain report.
+top_reports = $(BUILD)/cpr/reports/asap7/cpr/base
+
+check-scan-cpr:
+	$(OPENROAD) -no_init -no_splash -exit -python scripts/check_scan.py --level top --odb $(BUILD)/cpr/6_final.odb
+
+scan-flush-cpr:
+	$(OPENROAD) -no_init -no_splash -exit -python scripts/scan_flush.py --level top --odb $(BUILD)/cpr/6_final.odb \
+	  --report $(top_reports)/scan_chains.rpt --partition-report $(tributary_reports)/scan_chains.rpt \
+	  --partition-netlist $(tributary)/6_final.v --work $(BUILD)/checks/scan_flush_cpr
+
+# The same flush with one of the top's own chains cut must fail, and on that
+# chain, so that a flush that cannot run does not count.
+scan-flush-broken-cpr:
+	mkdir -p $(BUILD)/checks/scan_flush_broken_cpr
+	$(OPENROAD) -no_init -no_splash -exit -python scripts/scan_flush.py --level top --odb $(BUILD)/cpr/6_final.odb \
+	  --report $(top_reports)/scan_chains.rpt --partition-report $(tributary_reports)/scan_chains.rpt \
+	  --partition-netlist $(tributary)/6_final.v --work $(BUILD)/checks/scan_flush_broken_cpr --break-chain 2 \
+	  | tee $(BUILD)/checks/scan_flush_broken_cpr/flush.log
+	grep -q "^SCAN FLUSH MISMATCH chain 2 " $(BUILD)/checks/scan_flush_broken_cpr/flush.log
+	grep -q "^SCAN FLUSH FAIL" $(BUILD)/checks/scan_flush_broken_cpr/flush.log
+
+# The top's chain check against its own faults, on the placed top, whose
+# chains the flow stitched.
+test-check-scan-cpr:
+	SCAN_TOP_ODB=$(BUILD)/cpr/3_place.odb $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_check_scan.py -k top
+
+own-checks-cpr:
+	$(MAKE) --no-print-directory -k check-scan-cpr scan-flush-cpr scan-flush-broken-cpr check-physical-cpr \
+	  check-clock-arrival check-reset-sim-cpr check-flat-timing check-ir-sum
 
 # CONTINUOUS INTEGRATION
 # make ci is the project's test command. It runs the model's tests, checks

@@ -353,8 +353,9 @@ The top allows two kinds of structure that the design really has:
   registers are 32-bit words.
 
 The scan ports are listed as inserted after synthesis with ``scan_en`` held
-at 0. The TAP's flops with asynchronous clear are flops, and no latch is
-allowed until the lockup latches are stitched in.
+at 0. The TAP's flops with asynchronous clear are flops. The only latches
+allowed are the lockup latches of the top's chains (``scan_lockup_*`` at the
+clock crossings, ``u_tributary*_scan_lockup_*`` at the partition hops).
 
 Checks so far
 -------------

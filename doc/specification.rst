@@ -625,3 +625,40 @@ it, so every flop of a chain inverts. With ``test_mode`` and ``scan_en`` at 1,
 the value on ``scan_in[i]`` in shift cycle c appears on ``scan_out[i]`` in
 cycle c + L, where L is the length of chain i, and inverted when L is odd.
 The chain report of the stitch gives L for every chain.
+
+Top chains
+~~~~~~~~~~
+
+Chains 0 to 3 hold the top's own scan flops. The top's synthesized netlist
+gives 1,410 of them, 1,280 on ``clk`` and 130 on ``reg_clk``, so each chain
+has 352 or 353 and the 2% balance allows a spread of 7. The TAP's flops on
+``tck`` stay plain, because the TAP holds the test mode during shift. So do
+both stages of the synchronizer that carries ``test_mode`` to the register
+clock's gate, because a shifted stage would toggle the test mode, and with it
+the gate and the reset bypass, while the chains shift.
+
+In test mode ``reg_clk`` is ``clk`` through the gate, on a branch of the tree
+of its own. A chain therefore takes the ``reg_clk`` flops of its slice first
+and its ``clk`` flops after, and passes the change through one lockup latch
+on ``reg_clk``. Every lockup latch is a ``DLLx1_ASAP7_75t_R``, transparent
+while its clock is low. RVT is the lowest-leakage flavour that the flow
+loads (2.2 nW at SS, against 15.4 nW in LVT).
+
+Chain 4 + 8p + i runs from ``scan_in[4 + 8p + i]`` into chain i of partition
+p and leaves through a lockup latch on the partition's ``clk`` net, in the
+channel below the partition (in the strip for partition 0), to
+``scan_out[4 + 8p + i]``. The latch holds the partition's last bit until the
+falling edge, which gives the path to the port the budget in the timing
+constraints and the tester half a period of hold, whatever the partition's
+clock latency.
+
+The scan inputs of the partitions have no latch. ``scan_in`` is driven by
+the tester, not by a flop on another branch of the tree, so it is an input
+with the port budget of 0 to 1000 ps, and its hold is repaired like that of
+any other input. A latch there would pass the bit only at the falling edge,
+2000 ps into the cycle, later than the partition's scan input budget of
+1450 ps.
+
+Neither kind of latch inverts or adds a shift cycle. Chain 4 + 8p + i
+therefore has the length and parity of chain i of the partition, and the
+longest chain to load is a partition's.

@@ -452,6 +452,61 @@ The kit's cell models are RVT only, so the simulation netlist names every LVT
 and SLVT cell by its RVT twin, which has the same function. Capture is not
 simulated.
 
+Top scan chains
+~~~~~~~~~~~~~~~
+
+The top's chains are stitched after detailed placement by
+``flow/scripts/cpr_scan_stitch.tcl``. It first turns the scan flops of the
+TAP and of the test-mode synchronizer back into plain flops, then cuts the
+remaining scan flops into four vertical slices of equal count. Within a slice
+each clock domain (``clk``, and ``reg_clk`` behind the register clock gate)
+is walked as one stretch, and a lockup latch on the clock of the first
+stretch joins the two. It then puts a lockup latch between every partition
+scan output and its top port, aims it at the channel below the partition
+(the strip for partition 0), legalizes the new latches and checks that each
+stayed in its channel within 40 um of its pin. The script stops the flow on
+a hop over 40 um, a spread of lengths over 2%, a chain end on the first stage
+of a synchronizer or a latch out of place, and writes ``scan_chains.rpt``
+with a table of the four chains in the partition's format and tables of both
+kinds of latch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - what it checks
+     - seen to fail on
+   * - ``scripts/check_scan.py --level top``
+     - 36 scan ports and four partitions; no plain flop outside the TAP and
+       the test-mode synchronizer; chains 0 to 3 traced from ``scan_in[i]``
+       to ``scan_out[i]``, every top scan flop on exactly one of them, within
+       2% of each other, no hop over 40 um; every change of clock domain
+       through exactly one transparent-low latch on the clock of the flop
+       before it, and no other latch; no chain end on a synchronizer's first
+       stage; chain 4 + 8p + i from ``scan_in`` to chain i of partition p,
+       out through one transparent-low latch on the partition's clock,
+       placed in the channel below the partition within 40 um of its pin,
+       to ``scan_out``
+     - ``tests/test_check_scan.py`` (tests named ``top``), on the placed top
+       and on cases written from it by ``tests/make_scan_case.py``: it fails
+       with the latch of a clock crossing removed, with the latch of
+       partition 2's chain 3 removed, with the latch of partition 1's chain
+       5 moved to the channel above, and with 5% of one chain moved to the
+       end of another
+   * - ``scripts/scan_flush.py --level top``
+     - the top netlist written from the database with the partition's final
+       netlist and both macro models, in ``tb/cpr_scan_tb.sv``; the bench
+       loads TEST_MODE through the TAP, checks that ``reg_clk_out`` then runs
+       at the ``clk`` rate, and flushes all 36 chains as in the partition,
+       with the lengths of chains 0 to 3 from the top's chain report and
+       those of chain 4 + 8p + i from chain i of the partition's
+     - ``--break-chain 2``, which must give mismatches on chain 2
+
+The bench compares ``scan_out`` a quarter period after the falling edge,
+when the latches at the partition outputs are open, and drives ``scan_in``
+at the same time. Neither kind of latch adds a shift cycle, so the expected
+delay is the chain's flop count.
+
 Own physical and timing checks
 ------------------------------
 

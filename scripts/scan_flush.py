@@ -9,6 +9,8 @@ import openroad
 
 ROOT = Path(__file__).resolve().parent.parent
 CHAINS = 8
+TOP_CHAINS = 4
+PARTITIONS = 4
 CHAIN_LINE = re.compile(r"^(\d+)\s+(\d+)\s+[\d.]+\s+[\d.]+\s+[\d.]+\s+(odd|even)\s")
 
 
@@ -17,7 +19,7 @@ def fail(message):
     sys.exit(1)
 
 
-def read_chain_report(path):
+def read_chain_report(path, count=CHAINS):
     chains = {}
     try:
         lines = Path(path).read_text().splitlines()
@@ -27,8 +29,8 @@ def read_chain_report(path):
         match = CHAIN_LINE.match(line)
         if match:
             chains[int(match.group(1))] = (int(match.group(2)), 1 if match.group(3) == "odd" else 0)
-    if sorted(chains) != list(range(CHAINS)):
-        fail(f"the chain report lists chains {sorted(chains)}, wanted 0 to {CHAINS - 1}")
+    if sorted(chains) != list(range(count)):
+        fail(f"{path} lists chains {sorted(chains)}, wanted 0 to {count - 1}")
     return chains
 
 
@@ -62,10 +64,27 @@ def break_chain(block, chain):
           f" {first.getInst().getName()}/QN to scan_in[{chain}]")
 
 
+def top_chains(top_report, partition_report):
+    """Chains 0 to 3 from the top's report, and chain 4 + 8p + i from chain i of the partition's.
+
+    The top adds a buffer path and a lockup latch to a partition's chain,
+    neither of which inverts or takes a cycle."""
+    chains = read_chain_report(top_report, TOP_CHAINS)
+    partition = read_chain_report(partition_report, CHAINS)
+    for p in range(PARTITIONS):
+        for i in range(CHAINS):
+            chains[TOP_CHAINS + CHAINS * p + i] = partition[i]
+    return chains
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Flush every scan chain of the stitched partition netlist.")
+    parser = argparse.ArgumentParser(description="Flush every scan chain of the stitched partition or top netlist.")
+    parser.add_argument("--level", choices=["partition", "top"], default="partition")
     parser.add_argument("--odb", required=True)
-    parser.add_argument("--report", required=True, help="chain report written by scan_stitch.tcl")
+    parser.add_argument("--report", required=True, help="chain report written by the level's stitch script")
+    parser.add_argument("--partition-report", help="the partition's chain report, for the top")
+    parser.add_argument("--partition-netlist", help="the partition's final netlist, for the top")
+    parser.add_argument("--bench", help="scan testbench, tb/<level>_scan_tb.sv by default")
     parser.add_argument("--work", required=True, help="folder for the netlist, the simulation and its log")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7"))
@@ -75,7 +94,22 @@ def main():
 
     work = Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)
-    chains = read_chain_report(arguments.report)
+    top = arguments.level == "top"
+    design_name = "cpr" if top else "cpr_tributary"
+    bench = Path(arguments.bench) if arguments.bench else ROOT / "tb" / f"{design_name}_scan_tb.sv"
+    sources = [bench]
+    if top:
+        if not arguments.partition_report or not arguments.partition_netlist:
+            fail("the top needs --partition-report and --partition-netlist")
+        chains = top_chains(arguments.report, arguments.partition_report)
+        sources.append(ROOT / "rtl" / "sim" / "fakeregfile_128x64.v")
+    else:
+        chains = read_chain_report(arguments.report)
+    sources.append(ROOT / "rtl" / "sim" / "fakeregfile_64x64.v")
+    netlists = [Path(arguments.partition_netlist)] if top else []
+    missing = [str(source) for source in sources + netlists if not source.is_file()]
+    if missing:
+        fail(f"missing {', '.join(missing)}")
     models = sorted((Path(arguments.platform) / "verilog" / "stdcell").glob("asap7sc7p5t_*_RVT_TT_*.v"))
     models.append(Path(arguments.platform) / "verilog" / "stdcell" / "empty.v")
     if len(models) < 6 or not all(model.is_file() for model in models):
@@ -88,21 +122,22 @@ def main():
     block = design.getBlock()
     if arguments.break_chain is not None:
         break_chain(block, arguments.break_chain)
-    netlist = work / "cpr_tributary_scan.v"
+    netlist = work / f"{design_name}_scan.v"
     design.evalTclString(f"write_verilog {netlist}")
 
     # The kit has cell models in RVT only. The function does not depend on
-    # the Vt, so the simulation netlist names every cell by its RVT twin.
-    simulated = work / "cpr_tributary_scan_sim.v"
-    text = netlist.read_text()
-    simulated.write_text(re.sub(r"_ASAP7_75t_(L|SL)\b", "_ASAP7_75t_R", text))
+    # the Vt, so the simulation netlists name every cell by its RVT twin.
+    simulated = []
+    for source, target in [(netlist, f"{design_name}_scan_sim.v")] + \
+            [(partition, "cpr_tributary_sim.v") for partition in netlists]:
+        (work / target).write_text(re.sub(r"_ASAP7_75t_(L|SL)\b", "_ASAP7_75t_R", source.read_text()))
+        simulated.append(work / target)
 
     # SIMULATION
-    program = work / "cpr_tributary_scan_tb.vvp"
+    program = work / f"{design_name}_scan_tb.vvp"
     compile_log = work / "compile.log"
-    command = ["iverilog", "-g2012", "-s", "cpr_tributary_scan_tb", "-o", str(program),
-               str(ROOT / "tb" / "cpr_tributary_scan_tb.sv"), str(simulated),
-               str(ROOT / "rtl" / "sim" / "fakeregfile_64x64.v")] + [str(model) for model in models]
+    command = ["iverilog", "-g2012", "-s", f"{design_name}_scan_tb", "-o", str(program)] + \
+        [str(source) for source in sources + simulated + models]
     result = subprocess.run(command, capture_output=True, text=True)
     compile_log.write_text(result.stdout + result.stderr)
     if result.returncode != 0:

@@ -94,6 +94,11 @@ names = ["axil_bresp[0]", "axil_rresp[0]"]
 reason = "a response is OKAY (00) or SLVERR (10), so its low bit is always 0"
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_*", "u_tributary*_scan_lockup_*"]
+reason = "lockup latches of the scan chains, at the clk to reg_clk crossings and at every partition-to-top hop, stitched after placement"
+
+[[allow]]
 what = "unread_input"
 names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
 reason = "the registers are 32-bit words, and bits 1 and 0 of an address are ignored"

@@ -8,6 +8,8 @@ import pytest
 ROOT = Path(__file__).resolve().parent.parent
 # The trial stitch needs a placed database whose chains are still open.
 PLACED = Path(os.environ.get("SCAN_CASE_ODB", ROOT / "build" / "cpr_tributary" / "3_3_place_gp.odb"))
+# The top's placed database, whose chains the flow stitched after detailed placement.
+TOP_PLACED = Path(os.environ.get("SCAN_TOP_ODB", ROOT / "build" / "cpr" / "3_place.odb"))
 
 
 def openroad_python(script, *arguments):
@@ -15,8 +17,8 @@ def openroad_python(script, *arguments):
     return subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=900)
 
 
-def run_check(database):
-    return openroad_python(ROOT / "scripts" / "check_scan.py", "--odb", database)
+def run_check(database, level="partition"):
+    return openroad_python(ROOT / "scripts" / "check_scan.py", "--odb", database, "--level", level)
 
 
 def make_case(source, target, *options):
@@ -79,3 +81,57 @@ def test_synchronizer_end_fails(stitched, tmp_path):
     assert result.returncode == 1
     assert "FAIL scan.ends" in result.stdout
     assert "PASS scan.count" in result.stdout
+
+
+# TOP
+@pytest.fixture(scope="module")
+def top_stitched():
+    assert TOP_PLACED.is_file(), f"{TOP_PLACED} is missing: run make place-cpr first"
+    return TOP_PLACED
+
+
+def top_case(top_stitched, tmp_path, fault):
+    make_case(top_stitched, tmp_path / f"{fault}.odb", "--level", "top", "--fault", fault)
+    result = run_check(tmp_path / f"{fault}.odb", "top")
+    assert "NOTE database:" in result.stdout, result.stdout + result.stderr
+    return result
+
+
+def test_top_chains_pass(top_stitched):
+    result = run_check(top_stitched, "top")
+
+    assert "NOTE database:" in result.stdout, result.stdout + result.stderr
+    assert result.returncode == 0, result.stdout
+    assert "SCAN CHECK PASSED" in result.stdout
+    assert len(re.findall(r"^PASS scan\.chain\d+:", result.stdout, re.M)) == 36
+
+
+def test_top_crossing_without_lockup_fails(top_stitched, tmp_path):
+    result = top_case(top_stitched, tmp_path, "bypass_crossing")
+
+    assert result.returncode == 1
+    assert "FAIL scan.lockups" in result.stdout
+    assert "PASS scan.members" in result.stdout
+
+
+def test_top_partition_hop_without_lockup_fails(top_stitched, tmp_path):
+    result = top_case(top_stitched, tmp_path, "bypass_partition_lockup")
+
+    assert result.returncode == 1
+    assert "FAIL scan.chain23" in result.stdout
+    assert "PASS scan.chain22" in result.stdout
+
+
+def test_top_lockup_off_channel_fails(top_stitched, tmp_path):
+    result = top_case(top_stitched, tmp_path, "lockup_off_channel")
+
+    assert result.returncode == 1
+    assert re.search(r"^FAIL scan\.chain17: .*outside the channel below u_tributary1", result.stdout, re.M)
+
+
+def test_top_unbalanced_chains_fail(top_stitched, tmp_path):
+    result = top_case(top_stitched, tmp_path, "unbalance_top")
+
+    assert result.returncode == 1
+    assert "FAIL scan.balance" in result.stdout
+    assert "PASS scan.hops" in result.stdout
