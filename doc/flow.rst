@@ -26,7 +26,7 @@ fresh checkout of the same sources reruns nothing.
      - ``5_route.odb``
      - ``5_route_eco.odb``
    * - ``make finish-cpr_tributary``
-     - ``5_route_eco.odb`` if it exists, else ``5_route.odb``
+     - ``5_route.odb`` (the ECO is not chained yet, see ECO)
      - ``6_final.odb``, ``.gds``, ``.v``, ``.spef`` and ``.sdc``
    * - ``make views-cpr_tributary``
      - ``6_final.odb`` and ``6_final.spef``
@@ -38,6 +38,27 @@ fresh checkout of the same sources reruns nothing.
    * - ``make report-final-cpr_tributary``
      - ``6_final.odb``
      - timing at both corners, cells, markers and a picture
+
+Synthesis
+---------
+
+Both levels run the flow's Yosys script with a coarse step of our own
+(``synth_coarse.tcl``). Yosys reads the pipeline arrays (CORDIC stages,
+ramp words, FIR history) as memories. Its stock memory pass joins
+neighbouring words into wide words and folds a register after a read into
+the read port, and the flip-flops are then named after the wide words
+(``ramp[0][100]`` holds ``ramp[4][22]``). The sign-off comparison of the
+final netlist with the RTL paired such flip-flops with the wrong registers
+and failed on run 9's partition. The coarse step is the stock one with
+``memory -nomap -nowiden -nordff``, so that every flip-flop keeps the name of
+its RTL register. A partition synthesized and floorplanned with it passed
+the comparison (``rtl``, 7 of 7 items, and ``equiv``) for 17 um2 more cell
+area (9,694 against 9,677 um2). Registers that Yosys merges because they
+always hold the same value stay merged, because the comparison pairs them.
+Run 9's database predates the change.
+
+ABC maps in one round (``abc_single_round.tcl``), for the reason given in
+the record of run 8.
 
 Corners
 -------
@@ -165,3 +186,147 @@ off ``clk`` and ``test_mode`` and ``scan_en`` free (Timing constraints,
 section Drivers, loads and slew). The SDC of each mode is written out on the
 final layout, with the reference register that it found for the port
 budgets.
+
+Top
+---
+
+The top (``cpr``) follows the same stages with its own hooks, under the
+``-cpr`` targets. It reads the routed partition through the abstract and
+the three timing views in ``build/cpr_tributary/abstract/``, and its GDS
+takes the partition's routed GDS in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - starts from
+     - leaves
+   * - ``make place-cpr``
+     - the RTL and the partition's abstract
+     - ``3_place.odb``, chains stitched
+   * - ``make cts-cpr``
+     - ``3_place.odb``
+     - ``4_cts.odb``
+   * - ``make route-cpr``
+     - ``4_cts.odb``
+     - ``5_route.odb``
+   * - ``make eco-cpr``
+     - ``5_route.odb``
+     - ``5_route_eco.odb``
+   * - ``make finish-cpr``
+     - ``5_route_eco.odb`` if it exists, else ``5_route.odb``
+     - ``6_final.odb``, ``.gds``, ``.v``, ``.spef`` and ``.sdc``
+   * - ``make views-cpr``
+     - ``6_final.odb`` and ``6_final.spef``
+     - ``cpr.lef``, ``cpr_{slow,typical,fast}.lib``,
+       ``cpr_{func,shift,capture,bist}.sdc``
+   * - ``make signoff-cpr``
+     - the finish stage and the views
+     - the sign-off run of ``signoff/cpr.toml``
+
+Synthesis treats the partition as a black box and maps at SS alone. Every
+later stage loads SS and FF with the partition's slow and fast views.
+
+Placement
+~~~~~~~~~
+
+The synthesized logic, flops included, joins a group on an inclusive
+region over the rows of the south strip (``cpr_strip_region.tcl``), so
+global placement keeps it there. Port buffers, repeaters, clock and hold
+buffers and lockup latches join no group and may stand in a channel or in
+a side column. Global placement runs without its timing-driven and
+routability passes. The first buffered the long links inside the placer,
+where their buffers have no rows, and the placer diverged. The second read
+87% of the core as congested, because the partitions block M1 to M6 in its
+estimate.
+
+The resizer puts the repeaters of a link to an upper partition on the
+straight path of the net, over the partitions below, up to 57 um from the
+nearest row, while the legalizer searches about 27 um. Before every
+legalization ``cpr_legalize.tcl`` moves such a cell to the first row
+outside the partition's keep-out, above or below, and the legalizer may
+then search 30 um sideways and 60 um up or down. The strip's own cells
+always go down. After every legalization the hook checks that no flop
+stands above the strip. A flop cannot reach a channel within the
+legalizer's reach, because the nearest channel row is 118 um above the
+strip. The group is dissolved before the first legalization, because the
+legalizer left about 1,500 of its cells off the site grid without an
+error.
+
+The resizer estimates signal wires at M5 (``cpr_resize.tcl``) rather than
+at the platform's 32 ohm/um, because the links run on M7 over the
+partitions. The scan enable tree and the stitch hook
+(``cpr_scan_stitch.tcl``) follow as in the partition.
+
+The scan swap rebuilds every flop, and an exception that names one (the
+register reset's multicycle paths to the AXI4-Lite outputs) would lose its
+start point in the SDC that the floorplan step writes. That step therefore
+hands on a copy of the committed SDC (``cpr_floorplan.tcl``).
+
+Clock tree
+~~~~~~~~~~
+
+The partitions' flops sit behind their ``clk`` pins by the clock tree path
+of their timing views, which is 263 to 347 ps at SS and 159 to 196 ps at
+FF. The top's registers must see the same edge, or every link between the
+strip and a partition loses that much on one side.
+
+The tree builder puts the four partitions and the divider's clock gate on
+a macro tree and the registers on another, and balances the two with the
+views' insertion delay. It did so in the wrong direction: it inserted 21
+delay buffers ahead of the macro tree, which clocked the partition pins
+about 300 ps after the registers instead of before them. ``cpr_cts_repair.tcl``
+therefore takes those buffers out and puts ``BUFx8`` delay buffers ahead of
+the register tree's root instead, for as long as the worse corner's gap
+between the partitions' flops and the top's registers shrinks. It then
+moves the clock gate's clock pin onto the register tree, at the net whose
+SS arrival brings the register file to the core registers' mean.
+
+The window memories are taken off ``clk`` before the tree is built
+(``cpr_cts.tcl``) and joined to the leaf net of the nearest register
+afterwards. On the macro tree they would be clocked well ahead of the
+registers that write and read them.
+
+``reg_clk_out`` is driven by its port buffer, which the hook moves to the
+input net of the register file's leaf buffer nearest to the port, so the
+edge at the pin follows the register file's registers (within 3 ps at both
+corners in run 11). Note that the timer takes the latency of this
+combinational generated clock at the clock gate's output, where it is
+defined, and not at the port, so in timing the AXI4-Lite inputs are
+launched one subtree earlier than the master really launches them.
+
+With both corners in one session, the register clock gets the slow
+corner's latency up to the clock gate at FF too. The flow therefore sees
+the register file about 150 ps late at FF and repairs hold into it that
+sign-off, one corner at a time, does not see.
+
+After the tree, the hook reads the SDC again with the tree built, so the
+port budgets count from the mean arrival at the registers, and repairs
+timing with the flow's margins (0 ps setup, 10 ps hold).
+
+Routing
+~~~~~~~
+
+Signals route on M2 to M7, and M8 and M9 carry only power. Over the
+partitions only M7 is open to the top, and every link between the strip
+and an upper partition crosses there, so global routing holds back 5% of
+M7 and the partition's figures on M2 to M6. The technology LEF has no
+antenna rules. Fill uses filler cells only, as in the partition.
+
+The final report reads M8 and M9 at the extraction rules' 8.4 and 8.9
+mohm per square (``cpr_layer_rc.tcl``), because the platform gives them no
+resistance and the flow's drop analysis would stop (PSM-0021).
+
+Power sources
+~~~~~~~~~~~~~
+
+Bumps stand on a 50 um pitch for each rail. A VDD bump sits where a VDD
+strap on M8 crosses a VDD strap on M9, and likewise for VSS, so each rail
+has one bump every 50 um in both directions and the two rails are offset
+by 25 um. The straps are 1.6 um wide, so a bump's pad covers 16 um of the
+M9 strap under it. ``signoff/cpr.toml`` therefore feeds each bump at five
+points 4 um apart along that strap, which models the pad's whole footprint
+rather than one point. The straps' centres are the grid's own (VDD at
+x = 39.66, 89.66 and 139.66 um and y = 39.66 + 50k um, VSS at
+x = 14.66 + 50k um and y = 14.66 + 50k um), giving 30 VDD and 44 VSS bumps.
+Points beyond the strap's end at the north edge are left out.
