@@ -16,3 +16,5 @@ run,level,commit,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_a
 9,cpr_tributary,6959a7c,detailed route (second pass),,,,0,1512,,,,second pass took 44 minutes and left 1512 violations (M2 eolKeepOut 450 and recheck 217 the largest); later passes had not finished at this commit
 9,cpr_tributary,6959a7c,detailed route,,,,0,0,,,,router converged after four passes and repair rounds in 2 h 43 min at 8 threads; 257041 um of wire with M5 and M6 under 4%
 9,cpr_tributary,6959a7c,finish,3.3,0,-2.1,,0,10947,79079,59.4,fill and GDS; the flow's final report with SS and FF loaded together gives hold -2.1 ps on 5 endpoints
+9,cpr_tributary,6959a7c,sign-off,3.3,0,-55.4,,0,10887,79079,59.4,signoff FAIL on rtl (array words renamed by synthesis) ir (1.53% against 0.4%) slack (hold from scan_in in shift and capture; -4.4 ps at FF in func) electrical (delay-line clock slew 243 ps; scan ports unbuffered); 24 checks passed including drc lvs routing gatesim equiv crossings; power 50.7 mW
+12,cpr_tributary,7d6ad2e,ECO (stopped in detailed route),3.3,,10.0,,544888,,,,ECO on run 9's routed database: 2 macro clock buffers 16 scan port buffers 237 hold buffers and +10.0 ps hold before routing; the incremental detailed route rerouted the whole block and its first pass had 544888 violations at 40% with or without the guides of unchanged nets; stopped twice
