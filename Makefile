@@ -131,6 +131,61 @@ $(tributary)/abstract/cpr_tributary.lef: $(tributary)/cpr_tributary_slow.lib
 
 floorplan-cpr place-cpr: $(tributary)/abstract/cpr_tributary.lef
 
+# TOP STAGES
+# As for the partition, from the top's placed database on. The finish stage
+# merges the partition's GDS.
+top = $(BUILD)/cpr
+top_results = $(call results,cpr)
+
+.PHONY: cts-cpr route-cpr eco-cpr finish-cpr report-final-cpr views-cpr
+
+$(top)/3_place.odb:
+	$(MAKE) --no-print-directory place-cpr
+
+cts-cpr: $(top)/4_cts.odb
+
+$(top)/4_cts.odb: $(top)/3_place.odb flow/scripts/cpr_cts.tcl flow/scripts/cpr_cts_repair.tcl
+	$(call orfs,cpr,do-cts)
+	cp $(top_results)/4_cts.odb $@
+
+route-cpr: $(top)/5_route.odb
+
+$(top)/5_route.odb: $(top)/4_cts.odb flow/scripts/cpr_global_route.tcl \
+  flow/scripts/cpr_global_route_report.tcl
+	$(call orfs,cpr,do-5_1_grt do-5_2_route do-5_route.sdc)
+	cp $(top_results)/5_2_route.odb $@
+
+eco-cpr: $(top)/5_route_eco.odb
+
+$(top)/5_route_eco.odb: $(top)/5_route.odb flow/scripts/tributary_eco.tcl
+	$(call orfs,cpr,do-eco)
+	cp $(top_results)/5_route_eco.odb $@
+
+top_finish_source = $(firstword $(wildcard $(top)/5_route_eco.odb) $(top)/5_route.odb)
+
+finish-cpr: $(top)/6_final.gds
+
+$(top)/6_final.gds: $(top_finish_source) flow/scripts/cpr_layer_rc.tcl
+	$(call orfs,cpr,do-fill FILL_SOURCE=$(top_finish_source))
+	$(call orfs,cpr,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	cp $(foreach file,odb v spef sdc,$(top_results)/6_final.$(file)) $(top)/
+	cp $(top_results)/6_final.gds $@
+
+report-final-cpr: $(top)/6_final.gds
+	$(call orfs,cpr,do-report-routed)
+
+# TOP HAND-OFF VIEWS
+# As for the partition: a timing view at each corner in a session of its
+# own, an abstract, and the SDC of every mode on the final layout.
+views-cpr: $(top)/cpr_slow.lib
+
+$(top)/cpr_slow.lib: $(top)/6_final.gds flow/scripts/cpr_views.tcl flow/scripts/tributary_mode_sdc.tcl
+	for corner in $(view_corners); do $(call orfs,cpr,do-top-view VIEW_CORNER=$$corner) || exit 1; done
+	for mode in $(view_modes); do $(call orfs,cpr,do-mode-sdc VIEW_MODE=$$mode) || exit 1; done
+	cp $(top_results)/cpr.lef $(top)/
+	cp $(foreach corner,$(view_corners),$(top_results)/cpr_$(corner).lib) $(top)/
+	cp $(foreach mode,$(view_modes),$(top_results)/cpr_$(mode).sdc) $(top)/
+
 # CHECKS
 .PHONY: ci-flow check-placed check-floorplan test-check-floorplan test-check-scan test-checks
 
@@ -284,6 +339,5 @@ signoff-cpr_tributary: finish-cpr_tributary views-cpr_tributary
 signoff-run-cpr_tributary:
 	$(SIGNOFF) run signoff/cpr_tributary.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpr_tributary
 
-# The top's flow ends at its floorplan, so its sign-off cannot run yet.
-signoff-cpr: abstract-cpr_tributary floorplan-cpr
-	@echo "signoff-cpr: the top has no placement, clock tree or routing stage yet"; exit 1
+signoff-cpr: finish-cpr views-cpr
+	$(SIGNOFF) run signoff/cpr.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpr

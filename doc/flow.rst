@@ -285,7 +285,10 @@ SS arrival brings the register file to the core registers' mean.
 The window memories are taken off ``clk`` before the tree is built
 (``cpr_cts.tcl``) and joined to the leaf net of the nearest register
 afterwards. On the macro tree they would be clocked well ahead of the
-registers that write and read them.
+registers that write and read them. The lockup latches under the
+partitions' scan outputs are taken off too and put on their partition's
+clock net. As sinks of the register tree they stretched its leaves from
+the strip to partition 3 and cost about 100 ps of skew in the strip.
 
 ``reg_clk_out`` is driven by its port buffer, which the hook moves to the
 input net of the register file's leaf buffer nearest to the port, so the

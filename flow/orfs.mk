@@ -43,3 +43,10 @@ do-view:
 do-mode-sdc:
 	$(OPENROAD_CMD) -no_splash $(FLOW_SCRIPTS)/tributary_mode_sdc.tcl 2>&1 \
 	  | tee $(LOG_DIR)/7_sdc_$(VIEW_MODE).log
+
+# TOP VIEWS
+.PHONY: do-top-view
+
+do-top-view:
+	$(TIME_CMD) $(OPENROAD_CMD) -no_splash $(FLOW_SCRIPTS)/cpr_views.tcl 2>&1 \
+	  | tee $(LOG_DIR)/7_view_$(VIEW_CORNER).log

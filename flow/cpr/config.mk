@@ -12,7 +12,8 @@ export VERILOG_FILES ?= $(PROJECT_ROOT)/rtl/cpr_pkg.sv \
   $(filter-out %/cpr_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/cpr/func.sdc
 export SYNTH_BLACKBOXES = cpr_tributary
-export PARTITION_VIEWS = $(PROJECT_ROOT)/build/cpr_tributary/abstract
+export PARTITION_BUILD = $(PROJECT_ROOT)/build/cpr_tributary
+export PARTITION_VIEWS = $(PARTITION_BUILD)/abstract
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
   $(PARTITION_VIEWS)/cpr_tributary.lef
@@ -23,6 +24,9 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
   $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export GDS_ALLOW_EMPTY = fake.*
+
+# The partition's routed layout is merged into the top's GDS.
+export ADDITIONAL_GDS = $(PARTITION_BUILD)/6_final.gds
 
 # SYNTHESIS
 # As for the partition.
@@ -35,14 +39,17 @@ export ADDER_MAP_FILE :=
 export SYNTH_MEMORY_MAX_BITS = 8192
 
 # FLOORPLAN
-# The core is exactly one partition wide (170.64 um). Its height is the south
+# The core is one partition wide (170.64 um) plus a column of rows 2.16 um
+# wide on the west and east sides, where the buffers of the symbol ports
+# stand between each port and its partition pin. Its height is the south
 # strip (36.72 um), four partitions of 114.48 um and three channels of
 # 6.48 um, 514.08 um in all. The die adds 2.16 um on every side, so every
 # partition corner lands on the 2.16 um grid of rows, sites and M1 to M5
 # tracks.
-export DIE_AREA = 0 0 174.96 518.40
-export CORE_AREA = 2.16 2.16 172.80 516.24
-export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export DIE_AREA = 0 0 179.28 518.40
+export CORE_AREA = 2.16 2.16 177.12 516.24
+export SIDE_COLUMN = 2.16
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/cpr_floorplan.tcl
 
 # MACROS
 # The strip is set by the window memories, 33.6 um tall with a 2.16 um
@@ -53,30 +60,123 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 # south pins. The window gap gives 17 um of rows between the memories' pin
 # edges for the window logic.
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/cpr_macros.tcl
-export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/cpr_pins.tcl
 export MACRO_HALO = 2.16
-export MACRO_ROWS_HALO_X = $(MACRO_HALO)
 export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
+
+# Rows run up to the partitions' west and east edges, so that the side
+# columns keep their rows. The window memories get their side keep-outs as
+# placement blockages instead (cpr_macros.tcl).
+export MACRO_ROWS_HALO_X = 0
 export SOUTH_STRIP = 36.72
 export PARTITION_CHANNEL = 6.48
 export WINDOW_GAP = 21.60
 
-# The partitions fill the core's width, and the automatic macro placer,
-# which runs only to confirm the fixed macros, refuses them if a halo is
-# counted beyond the core. The keep-outs above are cut by tapcell instead.
+# The automatic macro placer runs only to confirm the fixed macros, and
+# refuses a partition whose halo reaches beyond the core. The keep-outs above
+# are cut by tapcell instead.
 export MACRO_PLACE_HALO = 0 0
 
 # POWER GRID
 export PDN_TCL = $(FLOW_SCRIPTS)/cpr_pdn.tcl
 
+# CORNERS
+# Synthesis maps at SS alone, with the partition as a black box. Every later
+# stage times SS and FF together with the partition's own timing views, so
+# that hold is repaired where it is shortest. The window memories have a
+# typical view only, which serves both corners.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEWS)/cpr_tributary_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEWS)/cpr_tributary_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEWS)/cpr_tributary_typical.lib
+
+# Metrics reports time every path from each port, which takes long here
+# and gives nothing that the hooks do not print.
+export SKIP_REPORT_METRICS = 1
+
 # PLACEMENT
+# The synthesized logic is held to the south strip, so the channels take
+# only the buffers and lockup latches that come later.
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/cpr_pins.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/cpr_strip_region.tcl
+
+# The placer's congestion estimate counts the partitions, which block M1 to
+# M6, and found 87% of the core's tiles overflowed, so its routability
+# passes only inflated the strip's cells.
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# The strip is 43% used after placement, and the window logic gathers
+# around the memories. A low target density leaves the repeaters, the tree
+# and the hold buffers room near their drivers.
+export PLACE_DENSITY = 0.45
+
+# Timing-driven placement buffers the long links to the upper partitions
+# inside the placer, where those buffers have no rows under them, and the
+# placer then diverged (GPL-0307). The resizer buffers them after
+# placement instead, and legalization moves the buffers into the channels.
+export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
-export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
+
+# The scan enable tree is built after the resizer's own repair, as in the
+# partition. Buffers that the resizer left over a partition are moved to
+# the nearest rows before every legalization (cpr_legalize.tcl), and the
+# chains are stitched on the legal placement.
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/cpr_resize.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/scan_enable_tree.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/cpr_legalize.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/cpr_scan_stitch.tcl
 
 # ROUTING LAYERS
 # M8 and M9 carry only power.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# CLOCK TREE
+# LVT buffers, the flops' own Vt. The tree builder puts the partitions on a
+# macro tree of their own and the registers on another. Balancing them by
+# the insertion delay of the partition views, it clocked the partition pins
+# 300 ps after the registers instead of before them (21 delay buffers ahead
+# of the macro tree, run 11). The repair hook takes those buffers out and
+# holds the register tree back instead. The window memories and the
+# partitions' lockup latches are kept off the tree (cpr_cts.tcl). The
+# memories join the register tree afterwards and each latch its partition's
+# clock net.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 25
+export CTS_BUF_DISTANCE = 60
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cpr_cts.tcl
+
+# Timing repair after the tree runs in the hook, after the SDC is read again
+# with the port budgets counted from the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cpr_cts_repair.tcl
+export CONSTRAINTS_SDC = $(SDC_FILE)
+
+# TIMING REPAIR
+# Hold is repaired to 10 ps at both corners, as in the partition.
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/cpr_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/cpr_global_route_report.tcl
+
+# The technology LEF has no antenna rules, so there is nothing to repair.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# FILL
+# Filler only. The platform appends its decap cells of every other Vt to
+# this list, so the list is held with override.
+override export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
+# FINAL REPORT
+# The platform gives M8 and M9 no resistance, which stops the flow's drop
+# analysis on the M8 and M9 straps (PSM-0021).
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/cpr_layer_rc.tcl
+
+# HAND-OFF VIEWS
+# Timing views are written from the functional SDC (cpr_views.tcl).
+export VIEW_SDC = $(PROJECT_ROOT)/constraints/cpr/func.sdc

@@ -1,6 +1,6 @@
 # PARTITIONS
 # The four partitions stand in one column above the south strip, tributary 0
-# at the bottom, all in R0 and flush with both side walls of the core. Every
+# at the bottom, all in R0, between the two side columns of the core. Every
 # corner lands on the 2.16 um grid, so partition rows, sites and M4 and M5
 # tracks line up with the top's.
 set block [ord::get_db_block]
@@ -8,6 +8,7 @@ set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 set strip [expr { round($::env(SOUTH_STRIP) * $dbu) }]
 set channel [expr { round($::env(PARTITION_CHANNEL) * $dbu) }]
+set column [expr { round($::env(SIDE_COLUMN) * $dbu) }]
 
 set partitions {}
 foreach inst [$block getInsts] {
@@ -23,7 +24,7 @@ set bottom [expr { [$core yMin] + $strip }]
 foreach entry [lsort -dictionary -index 0 $partitions] {
   set inst [lindex $entry 1]
   $inst setOrient R0
-  $inst setLocation [$core xMin] $bottom
+  $inst setLocation [expr { [$core xMin] + $column }] $bottom
   $inst setPlacementStatus LOCKED
   set bottom [expr { $bottom + [[$inst getMaster] getHeight] + $channel }]
 }
@@ -57,6 +58,21 @@ $first setPlacementStatus LOCKED
 $second setOrient R0
 $second setLocation [expr { $west_edge + $width + $gap }] [$core yMin]
 $second setPlacementStatus LOCKED
+
+# Tapcell keeps rows away from the memories' top edges only, so each side
+# gets a blockage as wide as the keep-out. The pins on the facing edges
+# need that room for their escapes. The blockage leaves two tap widths
+# beside the memory for the end cap that tapcell puts there, a site off the
+# memory's edge at most.
+set halo [expr { round($::env(MACRO_HALO) * $dbu) }]
+set end_cap [expr { 2 * [[[ord::get_db] findMaster $::env(TAP_CELL_NAME)] getWidth] }]
+foreach memory [list $first $second] {
+  set box [$memory getBBox]
+  odb::dbBlockage_create $block [expr { [$box xMin] - $halo }] [$box yMin] \
+    [expr { [$box xMin] - $end_cap }] [$box yMax]
+  odb::dbBlockage_create $block [expr { [$box xMax] + $end_cap }] [$box yMin] \
+    [expr { [$box xMax] + $halo }] [$box yMax]
+}
 
 foreach entry [concat $partitions [list [list - $first] [list - $second]]] {
   set inst [lindex $entry 1]

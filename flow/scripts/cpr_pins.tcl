@@ -40,7 +40,8 @@ foreach bterm [$block getBTerms] {
 
 # SOUTH PINS
 # AXI4-Lite, TAP, clock, reset and scan pins share the south edge, clear of
-# the window memories between them.
+# the window memories between them. The flow's pin placer then places them
+# among these constraints, and leaves the symbol pins where they are.
 set south_pins [get_ports {clk rst_n reg_* axil_* tck tms tdi tdo trst_n scan_*}]
 set_io_pin_constraint -pin_names $south_pins -region bottom:*
 set halo $::env(MACRO_HALO)
@@ -48,12 +49,5 @@ foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] == "fakeregfile_128x64" } {
     set box [$inst getBBox]
     exclude_io_pin_region -region bottom:[expr { double([$box xMin]) / $dbu - $halo }]-[expr { double([$box xMax]) / $dbu + $halo }]
-  }
-}
-place_pins -hor_layers M4 -ver_layers M5
-
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    $bpin setPlacementStatus FIRM
   }
 }

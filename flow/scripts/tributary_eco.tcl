@@ -158,7 +158,18 @@ dict for {name net} $changed_nets {
 puts "ECO: [dict size $changed_nets] nets to route again"
 
 # ROUTING
+# The incremental global route leaves guides on every net, and the detailed
+# router routes every net that has guides, over its old wires too. Only the
+# stripped nets keep theirs.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set kept 0
+foreach net [$block getNets] {
+  if { ![dict exists $changed_nets [$net getName]] && [$net getSigType] in {SIGNAL CLOCK} } {
+    $net clearGuides
+    incr kept
+  }
+}
+puts "ECO: guides cleared on $kept unchanged nets"
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
   -droute_end_iter 64 -verbose 1
 if { ![design_is_routed] } {

@@ -1,0 +1,337 @@
+source /opt/signoff/sdc.tcl
+set block [ord::get_db_block]
+
+proc pin_centre { iterm } {
+  set box [$iterm getBBox]
+  list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+}
+
+proc distance { a b } {
+  expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }
+}
+
+# The net at the top of a chain of buffers and inverters.
+proc clock_root { net } {
+  while { 1 } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return $net
+    }
+    set master [[$driver getInst] getMaster]
+    if { ![regexp {^(BUF|INV|CKINV)} [$master getName]] } {
+      return $net
+    }
+    set input [[$driver getInst] findITerm A]
+    if { $input == "NULL" || [$input getNet] == "NULL" } {
+      return $net
+    }
+    set net [$input getNet]
+  }
+}
+
+# WINDOW MEMORY CLOCKS
+# Each memory's clock pins join the leaf net of the nearest register on the
+# tree that they were taken from, so the memory is clocked with the
+# registers that write and read it.
+foreach entry $::window_memory_clocks {
+  lassign $entry iterm root_name
+  set root [$block findNet $root_name]
+  set here [pin_centre $iterm]
+  set best {}
+  set best_distance {}
+  foreach inst [$block getInsts] {
+    if { ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] } {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    set leaf [$clock getNet]
+    if { $leaf == "NULL" || $leaf == $root || [clock_root $leaf] != $root } {
+      continue
+    }
+    set gap [distance $here [pin_centre $clock]]
+    if { $best_distance == {} || $gap < $best_distance } {
+      set best $leaf
+      set best_distance $gap
+    }
+  }
+  if { $best == {} } {
+    utl::error FLW 952 "No register leaf of $root_name for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]."
+  }
+  $iterm connect $best
+  utl::info FLW 953 [format "%s/%s on %s, %.1f um from its register" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] [expr { double($best_distance) / [$block getDbUnitsPerMicron] }]]
+}
+
+# PARTITION LOCKUP LATCHES
+# Each latch takes the clock net at its partition's clk pin, a few um away.
+foreach entry $::partition_lockups {
+  lassign $entry latch partition
+  [$latch findITerm CLK] connect [[$partition findITerm clk] getNet]
+}
+
+# PORT BUDGETS
+# The port delays count from the mean clock arrival at the registers, which
+# is known only once the tree is built. The SDC is read again here, before
+# timing repair, so that repair sees the budgets that sign-off will use.
+set ::clock_tree_built 1
+source $::env(CONSTRAINTS_SDC)
+estimate_parasitics -placement
+
+# PARTITION LATENCY
+# The partitions' flops sit behind their clk pins by the clock tree path of
+# their timing views, about 300 ps at SS. The tree builder's own delay
+# buffers, which it put ahead of the partitions' macro tree, are taken out,
+# and a chain of delay buffers ahead of the register tree holds the top's
+# registers back by that much instead, so that both sides of every link
+# between the strip and a partition see one edge.
+foreach inst [$block getInsts] {
+  if { ![string match delaybuf_* [$inst getName]] } {
+    continue
+  }
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach load [$output_net getITerms] {
+    if { [$load getInst] != $inst } {
+      $load disconnect
+      $load connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+estimate_parasitics -placement
+
+proc view_insertion { corner } {
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    if { [string match *cpr_tributary_* $library] } {
+      set file [open $library]
+      set text [read $file]
+      close $file
+      set values [regexp -all -inline {timing_type : (?:min|max)_clock_tree_path;[^v]*values\("([0-9.]+)"\)[^v]*values\("([0-9.]+)"\)} $text]
+      set rises {}
+      foreach {all rise fall} $values {
+        lappend rises $rise
+      }
+      return [expr { ([lindex $rises 0] + [lindex $rises 1]) / 2.0 }]
+    }
+  }
+  error "No partition timing view for corner $corner."
+}
+
+proc partition_arrival { corner } {
+  sta::worst_slack_cmd max
+  set total 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] != "cpr_tributary" } {
+      continue
+    }
+    set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+    set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    set times [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
+    set total [expr { $total + [dict get $times clk $corner] * 1e12 }]
+    incr count
+  }
+  expr { $total / $count }
+}
+
+proc partition_gap { } {
+  set gaps {}
+  foreach corner $::env(CORNERS) {
+    dict set gaps $corner [expr { [partition_arrival $corner] + [view_insertion $corner] - [mean_clock_arrival clk $corner] }]
+  }
+  return $gaps
+}
+
+set register_root {}
+foreach inst [$block getInsts] {
+  if { [string match clkbuf_regs_0_* [$inst getName]] } {
+    set register_root $inst
+  }
+}
+if { $register_root == {} } {
+  utl::error FLW 957 "No root buffer of the register tree."
+}
+set root_input [$register_root findITerm A]
+set delay_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+
+# The partitions' insertion scales more from SS to FF than the buffers do,
+# so the chain stops at the length that leaves the smaller of the two
+# corners' gaps.
+proc worst_gap { gaps } {
+  set worst 0.0
+  dict for {corner gap} $gaps {
+    set worst [expr { max($worst, abs($gap)) }]
+  }
+  return $worst
+}
+
+set count 0
+set gaps [partition_gap]
+utl::info FLW 958 "Partition flops minus top registers after 0 delay buffers: [dict map {corner gap} $gaps { format %.1f $gap }] ps"
+while { $count < 24 } {
+  set feed [$root_input getNet]
+  $root_input disconnect
+  set buffer [odb::dbInst_create $block $delay_master partition_latency$count]
+  set output [odb::dbNet_create $block partition_latency${count}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $output
+  $root_input connect $output
+  $buffer setLocation {*}[$register_root getLocation]
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+  set longer [partition_gap]
+  if { [worst_gap $longer] >= [worst_gap $gaps] } {
+    $root_input disconnect
+    $root_input connect $feed
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+    break
+  }
+  incr count
+  set gaps $longer
+  utl::info FLW 958 "Partition flops minus top registers after $count delay buffers: [dict map {corner gap} $gaps { format %.1f $gap }] ps"
+}
+
+# REGISTER CLOCK GATE
+# The tree builder takes the divider's clock gate for a macro and hangs it
+# on the partitions' tree, which the chain above does not delay, so the
+# register file would run about 150 ps ahead of the core registers. The
+# gate's clock pin is moved to the register tree's net whose arrival at SS
+# is nearest to the core registers' mean less what the gate and its own
+# subtree add.
+proc pin_arrival { name corner } {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
+  expr { [dict get $times clk $corner] * 1e12 }
+}
+
+proc register_clock_mean { corner } {
+  set total 0.0
+  set count 0
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] reg_clk] {
+    set total [expr { $total + [dict get $corners $corner] * 1e12 }]
+    incr count
+  }
+  expr { $total / $count }
+}
+
+set gate [$block findInst u_clock_divider.u_clock_gate.u_cell]
+set gate_clock [$gate findITerm CLK]
+set gate_name [$gate getName]/CLK
+set behind [expr { [register_clock_mean slow] - [pin_arrival $gate_name slow] }]
+set target [expr { [mean_clock_arrival clk slow] - $behind }]
+set best {}
+foreach inst [$block getInsts] {
+  if { ![regexp {^(clkbuf|partition_latency)} [$inst getName]] } {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if { [$output getNet] == "NULL" || [clock_root [$output getNet]] != [clock_root [$gate_clock getNet]] } {
+    continue
+  }
+  set miss [expr { abs([pin_arrival [$inst getName]/Y slow] - $target) }]
+  if { $best == {} || $miss < [lindex $best 1] } {
+    set best [list [$output getNet] $miss]
+  }
+}
+$gate_clock disconnect
+$gate_clock connect [lindex $best 0]
+estimate_parasitics -placement
+utl::info FLW 959 [format "Register clock gate on %s: register file minus core registers %.1f ps at SS, %.1f ps at FF." \
+  [[lindex $best 0] getName] [expr { [register_clock_mean slow] - [mean_clock_arrival clk slow] }] \
+  [expr { [register_clock_mean fast] - [mean_clock_arrival clk fast] }]]
+
+# FORWARDED REGISTER CLOCK
+# The AXI4-Lite master runs on reg_clk_out, so the port must see its edge
+# when the register file's registers do. The tree builder takes the port for
+# a plain load of the gate's output. The port's buffer is moved to the
+# input net of the leaf buffer nearest to it, and delay buffers go in front
+# of it until it is no longer early at the slow corner. The edge is measured
+# at the port buffer's output, a few um from the pin.
+proc register_clock_gap { driver } {
+  set arrivals {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] reg_clk] {
+    dict for {corner time} $corners {
+      dict lappend arrivals $corner $time
+    }
+  }
+  set port_times [::clock_arrival::at_vertex [lindex [[get_pins $driver] vertices] 0] rise]
+  set gaps {}
+  dict for {corner times} $arrivals {
+    set mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+    set port_time [dict get $port_times reg_clk $corner]
+    dict set gaps $corner [expr { ($mean - $port_time) * 1e12 }]
+  }
+  return $gaps
+}
+
+set port [$block findBTerm reg_clk_out]
+set port_buffer [[[$port getNet] getFirstOutput] getInst]
+set port_input [$port_buffer findITerm A]
+set leaf_drivers {}
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] reg_clk] {
+  set leaf [[sta::sta_to_db_pin $pin] getNet]
+  set driver [$leaf getFirstOutput]
+  if { $driver != "NULL" } {
+    dict set leaf_drivers [[$driver getInst] getName] $driver
+  }
+}
+set port_place [pin_centre $port_input]
+set nearest {}
+dict for {name driver} $leaf_drivers {
+  set gap [distance $port_place [pin_centre $driver]]
+  if { $nearest == {} || $gap < [lindex $nearest 1] } {
+    set nearest [list $driver $gap]
+  }
+}
+set leaf_buffer [[lindex $nearest 0] getInst]
+if { [regexp {^BUF} [[$leaf_buffer getMaster] getName]] } {
+  $port_input disconnect
+  $port_input connect [[$leaf_buffer findITerm A] getNet]
+}
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set_dont_touch [get_cells [$port_buffer getName]]
+
+set count 0
+while { 1 } {
+  estimate_parasitics -placement
+  set gaps [register_clock_gap [$port_buffer getName]/Y]
+  utl::info FLW 954 "reg_clk_out after $count delay buffers: register mean minus port, [dict map {corner gap} $gaps { format %.1f $gap }] ps"
+  if { [dict get $gaps slow] < 10.0 || $count >= 12 } {
+    break
+  }
+  set feed [$port_input getNet]
+  $port_input disconnect
+  set buffer [odb::dbInst_create $block $delay_master reg_clk_out_delay$count]
+  set output [odb::dbNet_create $block reg_clk_out_delay${count}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $output
+  $port_input connect $output
+  $buffer setLocation {*}[$port_buffer getLocation]
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells [$buffer getName]]
+  incr count
+}
+
+# TIMING REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# CLOCK TREE REPORT
+report_cts
+foreach corner $::env(CORNERS) {
+  report_clock_latency -clock clk -scenes $corner -digits 1
+  puts [format "Mean clock arrival at the registers, %s: %.1f ps" $corner [mean_clock_arrival clk $corner]]
+}
+utl::info FLW 956 "reg_clk_out: register mean minus port, [dict map {corner gap} [register_clock_gap [$port_buffer getName]/Y] { format %.1f $gap }] ps"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
