@@ -189,11 +189,16 @@ partition 0.
    * - window gap
      - 21.60 um
      - 17 um of rows between the memories' pin edges
+   * - side columns
+     - 2.16 um
+     - eight sites of rows west and east of the partitions for the symbol
+       ports' buffers
    * - core
-     - 170.64 by 514.08 um
-     - strip, four partitions of 114.48 um and three channels
+     - 174.96 by 514.08 um
+     - two side columns and a partition wide; strip, four partitions of
+       114.48 um and three channels high
    * - die
-     - 174.96 by 518.40 um
+     - 179.28 by 518.40 um
      -
 
 The strip along the south edge holds the top's logic and the two window
@@ -206,6 +211,11 @@ the south wall at the middle of the strip with their pins facing each other
 logic that writes one and reads the other sits between them. The AXI4-Lite,
 TAP, clock, reset and scan pins share the south edge on M5, clear of the
 memories.
+
+Every digital port gets a buffer, and the symbol ports stand on the west
+and east die edges beside the partitions, so a column of rows 2.16 um wide
+runs up each side of the core for their buffers. Without it the buffers had
+no row within reach and global placement diverged.
 
 Signals between the strip and the upper partitions run on M7 over the lower
 ones and drop into the channel below their partition. The partition's
