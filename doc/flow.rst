@@ -313,8 +313,21 @@ Routing
 Signals route on M2 to M7, and M8 and M9 carry only power. Over the
 partitions only M7 is open to the top, and every link between the strip
 and an upper partition crosses there, so global routing holds back 5% of
-M7 and the partition's figures on M2 to M6. The technology LEF has no
-antenna rules. Fill uses filler cells only, as in the partition.
+M7 and the partition's figures on M2 to M6.
+
+The stock global router takes no route over a partition on any layer. On
+the database after the tree it sent every link up the side columns and
+the die margins on M3 and M5, and left 102,156 global-route cells
+overflowed with 0.9% of M7 used (run 11). It did the same with the power
+grid deleted, with M8 and M9 allowed, and with the partition's
+obstructions cut down to M1 to M5. Only with none above M3 did it cross a
+partition. CUGR (``global_route -use_cugr``) takes the same links straight
+over on M7 and left 1,877 overflowed cells, so the top routes globally
+with it. The flow's repair at global route is left out, because its
+incremental routing goes back to the stock router.
+
+The technology LEF has no antenna rules. Fill uses filler cells only, as
+in the partition.
 
 The final report reads M8 and M9 at the extraction rules' 8.4 and 8.9
 mohm per square (``cpr_layer_rc.tcl``), because the platform gives them no

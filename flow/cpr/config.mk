@@ -160,6 +160,15 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 
 # GLOBAL ROUTE
+# The stock global router takes no route over a partition on any layer once
+# the partition blocks M4 or M5, not with the power grid removed and not
+# with M8 and M9 allowed, and sent every link up the side columns and die
+# margins (102,156 gcells overflowed after the tree, run 11). CUGR routes
+# them straight over on M7 (1,877 left on the same database). Repair at
+# global route is left out, because its incremental routing uses the stock
+# router.
+export GLOBAL_ROUTE_ARGS = -use_cugr -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/cpr_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/cpr_global_route_report.tcl
 

@@ -13,10 +13,3 @@ set_global_routing_layer_adjustment M6 0.15
 set_global_routing_layer_adjustment M7 0.05
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-
-# REPAIR EFFORT
-# About 40 links from the partitions into the frequency combiner's first
-# adders miss by some 200 ps, which no repair can recover, and repair on
-# every violating endpoint took over 20 minutes after the tree. Repair at
-# global route works on the worst fifth of the endpoints.
-set ::env(TNS_END_PERCENT) 20
