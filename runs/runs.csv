@@ -18,3 +18,5 @@ run,level,commit,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_a
 9,cpr_tributary,6959a7c,finish,3.3,0,-2.1,,0,10947,79079,59.4,fill and GDS; the flow's final report with SS and FF loaded together gives hold -2.1 ps on 5 endpoints
 9,cpr_tributary,6959a7c,sign-off,3.3,0,-55.4,,0,10887,79079,59.4,signoff FAIL on rtl (array words renamed by synthesis) ir (1.53% against 0.4%) slack (hold from scan_in in shift and capture; -4.4 ps at FF in func) electrical (delay-line clock slew 243 ps; scan ports unbuffered); 24 checks passed including drc lvs routing gatesim equiv crossings; power 50.7 mW
 12,cpr_tributary,7d6ad2e,ECO (stopped in detailed route),3.3,,10.0,,544888,,,,ECO on run 9's routed database: 2 macro clock buffers 16 scan port buffers 237 hold buffers and +10.0 ps hold before routing; the incremental detailed route rerouted the whole block and its first pass had 544888 violations at 40% with or without the guides of unchanged nets; stopped twice
+11,cpr,6d2f00d+,clock tree,-244.4,-3.6,-15.8,102156,,,,,top on the RTL before 7d6ad2e; strip region and side columns; 4 chains and 34 lockup latches stitched; tree balanced to the partition views by 15 delay buffers; figures one corner a session; the stock global router took no route over a partition
+13,cpr,309f323,detailed route (stopped),-52.8,-1.98,,57039,80068,,,,top on the current RTL; 4 chains of 388 to 389 flops; stock global router with -allow_congestion after 10 rounds; detailed router's first pass had 80068 violations at 80% and was stopped; CUGR is the committed router since
