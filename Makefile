@@ -340,4 +340,8 @@ signoff-run-cpr_tributary:
 	$(SIGNOFF) run signoff/cpr_tributary.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpr_tributary
 
 signoff-cpr: finish-cpr views-cpr
+	$(MAKE) --no-print-directory -k own-checks-cpr signoff-run-cpr
+
+.PHONY: signoff-run-cpr
+signoff-run-cpr:
 	$(SIGNOFF) run signoff/cpr.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpr
