@@ -74,8 +74,15 @@ left 1,877 cells overflowed. The committed flow now routes the top with
 CUGR, without the repair at global routing, whose incremental routing goes
 back to the stock router.
 
-Not done: detailed routing with CUGR's guides, fill, GDS, views and
-sign-off of the top.
+Run 14 took the current RTL through the committed flow with CUGR. Its
+global routing left 1,495 of overflow in 3.4 minutes, and at that stage the
+top timed one corner a session had -71.0 ps of setup at SS, the worst path
+an ``in_data`` input into partition 3 behind ten hold buffers that the
+partition view's 158 ps hold arc called for. Its detailed routing was in its
+first pass (0 violations at 10%) when this record was written.
+
+Not done: detailed routing to the end, fill, GDS, views and sign-off of the
+top.
 
 .. image:: images/cpr_placed_run13.png
    :width: 160

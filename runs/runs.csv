@@ -20,3 +20,4 @@ run,level,commit,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_a
 12,cpr_tributary,7d6ad2e,ECO (stopped in detailed route),3.3,,10.0,,544888,,,,ECO on run 9's routed database: 2 macro clock buffers 16 scan port buffers 237 hold buffers and +10.0 ps hold before routing; the incremental detailed route rerouted the whole block and its first pass had 544888 violations at 40% with or without the guides of unchanged nets; stopped twice
 11,cpr,6d2f00d+,clock tree,-244.4,-3.6,-15.8,102156,,,,,top on the RTL before 7d6ad2e; strip region and side columns; 4 chains and 34 lockup latches stitched; tree balanced to the partition views by 15 delay buffers; figures one corner a session; the stock global router took no route over a partition
 13,cpr,309f323,detailed route (stopped),-52.8,-1.98,,57039,80068,,,,top on the current RTL; 4 chains of 388 to 389 flops; stock global router with -allow_congestion after 10 rounds; detailed router's first pass had 80068 violations at 80% and was stopped; CUGR is the committed router since
+14,cpr,2ed6b51,global route,-71.0,-2.4,,1495,,,26155,,top on the current RTL with CUGR; setup one corner a session at SS after global routing; 249 hold buffers; detailed routing was in its first pass at this commit
