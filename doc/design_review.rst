@@ -38,7 +38,8 @@ partition bench).
        asynchronously by ``trst_n``. ``test_mode`` is 0 while ``trst_n`` is
        low.
      - ``cpr:tap`` (TCK stopped during ``trst_n``); four-state reset
-       simulation (next issue of work)
+       simulation of the top's final netlist (not run yet, the top is not
+       routed)
    * - R3
      - The divider was ``clk`` logic held by ``rst_n``, so a power-up reset
        gave no ``reg_clk`` edge and the register file never saw its
@@ -63,7 +64,8 @@ partition bench).
      - serious
      - No flip-flop in a channel. Broadcast and reset registers stay in the
        south strip, and every partition registers its top-link inputs.
-     - chain check on the placed top (next issue of work)
+     - chain check on the placed top: 4 chains of 388 to 389 flops,
+       longest hop 27.2 um (run 13)
    * - R6
      - The AXI4-Lite master launches on ``reg_clk_out`` about 100 ps after
        the clock port, but budgets counted from the mean arrival, which
@@ -71,8 +73,9 @@ partition bench).
      - serious
      - ``reg_clk_out`` is a generated clock on its port, and the ``axil_*``
        delays are set against it.
-     - sign-off timing of ``axil_*`` in every mode and corner; skew report
-       of ``reg_clk_out`` against the register file (next issue of work)
+     - sign-off timing of ``axil_*`` in every mode and corner (not run yet);
+       ``reg_clk_out`` within 1 ps of the register file's mean arrival
+       after the tree (run 14)
    * - R7
      - A weight of 0 to 4 on the fourth power gives at most a total exponent
        of 8, short of the 9 to 12 that the reference finds best.
@@ -107,7 +110,8 @@ partition bench).
      - Each bump is fed over its whole footprint with wide M8 and M9 straps.
        The split is checked against the power measured at the first
        placement.
-     - sign-off ir at both levels and the project's sum (next issue of work)
+     - sign-off ir at both levels and the project's sum: the partition
+       drops 1.53% against its 0.4% share (run 9); the top is not run yet
    * - R12
      - ``cells`` at twice the estimate lets synthesis pass at three times the
        estimate.
@@ -136,7 +140,7 @@ partition bench).
      - moderate
      - The top's tree is checked at both corners, with hold margin kept on
        partition-to-top paths.
-     - flat timing at SS and FF (next issue of work)
+     - flat timing at SS and FF (not run yet, the top is not routed)
    * - R16
      - After a joint reset the register file was reset only after the core
        had copied the old W, so the block ran with a stale W (or, at
