@@ -116,6 +116,22 @@ def trace_chain(block, index, limit):
     return chain, "longer than the number of scan cells"
 
 
+def trace_chains(block, count, limit):
+    chains = []
+    complete = 0
+    for index in range(count):
+        chain, broken = trace_chain(block, index, limit)
+        if broken is None and chain["end"] != f"scan_out[{index}]":
+            broken = f"ends on {chain['end']}"
+        report(broken is None, f"scan.chain{index}",
+               f"scan_in[{index}] to scan_out[{index}]" if broken is None
+               else f"breaks: {broken}, after {len(chain['flops']) if chain else 0} flops")
+        complete += broken is None
+        if chain is not None:
+            chains.append(chain)
+    return chains, complete
+
+
 def check_chains(block):
     scan_flops = [inst for inst in block.getInsts() if SCAN_FLOP.match(inst.getMaster().getName())]
     limit = len(scan_flops) + sum(1 for inst in block.getInsts() if LOCKUP_LATCH.match(inst.getMaster().getName()))
@@ -128,18 +144,7 @@ def check_chains(block):
            f"{len(ports_in)} scan_in and {len(ports_out)} scan_out ports, wanted {CHAIN_COUNT} of each")
 
     # CHAINS
-    chains = []
-    complete = 0
-    for index in range(CHAIN_COUNT):
-        chain, broken = trace_chain(block, index, limit)
-        if broken is None and chain["end"] != f"scan_out[{index}]":
-            broken = f"ends on {chain['end']}"
-        report(broken is None, f"scan.chain{index}",
-               f"scan_in[{index}] to scan_out[{index}]" if broken is None
-               else f"breaks: {broken}, after {len(chain['flops']) if chain else 0} flops")
-        complete += broken is None
-        if chain is not None:
-            chains.append(chain)
+    chains, complete = trace_chains(block, CHAIN_COUNT, limit)
     report(complete == CHAIN_COUNT, "scan.count", f"{complete} complete chains, wanted {CHAIN_COUNT}")
 
     for index, chain in enumerate(chains):
@@ -292,18 +297,7 @@ def check_top(block):
            + (f", first {unscanned[0].getName()}" if unscanned else ""))
 
     # TOP CHAINS
-    chains = []
-    complete = 0
-    for index in range(TOP_CHAIN_COUNT):
-        chain, broken = trace_chain(block, index, limit)
-        if broken is None and chain["end"] != f"scan_out[{index}]":
-            broken = f"ends on {chain['end']}"
-        report(broken is None, f"scan.chain{index}",
-               f"scan_in[{index}] to scan_out[{index}]" if broken is None
-               else f"breaks: {broken}, after {len(chain['flops']) if chain else 0} flops")
-        complete += broken is None
-        if chain is not None:
-            chains.append(chain)
+    chains, complete = trace_chains(block, TOP_CHAIN_COUNT, limit)
 
     # CROSSINGS AND HOPS
     # Between two flops of one domain the hop is direct. Between domains it
