@@ -137,7 +137,7 @@ floorplan-cpr place-cpr: $(tributary)/abstract/cpr_tributary.lef
 top = $(BUILD)/cpr
 top_results = $(call results,cpr)
 
-.PHONY: cts-cpr route-cpr eco-cpr finish-cpr report-final-cpr views-cpr
+.PHONY: cts-cpr route-cpr finish-cpr report-final-cpr views-cpr
 
 $(top)/3_place.odb:
 	$(MAKE) --no-print-directory place-cpr
@@ -155,18 +155,12 @@ $(top)/5_route.odb: $(top)/4_cts.odb flow/scripts/cpr_global_route.tcl \
 	$(call orfs,cpr,do-5_1_grt do-5_2_route do-5_route.sdc)
 	cp $(top_results)/5_2_route.odb $@
 
-eco-cpr: $(top)/5_route_eco.odb
-
-$(top)/5_route_eco.odb: $(top)/5_route.odb flow/scripts/tributary_eco.tcl
-	$(call orfs,cpr,do-eco)
-	cp $(top_results)/5_route_eco.odb $@
-
-top_finish_source = $(firstword $(wildcard $(top)/5_route_eco.odb) $(top)/5_route.odb)
-
+# The top has no ECO stage. The partition's ECO script finds its macros by
+# query and would buffer the partitions' clock pins here.
 finish-cpr: $(top)/6_final.gds
 
-$(top)/6_final.gds: $(top_finish_source) flow/scripts/cpr_layer_rc.tcl
-	$(call orfs,cpr,do-fill FILL_SOURCE=$(top_finish_source))
+$(top)/6_final.gds: $(top)/5_route.odb flow/scripts/cpr_layer_rc.tcl
+	$(call orfs,cpr,do-fill FILL_SOURCE=$(top)/5_route.odb)
 	$(call orfs,cpr,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 	cp $(foreach file,odb v spef sdc,$(top_results)/6_final.$(file)) $(top)/
 	cp $(top_results)/6_final.gds $@

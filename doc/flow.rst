@@ -210,11 +210,8 @@ takes the partition's routed GDS in.
    * - ``make route-cpr``
      - ``4_cts.odb``
      - ``5_route.odb``
-   * - ``make eco-cpr``
-     - ``5_route.odb``
-     - ``5_route_eco.odb``
    * - ``make finish-cpr``
-     - ``5_route_eco.odb`` if it exists, else ``5_route.odb``
+     - ``5_route.odb`` (the top has no ECO stage)
      - ``6_final.odb``, ``.gds``, ``.v``, ``.spef`` and ``.sdc``
    * - ``make views-cpr``
      - ``6_final.odb`` and ``6_final.spef``
