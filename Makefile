@@ -304,7 +304,9 @@ SIGNOFF_JOBS ?= 4
 ci: ci-model ci-cases ci-function ci-flow ci-early test-checks
 
 ci-model:
-	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_tables.py tests/test_restore_dates.py
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_tables.py tests/test_restore_dates.py \
+	  tests/test_check_rtl_freeze.py
+	$(PYTHON) scripts/check_rtl_freeze.py
 
 ci-cases:
 	$(PYTHON) tests/gen_cases.py > /dev/null

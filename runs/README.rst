@@ -6,3 +6,14 @@ and hold slack at the slow and fast corners where known, total negative
 slack, global-route overflow, router DRC count and cell area. A short record
 (``.rst``) beside it describes each run that decided something, failed runs
 included. Figures name the commit of the RTL and scripts that made them.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 1e45a99, the RTL that runs 13 and 14 of the
+top and the next partition run synthesize. ``rtl_freeze.csv`` records the
+digest of the files under ``rtl/`` for that commit, and
+``scripts/check_rtl_freeze.py``, which CI runs, fails when the RTL no longer
+matches the last row. A later change adds a row with its commit and the
+report, review finding or failing test that calls for it, and the commit
+message names the same reason.
