@@ -155,12 +155,23 @@ $(top)/5_route.odb: $(top)/4_cts.odb flow/scripts/cpr_global_route.tcl \
 	$(call orfs,cpr,do-5_1_grt do-5_2_route do-5_route.sdc)
 	cp $(top_results)/5_2_route.odb $@
 
-# The top has no ECO stage. The partition's ECO script finds its macros by
-# query and would buffer the partitions' clock pins here.
+# The top's ECO repairs timing on the extracted routed database and routes
+# the top again from new global routes.
+.PHONY: eco-cpr
+
+eco-cpr: $(top)/5_route_eco.odb
+
+$(top)/5_route_eco.odb: $(top)/5_route.odb flow/scripts/cpr_eco.tcl
+	$(call orfs,cpr,do-eco)
+	cp $(top_results)/5_route_eco.odb $@
+
+# Finish takes the routed database until the ECO has been run through.
+top_finish_source = $(top)/5_route.odb
+
 finish-cpr: $(top)/6_final.gds
 
-$(top)/6_final.gds: $(top)/5_route.odb flow/scripts/cpr_layer_rc.tcl
-	$(call orfs,cpr,do-fill FILL_SOURCE=$(top)/5_route.odb)
+$(top)/6_final.gds: $(top_finish_source) flow/scripts/cpr_layer_rc.tcl
+	$(call orfs,cpr,do-fill FILL_SOURCE=$(top_finish_source))
 	$(call orfs,cpr,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 	cp $(foreach file,odb v spef sdc,$(top_results)/6_final.$(file)) $(top)/
 	cp $(top_results)/6_final.gds $@

@@ -20,9 +20,11 @@ do-report-placed:
 # ROUTING STAGES
 .PHONY: do-eco do-fill do-report-routed do-view do-mode-sdc
 
+ECO_TCL ?= $(FLOW_SCRIPTS)/tributary_eco.tcl
+
 do-eco:
 	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
-	set -o pipefail; $(TIME_CMD) $(OPENROAD_CMD) -no_splash $(FLOW_SCRIPTS)/tributary_eco.tcl 2>&1 \
+	set -o pipefail; $(TIME_CMD) $(OPENROAD_CMD) -no_splash $(ECO_TCL) 2>&1 \
 	  | tee $(LOG_DIR)/5_4_eco.log
 
 do-fill:

@@ -166,7 +166,7 @@ export HOLD_SLACK_MARGIN = 10
 # margins (102,156 gcells overflowed after the tree, run 11). CUGR routes
 # them straight over on M7 (1,877 left on the same database). Repair at
 # global route is left out, because its incremental routing uses the stock
-# router.
+# router. Timing is repaired by the ECO on the routed database.
 export GLOBAL_ROUTE_ARGS = -use_cugr -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/cpr_global_route.tcl
@@ -176,10 +176,14 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/cpr_global_route_report.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
+# ECO
+export ECO_TCL = $(FLOW_SCRIPTS)/cpr_eco.tcl
+
 # FILL
-# Filler only. The platform appends its decap cells of every other Vt to
+# Filler only, of each Vt, since the filler placer wants one for every Vt
+# that stands in a row (DPL-0050). The platform appends its decap cells to
 # this list, so the list is held with override.
-override export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+override export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 # FINAL REPORT
 # The platform gives M8 and M9 no resistance, which stops the flow's drop

@@ -1,6 +1,9 @@
 source $::env(FLOW_SCRIPTS)/connect_supplies.tcl
 
 # TIMING AT GLOBAL ROUTE
+# These figures come from CUGR's routes in this session. Guides read back
+# in another session give only placement estimates (GRT-0008), which read
+# -71 ps of setup where the routed top of run 14 read -1.1 ns.
 foreach corner $::env(CORNERS) {
   foreach delay {max min} {
     set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack] 0]

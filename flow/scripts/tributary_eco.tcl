@@ -171,7 +171,7 @@ foreach net [$block getNets] {
 }
 puts "ECO: guides cleared on $kept unchanged nets"
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
-  -droute_end_iter 64 -verbose 1
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 if { ![design_is_routed] } {
   error "ECO: the design has unrouted nets."
 }

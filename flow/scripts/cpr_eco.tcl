@@ -1,0 +1,130 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# PARASITICS
+# Repair starts from the extracted routed wires, read at each corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_4_eco_input.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+proc report_eco { title } {
+  puts "ECO $title"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  foreach corner $::env(CORNERS) {
+    report_checks -scenes $corner -path_delay min -group_path_count 5 -format end -digits 1
+    report_checks -scenes $corner -path_delay max -group_path_count 5 -format end -digits 1
+  }
+}
+
+report_eco "before repair"
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# SYMBOL INPUT BUFFERS
+# The tree step's hold repair put chains of up to a dozen buffers between
+# the symbol inputs and the partitions, and these paths then missed setup at
+# SS by 71 ps (run 14). With the inputs timed from the registers' mean
+# arrival, most bits need none of them, so the chains are taken out and hold
+# is repaired again.
+set chain_buffers {}
+foreach port [get_ports in_*] {
+  set net [[sta::sta_to_db_port $port] getNet]
+  while { $net != "NULL" } {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    if { [llength $loads] != 1 } {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    set name [$inst getName]
+    if { ![string match hold* $name] && ![string match input* $name] } {
+      break
+    }
+    if { [string match hold* $name] } {
+      lappend chain_buffers $name
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+}
+utl::info FLW 970 "Hold buffers taken off the symbol inputs: [llength $chain_buffers]."
+
+# An empty list would make remove_buffers take out every buffer.
+if { $chain_buffers != {} } {
+  remove_buffers {*}$chain_buffers
+}
+
+# REPAIR
+# With several corners loaded, the register clock's fast-corner latency
+# takes the slow corner's delay up to its divider, so its hold paths read
+# up to 250 ps worse than sign-off reads them. They were repaired at the
+# tree step, and the exceptions keep this repair off them.
+set register_clocks [get_clocks {reg_clk reg_clk_out}]
+set_false_path -hold -from $register_clocks
+set_false_path -hold -to $register_clocks
+
+repair_design
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
+
+unset_path_exceptions -hold -from $register_clocks
+unset_path_exceptions -hold -to $register_clocks
+report_eco "after repair, before routing"
+
+# LEGALIZATION
+# Cells that repair left alone are locked, so that only new and resized
+# cells move.
+set unchanged {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $masters $name] &&
+       [dict get $masters $name] == [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend unchanged $inst
+  }
+}
+source $::env(FLOW_SCRIPTS)/cpr_legalize.tcl
+detailed_placement
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# ROUTING
+# The detailed router, given a few nets to route among the old wires, read
+# the partition's whole layout as hundreds of thousands of violations (run
+# 12), and incremental global routing uses the stock router, which takes no
+# route over a partition. Every signal wire is therefore taken out, and the
+# top is routed again from new CUGR guides.
+set stripped 0
+foreach net [$block getNets] {
+  if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr stripped
+  }
+}
+puts "ECO: wires taken out of $stripped nets"
+source $::env(FLOW_SCRIPTS)/cpr_global_route.tcl
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+if { ![design_is_routed] } {
+  error "ECO: the design has unrouted nets."
+}
+
+write_db $::env(RESULTS_DIR)/5_route_eco.odb
