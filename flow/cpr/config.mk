@@ -184,6 +184,7 @@ export ECO_TCL = $(FLOW_SCRIPTS)/cpr_eco.tcl
 # that stands in a row (DPL-0050). The platform appends its decap cells to
 # this list, so the list is held with override.
 override export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+export PRE_FILL_TCL = $(FLOW_SCRIPTS)/cpr_fill_blockages.tcl
 
 # FINAL REPORT
 # The platform gives M8 and M9 no resistance, which stops the flow's drop

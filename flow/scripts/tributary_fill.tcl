@@ -2,6 +2,9 @@
 # The routed database, or the ECO's when there is one, is filled and handed
 # to the flow's finishing steps under the flow's own name.
 read_db $::env(FILL_SOURCE)
+if { [info exists ::env(PRE_FILL_TCL)] } {
+  source $::env(PRE_FILL_TCL)
+}
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
