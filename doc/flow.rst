@@ -210,8 +210,11 @@ takes the partition's routed GDS in.
    * - ``make route-cpr``
      - ``4_cts.odb``
      - ``5_route.odb``
+   * - ``make eco-cpr``
+     - ``5_route.odb``
+     - ``5_route_eco.odb``
    * - ``make finish-cpr``
-     - ``5_route.odb`` (the top has no ECO stage)
+     - ``5_route.odb`` (the ECO is not chained yet)
      - ``6_final.odb``, ``.gds``, ``.v``, ``.spef`` and ``.sdc``
    * - ``make views-cpr``
      - ``6_final.odb`` and ``6_final.spef``
@@ -309,8 +312,8 @@ Routing
 
 Signals route on M2 to M7, and M8 and M9 carry only power. Over the
 partitions only M7 is open to the top, and every link between the strip
-and an upper partition crosses there, so global routing holds back 5% of
-M7 and the partition's figures on M2 to M6.
+and an upper partition crosses there, so global routing holds back only
+5% of M7.
 
 The stock global router takes no route over a partition on any layer. On
 the database after the tree it sent every link up the side columns and
@@ -322,6 +325,37 @@ partition. CUGR (``global_route -use_cugr``) takes the same links straight
 over on M7 and left 1,877 overflowed cells, so the top routes globally
 with it. The flow's repair at global route is left out, because its
 incremental routing goes back to the stock router.
+
+CUGR detours a net through the die margin or a channel where the strip
+lacks room. With the partition's capacity reserve (0.45 on M2, 0.35 on
+M3, 0.15 to 0.20 above) 1,495 cells overflowed, and in run 14 the register
+tree's root net ran up the west margin to the first channel and back (705
+um of guides), and a 35 um net of the CORDIC went round the die's
+south-west corner (689 um). The routed top then missed setup by 1.1 ns.
+The detailed router cleared that layout in three passes, so the top now
+keeps 0.15 on M2, 0.10 on M3 and 0.05 above, which left 1,149 cells
+overflowed and no such detour on those nets (run 16).
+
+Timing at global route is read in the routing session, from CUGR's own
+routes. Guides read back in another session give only placement
+estimates (GRT-0008): they showed -71 ps of setup for run 14, where the
+routing session had shown -1,145 ps and the routed layout -1,127 ps.
+
+ECO
+~~~
+
+``cpr_eco.tcl`` repairs the routed top with the extracted parasitics,
+read at each corner. It takes out the hold buffers that the tree step
+chained between the symbol inputs and the partitions (639 in run 14),
+which the inputs do not need once they are timed from the registers'
+mean arrival, and repairs hold and then setup with the flow's margins.
+The register clock's hold paths are held out of this repair, because a
+session with both corners loaded reads them up to 250 ps worse than
+sign-off does. Every signal wire is then taken out and the top is routed
+again, globally with CUGR and in detail from its guides. An incremental
+route would use the stock global router for the changed nets, and in the
+partition's ECO the detailed router read the old wires as hundreds of
+thousands of violations.
 
 The technology LEF has no antenna rules. Fill uses filler cells only, as
 in the partition.

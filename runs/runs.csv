@@ -21,3 +21,7 @@ run,level,commit,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_a
 11,cpr,6d2f00d+,clock tree,-244.4,-3.6,-15.8,102156,,,,,top on the RTL before 7d6ad2e; strip region and side columns; 4 chains and 34 lockup latches stitched; tree balanced to the partition views by 15 delay buffers; figures one corner a session; the stock global router took no route over a partition
 13,cpr,309f323,detailed route (stopped),-52.8,-1.98,,57039,80068,,,,top on the current RTL; 4 chains of 388 to 389 flops; stock global router with -allow_congestion after 10 rounds; detailed router's first pass had 80068 violations at 80% and was stopped; CUGR is the committed router since
 14,cpr,2ed6b51,global route,-71.0,-2.4,,1495,,,26155,,top on the current RTL with CUGR; setup one corner a session at SS after global routing; 249 hold buffers; detailed routing was in its first pass at this commit
+14,cpr,2ed6b51+,detailed route,,,,1495,0,,,,CUGR guides with 1495 overflowed cells; four passes (3431 259 18 0 violations) in 65 min at 7 threads; 221288 um of wire with 88662 um on M7
+14,cpr,2ed6b51+,finish,-1126.6,,-492.8,,0,2820.7,22108,,fill needed fillers of every Vt (b58a0ca); extracted parasitics with both corners in one session; CUGR had detoured strip nets through the die margin
+14,cpr,e45013d,sign-off,-1126.6,-118.1,-492.8,,,2820.7,22108,,FAIL electrical slack clocks ir lvs; PASS rtl equiv bench gatesim (24 of 24) routing crossings power; drc still running at this commit
+16,cpr,b58a0ca,global route,-200.7,-13.37,-262.0,1149,,,,,run 14's tree database routed again with the smaller reserve; timing from CUGR's routes in the routing session

@@ -68,6 +68,37 @@ if { $chain_buffers != {} } {
   remove_buffers {*}$chain_buffers
 }
 
+# LOCKUP LATCH CLOCKS
+# The eight lockup latches under each partition hang on the partition's
+# clock net and spread along its south edge, and their clock pins reached
+# 234 ps of slew at TT against 60 ps (run 14). Each partition's latches get
+# a buffer of their own at their centroid.
+set dbu [$block getDbUnitsPerMicron]
+foreach partition [$block getInsts] {
+  if { [[$partition getMaster] getName] != "cpr_tributary" } {
+    continue
+  }
+  set pins {}
+  set x 0
+  set y 0
+  foreach latch [$block getInsts] {
+    if { [string match [$partition getName]_scan_lockup_* [$latch getName]] } {
+      lappend pins [$latch getName]/CLK
+      lassign [$latch getLocation] latch_x latch_y
+      set x [expr { $x + $latch_x }]
+      set y [expr { $y + $latch_y }]
+    }
+  }
+  if { $pins == {} } {
+    continue
+  }
+  set name [$partition getName]_lockup_clock
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pins] \
+    -location [list [expr { double($x) / [llength $pins] / $dbu }] [expr { double($y) / [llength $pins] / $dbu }]] \
+    -buffer_name $name -net_name $name
+  utl::info FLW 971 "$name drives [llength $pins] lockup latches."
+}
+
 # REPAIR
 # With several corners loaded, the register clock's fast-corner latency
 # takes the slow corner's delay up to its divider, so its hold paths read
