@@ -57,16 +57,21 @@ export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
 export PDN_TCL = $(FLOW_SCRIPTS)/tributary_pdn.tcl
 
 # PLACEMENT
-export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/tributary_pins.tcl
+# The top is built on run 9's abstract, so every signal pin stays where run
+# 9 placed it. A new netlist gives the pin placer other cell positions and
+# so other pins (178 of 301 moved in a trial). The list is written from run
+# 9's final database by tributary_pin_list.tcl.
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/cpr_tributary/pin_placement.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.64
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 
-# The scan enable tree is built after the resizer's own repair, and the
-# chains are stitched on the legal placement.
+# The scan enable tree is built after the resizer's own repair. The chains
+# are stitched on the legal placement, and the scan ports get their buffers
+# after that.
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/scan_enable_tree.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/tributary_detail_place.tcl
 
 # ROUTING LAYERS
 # M7 and above belong to the top.
@@ -99,10 +104,12 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/tributary_cts_repair.tcl
 export CONSTRAINTS_SDC = $(SDC_FILE)
 
 # TIMING REPAIR
-# Hold is repaired to 10 ps, because hold inside a block timed flat with the
-# top reads a few picoseconds worse than in the block alone.
+# Hold inside a block timed flat with the top reads a few picoseconds worse
+# than in the block alone, and sign-off's one-corner FF session read up to
+# 4.4 ps of hold below zero where this flow's two-corner session had repaired
+# to 10 ps (run 9), so the margin is 15 ps.
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/tributary_global_route.tcl

@@ -5,27 +5,42 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# M1 rails carry a copy on M2 to halve the rail resistance. The M5 and M6
-# straps keep the stock 5.4 um pitch. The M6 straps are the block's supply
-# pins, which the top joins from M7.
+# M1 rails carry a copy on M2 to halve the rail resistance. The M6 straps are
+# the block's supply pins, which the top joins from M7, so they keep the
+# positions of the first grid (5.4 um pitch, offset 0.513). A second set of
+# M5 straps halfway between the first halves the rail length between via
+# stacks, which is where most of the standard cells' drop was.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 3.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # DELAY LINES
-# The macros' supply pins are M4 bars across their full width. The core's M5
-# straps cross them, so the macro grid only adds the M4 to M5 vias.
-set delay_line_masters {}
+# The macros' supply pins are M4 bars across their full width, and the core's
+# M5 straps crossed each bar only once or twice. Each macro gets its own wide
+# M5 straps, a pair every 1.08 um, with five cuts to every bar and to every M6
+# strap above. They stop 1 um short of the edge that holds the signal pins,
+# so the pin escapes keep M5 free.
+set macro_straps {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { [[$inst getMaster] isBlock] } {
-    lappend delay_line_masters [[$inst getMaster] getName]
+    set pins_west [expr { [$inst getOrient] == "R0" }]
+    lappend macro_straps [list [$inst getName] [expr { $pins_west ? 1.16 : 0.2 }]]
   }
 }
-define_pdn_grid -name delay_lines -voltage_domains CORE -macro \
-  -cells [lsort -unique $delay_line_masters] -halo {0.5 0.5 0.5 0.5}
-add_pdn_connect -grid delay_lines -layers {M4 M5}
+foreach entry $macro_straps {
+  lassign $entry name offset
+  set grid delay_line_[regsub -all {[^A-Za-z0-9]} $name _]
+  define_pdn_grid -name $grid -voltage_domains CORE -macro \
+    -instances "^[string map {. \\.} $name]\$" \
+    -halo {0.5 0.5 0.5 0.5}
+  add_pdn_stripe -grid $grid -layer M5 -width 0.312 -spacing 0.228 -pitch 1.08 \
+    -offset $offset -number_of_straps 7
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+}
