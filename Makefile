@@ -116,6 +116,16 @@ $(tributary)/cpr_tributary_slow.lib: $(tributary)/6_final.gds flow/scripts/tribu
 	cp $(foreach corner,$(view_corners),$(tributary_results)/cpr_tributary_$(corner).lib) $(tributary)/
 	cp $(foreach mode,$(view_modes),$(tributary_results)/cpr_tributary_$(mode).sdc) $(tributary)/
 
+# PARTITION PINS
+# The partition's signal pins are fixed by flow/cpr_tributary/pin_placement.tcl,
+# which this target writes from a final database (run 9's when committed).
+.PHONY: pin-list-cpr_tributary
+
+pin-list-cpr_tributary:
+	PIN_SOURCE_ODB=$(tributary)/6_final.odb PIN_SOURCE_NAME="run 9 (6_final.odb)" \
+	  PIN_LIST=flow/cpr_tributary/pin_placement.tcl \
+	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/tributary_pin_list.tcl
+
 # PARTITION ABSTRACT
 # The top reads the routed partition's abstract and timing views. The top's
 # floorplan needs only the outline and pins, but every later stage of the top
