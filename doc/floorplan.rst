@@ -123,19 +123,25 @@ Power grid
      - 0.018
      - 0.54
    * - M5
-     - vertical straps
+     - vertical straps, two pairs in every 5.4 um
      - 0.12
-     - 5.4
+     - 2.7
+   * - M5 over each delay line
+     - vertical straps, seven pairs
+     - 0.312
+     - 1.08
    * - M6
      - horizontal straps, the block's supply pins
      - 0.288
      - 5.4
 
 The M2 copy of the rails halves their resistance, which matters because the
-partition's share of the drop is only 0.4%. The straps keep the stock pitch.
-The macros' supply pins are M4 bars across their full width. The core's M5
-straps pass over the macros, and a macro grid adds the M4 to M5 vias, so
-every bar is joined. The top joins the M6 pins from M7.
+partition's share of the drop is only 0.4%. Run 9's grid, with one pair of
+M5 straps every 5.4 um, dropped 1.53% at the delay lines and 0.58% at the
+cells, so a second set of M5 straps stands halfway between the first, and
+each delay line has a macro grid of its own, whose wide M5 straps cross
+every M4 supply bar with five-cut vias and stop 1 um short of the pin edge.
+The M6 straps keep run 9's positions, because the top joins them from M7.
 
 Layers
 ~~~~~~

@@ -99,9 +99,21 @@ tree that mean is zero, so the flow skips its own repair after the tree,
 and the hook ``tributary_cts_repair.tcl`` reads the SDC again with the tree
 built. Repair then works on the budgets that sign-off will use.
 
-Hold is repaired to 10 ps at both corners in every stage, because hold
+Hold is repaired to 15 ps at both corners in every stage, because hold
 inside a block timed flat with the top reads a few picoseconds worse than in
-the block alone. The hold buffers must stay under 8% of the cell area.
+the block alone, and sign-off's one-corner FF session read 4.4 ps below
+zero where the flow's two-corner session had repaired to 10 ps (run 9).
+The hold buffers must stay under 8% of the cell area.
+
+Three fixes that run 9's sign-off called for are made before routing, in
+the hooks. Each delay line gets a clock buffer beside its clock pins before
+repair after the tree. The scan ports get their buffers once the chains are
+stitched (``tributary_detail_place.tcl``). The scan inputs, which the
+functional SDC cuts, are timed with the shift mode's minimum input delay in
+the repair after the tree, so their hold in shift and capture mode is
+repaired. Every signal pin stays where run 9 placed it, from the list that
+``make pin-list-cpr_tributary`` writes, because the top is built on run 9's
+abstract.
 
 Routing
 -------
