@@ -82,3 +82,64 @@ of total negative slack, and -242.9 ps of hold at SS and -262.0 ps at FF.
 The remaining overflow sits at the south edge of partition 0, where its
 pins and the vias of every link to the upper partitions meet (bottleneck
 at x = 100 um, y = 37 um on M4).
+
+Sign-off
+--------
+
+Run 14 went through the whole sign-off command in four modes (recorded in
+``runs/signoff.csv``). It passed 23 checks, among them ``rtl``, ``equiv``,
+``bench``, ``gatesim`` (24 of 24 runs), ``crossings``, ``routing``,
+``power`` (226.5 mW with the four partitions), ``mutants`` and ``drc``
+(188 of 936 windows; 87,484 markers in 20 rules that stock blocks also
+break, which the command does not judge), and failed::
+
+    FAIL  electrical   slew up to 2.6 ns on 243 pins at SS
+    FAIL  slack        setup -1.1266 ns, hold -0.49281 ns at SS
+    FAIL  ir           drop/VDD 9.47 %, drop/VSS 9.18 % (at most 2)
+    FAIL  lvs          62 n-wells reach no tap (fill every row)
+    FAIL  clocks       lockup latch skew 0.56 ns in shift, clock slew 234 ps at TT
+    FAIL  levels       the partition's report says FAIL
+
+Run 16, routed again with the smaller reserve and with the memories'
+blockages filled (commit 0905b47), went through every check but ``drc``,
+``mutants`` and ``levels`` (``--only``, so not a sign-off run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS
+     - run 14
+     - run 16
+   * - worst setup slack
+     - -1,127 ps
+     - -226 ps (152 endpoints)
+   * - worst hold slack, func
+     - -493 ps
+     - -47 ps (18 endpoints)
+   * - worst hold slack, shift (scan inputs)
+     - 
+     - -112 ps
+   * - pins over the slew limit
+     - 243
+     - 153 (test mode net 1.31 ns)
+   * - static drop VDD, VSS
+     - 9.47%, 9.18%
+     - 8.30%, 4.96%
+   * - lockup latch clock skew, shift
+     - 0.56 ns
+     - 0.37 ns
+   * - lvs
+     - 62 wells without a tap
+     - pass
+   * - wire length
+     - 220,484 um
+     - 207,720 um
+
+The ECO stage then ran on run 16's routed database (run 17). With the
+extracted parasitics it took out 639 hold buffers from the symbol inputs,
+added 139 hold buffers and resized 578 cells, and left -15.8 ps of setup
+and -2.0 ps of hold on the functional clock before routing. Its first
+global route stopped on ``GRT-0076`` (a net without guides), because pin
+access had not been run in that session; the stage now runs it, and it
+also lifts the case analysis on the test signals and times the scan
+inputs for its repair.

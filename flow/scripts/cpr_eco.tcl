@@ -99,6 +99,20 @@ foreach partition [$block getInsts] {
   utl::info FLW 971 "$name drives [llength $pins] lockup latches."
 }
 
+# TEST SIGNALS
+# The resizer leaves nets under case analysis alone, and the test mode net
+# to the four partitions reached 1.31 ns of slew at SS (run 16). The scan
+# inputs are cut in the functional SDC, so their hold into the first scan
+# cells missed by 112 ps in shift mode. For this repair the scan enable and
+# the test mode are left free, and the scan inputs are timed with the shift
+# mode's minimum input delay.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_pins {u_test_mode_synchronizer.data_out$_DFF_P_/QN}]
+unset_path_exceptions -from [get_ports scan_in*]
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+set_input_delay 0 {*}[at_mean_arrival clk] [get_ports scan_in*]
+
 # REPAIR
 # With several corners loaded, the register clock's fast-corner latency
 # takes the slow corner's delay up to its divider, so its hold paths read
@@ -150,7 +164,9 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: wires taken out of $stripped nets"
+write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 source $::env(FLOW_SCRIPTS)/cpr_global_route.tcl
+pin_access
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
