@@ -25,3 +25,6 @@ run,level,commit,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_a
 14,cpr,2ed6b51+,finish,-1126.6,,-492.8,,0,2820.7,22108,,fill needed fillers of every Vt (b58a0ca); extracted parasitics with both corners in one session; CUGR had detoured strip nets through the die margin
 14,cpr,e45013d,sign-off,-1126.6,-118.1,-492.8,,,2820.7,22108,,FAIL electrical slack clocks ir lvs; PASS rtl equiv bench gatesim (24 of 24) routing crossings power; drc still running at this commit
 16,cpr,b58a0ca,global route,-200.7,-13.37,-262.0,1149,,,,,run 14's tree database routed again with the smaller reserve; timing from CUGR's routes in the routing session
+16,cpr,b58a0ca,detailed route,,,,1149,0,,,,five passes (4412 502 289 10 0 violations) in 76 min at 6 threads
+16,cpr,a455d05,sign-off without drc,-226.4,-6.78,-111.9,,,2820.7,22108,,engineering run (--only; no drc mutants levels); FAIL slack electrical clocks ir; lvs passes once its pending row is removed; hold -46.7 ps in func and -111.9 ps in shift from scan_in
+17,cpr,337166b,ECO before routing,-15.8,-0.05,-2.0,,,,,,ECO on run 16's routed database (first attempt at 9872b94 stopped at global route with GRT-0076); 639 symbol-input hold buffers taken out; 139 hold buffers; reg_clk hold left out of the repair
