@@ -363,7 +363,11 @@ which the inputs do not need once they are timed from the registers'
 mean arrival, and repairs hold and then setup with the flow's margins.
 The register clock's hold paths are held out of this repair, because a
 session with both corners loaded reads them up to 250 ps worse than
-sign-off does. Every signal wire is then taken out and the top is routed
+sign-off does. That also leaves the scan inputs that feed the register
+file's first scan cells unrepaired (-112 ps at SS in shift, run 16). The
+scan enable and the test mode are freed from case analysis for the repair,
+so that the resizer buffers the test mode net, and the scan inputs are
+timed with the shift mode's minimum input delay. Every signal wire is then taken out and the top is routed
 again, globally with CUGR and in detail from its guides. An incremental
 route would use the stock global router for the changed nets, and in the
 partition's ECO the detailed router read the old wires as hundreds of
