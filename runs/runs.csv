@@ -27,4 +27,8 @@ run,level,commit,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_a
 16,cpr,b58a0ca,global route,-200.7,-13.37,-262.0,1149,,,,,run 14's tree database routed again with the smaller reserve; timing from CUGR's routes in the routing session
 16,cpr,b58a0ca,detailed route,,,,1149,0,,,,five passes (4412 502 289 10 0 violations) in 76 min at 6 threads
 16,cpr,a455d05,sign-off without drc,-226.4,-6.78,-111.9,,,2820.7,22108,,engineering run (--only; no drc mutants levels); FAIL slack electrical clocks ir; lvs passes once its pending row is removed; hold -46.7 ps in func and -111.9 ps in shift from scan_in
-17,cpr,337166b,ECO before routing,-15.8,-0.05,-2.0,,,,,,ECO on run 16's routed database (first attempt at 9872b94 stopped at global route with GRT-0076); 639 symbol-input hold buffers taken out; 139 hold buffers; reg_clk hold left out of the repair
+17,cpr,337166b,ECO before routing,-15.8,-0.05,-2.0,1186,,,,,ECO on run 16's routed database with extracted parasitics: 639 symbol-input hold buffers out; lockup latch clock buffers; about 150 hold buffers; hold figure on clk only (reg_clk held out of the repair; scan_in into the register file -290 ps at FF in the session); the first attempt at 9872b94 stopped at GRT-0076 without pin access
+15,cpr_tributary,544b60b,detailed placement,-38.8,,-11.6,,,10940,,56.9,from synthesis with the sign-off fixes moved ahead of routing; run 9's pins from the generated list; flow's report with both corners before the tree
+15,cpr_tributary,544b60b,clock tree,-20.9,-0.10,13.9,,,11611,,60.4,delay-line clock buffers and scan_in timed before repair; 6305 hold buffers at a 15 ps margin; skew 160.7 ps at SS (run 9 77.0)
+15,cpr_tributary,544b60b,global route,-35.5,-1.18,15.0,0,,,,60.5,setup repair at global route held to the worst 5% of endpoints; SS alone -35.5 ps and hold +35.1 ps; scan_in hold +70.7 ps at SS
+15,cpr_tributary,544b60b,detailed route (killed),,,,,7946,,,,second pass at 60% with 7946 violations (first pass 11238) when the kernel killed it for memory at 26 GB while the top's ECO and the CI trial ran beside it
