@@ -95,7 +95,7 @@ def time_mode(arguments, mode, corner):
         "",
         "report_parasitic_annotation",
         "foreach delay {max min} {",
-        "  set paths [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1]",
+        "  set paths [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]",
         "  if {[llength $paths] == 0} {",
         "    puts \"SLACK $delay none\"",
         "    continue",

@@ -44,3 +44,11 @@ def test_missing_views_fail(tmp_path):
 
     assert result.returncode == 1
     assert f"FAIL inputs: {tmp_path / '6_final.spef'} does not exist" in result.stdout
+
+
+def test_violation_behind_a_met_group_fails(tmp_path):
+    result = run_check(tmp_path, "--modes", "two_groups")
+
+    assert result.returncode == 1
+    assert "FAIL setup/two_groups/slow: worst slack -" in result.stdout
+    assert "FAIL setup/two_groups/fast: worst slack -" in result.stdout
