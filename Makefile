@@ -175,8 +175,8 @@ $(top)/5_route_eco.odb: $(top)/5_route.odb flow/scripts/cpr_eco.tcl
 	$(call orfs,cpr,do-eco)
 	cp $(top_results)/5_route_eco.odb $@
 
-# Finish takes the routed database until the ECO has been run through.
-top_finish_source = $(top)/5_route.odb
+# Finish takes the ECO's database (run 17 routed it clean).
+top_finish_source = $(top)/5_route_eco.odb
 
 finish-cpr: $(top)/6_final.gds
 

@@ -226,7 +226,7 @@ takes the partition's routed GDS in.
      - ``5_route.odb``
      - ``5_route_eco.odb``
    * - ``make finish-cpr``
-     - ``5_route.odb`` (the ECO is not chained yet)
+     - ``5_route_eco.odb``
      - ``6_final.odb``, ``.gds``, ``.v``, ``.spef`` and ``.sdc``
    * - ``make views-cpr``
      - ``6_final.odb`` and ``6_final.spef``
@@ -372,6 +372,12 @@ again, globally with CUGR and in detail from its guides. An incremental
 route would use the stock global router for the changed nets, and in the
 partition's ECO the detailed router read the old wires as hundreds of
 thousands of violations.
+
+On run 16's routed top (run 17) the stage left -15.8 ps of setup before
+routing, and the detailed router converged in five passes. The routed
+result read -72.7 ps of setup at SS and -2.7 ps of hold at FF in func, and
++13.5 ps of hold at SS in shift, one corner a session on the flow's
+extraction (which matched sign-off to 0.1 ps on run 16).
 
 The technology LEF has no antenna rules. Fill uses filler cells only, as
 in the partition.

@@ -143,3 +143,35 @@ global route stopped on ``GRT-0076`` (a net without guides), because pin
 access had not been run in that session; the stage now runs it, and it
 also lifts the case analysis on the test signals and times the scan
 inputs for its repair.
+
+ECO (run 17)
+------------
+
+The second attempt, with pin access, the test signals and the scan inputs,
+repaired run 16 to -15.8 ps of setup before routing, took every signal
+wire out and routed the top again. Global routing left 1,186 cells
+overflowed and the detailed router converged (4,180, 517, 2, 2 and 0
+violations). Timed one corner a session on the flow's extraction, which
+read run 16 exactly as sign-off did:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 16
+     - run 17
+   * - setup, func, SS
+     - -226.4 ps
+     - -72.7 ps (CORDIC stage 4)
+   * - hold, func, SS
+     - -46.7 ps
+     - +13.5 ps
+   * - hold, func, FF
+     - -24.1 ps
+     - -2.7 ps (SI pins)
+   * - hold, shift, SS
+     - -111.9 ps
+     - +13.5 ps
+
+The routed layout lost 57 ps of setup against the estimate before routing.
+Run 17 has not been through the sign-off command.

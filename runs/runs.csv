@@ -32,3 +32,4 @@ run,level,commit,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_a
 15,cpr_tributary,544b60b,clock tree,-20.9,-0.10,13.9,,,11611,,60.4,delay-line clock buffers and scan_in timed before repair; 6305 hold buffers at a 15 ps margin; skew 160.7 ps at SS (run 9 77.0)
 15,cpr_tributary,544b60b,global route,-35.5,-1.18,15.0,0,,,,60.5,setup repair at global route held to the worst 5% of endpoints; SS alone -35.5 ps and hold +35.1 ps; scan_in hold +70.7 ps at SS
 15,cpr_tributary,544b60b,detailed route (killed),,,,,7946,,,,second pass at 60% with 7946 violations (first pass 11238) when the kernel killed it for memory at 26 GB while the top's ECO and the CI trial ran beside it
+17,cpr,f4de7d8,detailed route and finish,-72.7,-0.95,-2.7,1186,0,,,,ECO's full reroute converged (4180 517 then 2 2 0 violations); one corner a session on the flow's extraction: func SS setup -72.7 ps (CORDIC) hold +13.5 ps; FF setup +223.5 ps hold -2.7 ps (SI pins); shift SS hold +13.5 ps; not run through the sign-off command
