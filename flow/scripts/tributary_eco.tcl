@@ -76,34 +76,8 @@ foreach inst [$block getInsts] {
 }
 
 # SCAN PORT BUFFERS
-# The scan ports were joined straight to the first and last scan cells of
-# each chain when the chains were stitched. Each gets a buffer of its own
-# beside its pin, so that the port sees one known driver or load.
-set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-foreach bterm [$block getBTerms] {
-  set port [$bterm getName]
-  if { ![string match scan_in* $port] && ![string match scan_out* $port] } {
-    continue
-  }
-  set inner_net [$bterm getNet]
-  set name eco_port_[regsub -all {[^A-Za-z0-9]} $port _]
-  set port_net [odb::dbNet_create $block ${name}_net]
-  set buffer [odb::dbInst_create $block $port_buffer $name]
-  $bterm connect $port_net
-  if { [$bterm getIoType] == "INPUT" } {
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $inner_net
-  } else {
-    [$buffer findITerm A] connect $inner_net
-    [$buffer findITerm Y] connect $port_net
-  }
-  set box [$bterm getBBox]
-  set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) }]
-  set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) }]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-}
-global_connect
+source $::env(FLOW_SCRIPTS)/scan_port_buffers.tcl
+utl::info FLW 943 "ECO: scan port buffers: [buffer_scan_ports] inserted."
 
 # REPAIR
 repair_design -verbose
