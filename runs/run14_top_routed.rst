@@ -175,3 +175,8 @@ read run 16 exactly as sign-off did:
 
 The routed layout lost 57 ps of setup against the estimate before routing.
 Run 17 has not been through the sign-off command.
+
+.. image:: images/cpr_routed_run17.png
+   :width: 200
+
+The picture is run 17's routed top.
