@@ -49,8 +49,8 @@ these figures. Only their ratio means anything.
      - 
      - -35.5 ps, hold +35.1 ps
    * - hold from the scan inputs at SS
-     - -50.7 ps before repair
-     - +70.7 ps at global route
+     - -55.4 ps (sign-off)
+     - -50.7 ps before repair, +70.7 ps at global route
    * - global-route overflow
      - 
      - 0
