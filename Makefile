@@ -84,9 +84,18 @@ $(tributary)/5_route_eco.odb: $(tributary)/5_route.odb flow/scripts/tributary_ec
 	$(call orfs,cpr_tributary,do-eco)
 	cp $(tributary_results)/5_route_eco.odb $@
 
-# Finish takes the routed database. The ECO stage is kept apart until its
-# incremental detailed route converges (doc/flow.rst, section ECO).
-finish_source = $(tributary)/5_route.odb
+# The Vt swap ECO takes the routed database and needs no new routing.
+# The ECO stage above is kept apart until its incremental detailed route
+# converges (doc/flow.rst, section ECO).
+.PHONY: vt-eco-cpr_tributary
+
+vt-eco-cpr_tributary: $(tributary)/5_route_vt.odb
+
+$(tributary)/5_route_vt.odb: $(tributary)/5_route.odb flow/scripts/vt_swap_eco.tcl flow/scripts/eco_parasitics.tcl
+	$(call orfs,cpr_tributary,do-vt-eco VT_ECO_SOURCE=5_2_route.odb VT_ECO_SDC=5_route.sdc)
+	cp $(tributary_results)/5_route_vt.odb $@
+
+finish_source = $(tributary)/5_route_vt.odb
 
 finish-cpr_tributary: $(tributary)/6_final.gds
 
@@ -171,16 +180,26 @@ $(top)/5_route.odb: $(top)/4_cts.odb flow/scripts/cpr_global_route.tcl \
 
 eco-cpr: $(top)/5_route_eco.odb
 
-$(top)/5_route_eco.odb: $(top)/5_route.odb flow/scripts/cpr_eco.tcl
+$(top)/5_route_eco.odb: $(top)/5_route.odb flow/scripts/cpr_eco.tcl flow/scripts/eco_parasitics.tcl
 	$(call orfs,cpr,do-eco)
 	cp $(top_results)/5_route_eco.odb $@
 
-# Finish takes the ECO's database (run 17 routed it clean).
-top_finish_source = $(top)/5_route_eco.odb
+# The Vt swap ECO follows on the ECO's routed database, and finish takes
+# its result.
+.PHONY: vt-eco-cpr
+
+vt-eco-cpr: $(top)/5_route_vt.odb
+
+$(top)/5_route_vt.odb: $(top)/5_route_eco.odb flow/scripts/vt_swap_eco.tcl flow/scripts/eco_parasitics.tcl
+	$(call orfs,cpr,do-vt-eco VT_ECO_SOURCE=5_route_eco.odb VT_ECO_SDC=5_route.sdc)
+	cp $(top_results)/5_route_vt.odb $@
+
+top_finish_source = $(top)/5_route_vt.odb
 
 finish-cpr: $(top)/6_final.gds
 
-$(top)/6_final.gds: $(top_finish_source) flow/scripts/cpr_layer_rc.tcl
+$(top)/6_final.gds: $(top_finish_source) flow/scripts/cpr_layer_rc.tcl flow/scripts/tributary_fill.tcl \
+  flow/scripts/cpr_fill_blockages.tcl
 	$(call orfs,cpr,do-fill FILL_SOURCE=$(top_finish_source))
 	$(call orfs,cpr,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 	cp $(foreach file,odb v spef sdc,$(top_results)/6_final.$(file)) $(top)/

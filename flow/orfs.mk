@@ -27,6 +27,14 @@ do-eco:
 	set -o pipefail; $(TIME_CMD) $(OPENROAD_CMD) -no_splash $(ECO_TCL) 2>&1 \
 	  | tee $(LOG_DIR)/5_4_eco.log
 
+# The Vt swap ECO reads VT_ECO_SOURCE and VT_ECO_SDC from the results folder.
+.PHONY: do-vt-eco
+
+do-vt-eco:
+	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	set -o pipefail; $(TIME_CMD) $(OPENROAD_CMD) -no_splash $(FLOW_SCRIPTS)/vt_swap_eco.tcl 2>&1 \
+	  | tee $(LOG_DIR)/5_5_vt_eco.log
+
 do-fill:
 	mkdir -p $(LOG_DIR)
 	$(TIME_CMD) $(OPENROAD_CMD) -no_splash $(FLOW_SCRIPTS)/tributary_fill.tcl 2>&1 \

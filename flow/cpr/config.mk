@@ -178,6 +178,15 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ECO
 export ECO_TCL = $(FLOW_SCRIPTS)/cpr_eco.tcl
+export ECO_SETUP_MARGIN = 40
+
+# VT SWAP ECO
+# Paths under the setup margin go to SLVT on the routed database. Hold
+# misses within the window take a slower Vt where the cell has the spare
+# setup slack (all in ps).
+export VT_ECO_SETUP_MARGIN = 10
+export VT_ECO_HOLD_WINDOW = 20
+export VT_ECO_SETUP_SPARE = 50
 
 # FILL
 # Filler only, of each Vt, since the filler placer wants one for every Vt

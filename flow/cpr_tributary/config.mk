@@ -119,6 +119,14 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
+# VT SWAP ECO
+# Paths under the setup margin go to SLVT on the routed database. Hold
+# misses within the window take a slower Vt where the cell has the spare
+# setup slack (all in ps).
+export VT_ECO_SETUP_MARGIN = 10
+export VT_ECO_HOLD_WINDOW = 20
+export VT_ECO_SETUP_SPARE = 50
+
 # FILL
 # Filler only. Static drop gains nothing from decap, and decap placed after
 # routing can break spacing to the wires.

@@ -3,26 +3,8 @@ load_design 5_2_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# PARASITICS
-# Repair starts from the extracted routed wires, read at each corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_eco_input.spef
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
-
-proc report_eco { title } {
-  puts "ECO $title"
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -digits 1
-  foreach corner $::env(CORNERS) {
-    report_checks -scenes $corner -path_delay min -group_path_count 5 -format end -digits 1
-    report_checks -scenes $corner -path_delay max -group_path_count 5 -format end -digits 1
-  }
-}
+set eco_spef $::env(RESULTS_DIR)/5_4_eco_input.spef
+source $::env(FLOW_SCRIPTS)/eco_parasitics.tcl
 
 report_eco "before repair"
 
@@ -95,7 +77,7 @@ foreach partition [$block getInsts] {
   set name [$partition getName]_lockup_clock
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pins] \
     -location [list [expr { double($x) / [llength $pins] / $dbu }] [expr { double($y) / [llength $pins] / $dbu }]] \
-    -buffer_name $name -net_name $name
+    -buffer_name ${name}_buffer -net_name $name
   utl::info FLW 971 "$name drives [llength $pins] lockup latches."
 }
 
@@ -122,9 +104,11 @@ set register_clocks [get_clocks {reg_clk reg_clk_out}]
 set_false_path -hold -from $register_clocks
 set_false_path -hold -to $register_clocks
 
+# Setup is repaired with a margin, because the CORDIC paths lost 57 ps to
+# the new routes after a repair to -15.8 ps (run 17).
 repair_design
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 
 unset_path_exceptions -hold -from $register_clocks
 unset_path_exceptions -hold -to $register_clocks

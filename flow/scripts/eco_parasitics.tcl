@@ -1,0 +1,19 @@
+# PARASITICS
+# Repair starts from the extracted routed wires, read at each corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $eco_spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $eco_spef
+}
+
+proc report_eco { title } {
+  puts "ECO $title"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  foreach corner $::env(CORNERS) {
+    report_checks -scenes $corner -path_delay min -group_path_count 5 -format end -digits 1
+    report_checks -scenes $corner -path_delay max -group_path_count 5 -format end -digits 1
+  }
+}

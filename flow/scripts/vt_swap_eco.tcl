@@ -1,0 +1,188 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(VT_ECO_SOURCE) $::env(VT_ECO_SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+set eco_spef $::env(RESULTS_DIR)/5_5_vt_input.spef
+source $::env(FLOW_SCRIPTS)/eco_parasitics.tcl
+
+report_eco "before swaps"
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# SWAPS
+# A cell of another Vt has the same layout but for its implant, so a swap
+# needs no legalization and no new routing. The resizer's own Vt move stops
+# on a routed database (a crash in the global router's callback), so each
+# failing path's cells go to SLVT here, worst path first, until the path
+# meets the margin or has no cell left to swap.
+proc slvt_master { master } {
+  if { [regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} fast] } {
+    return $fast
+  }
+  return ""
+}
+
+# The pins of each path are taken before any other query, which can make
+# the path objects stale. A path's cells are its capturing register and the
+# data path back to the launching register, macro or port.
+proc data_path_instances { path_ends } {
+  set pin_lists {}
+  foreach path_end $path_ends {
+    lappend pin_lists [[$path_end path] pins]
+  }
+  set instances [dict create]
+  foreach pins $pin_lists {
+    set endpoint [lindex $pins 0]
+    if { ![$endpoint is_top_level_port] } {
+      set inst [$endpoint instance]
+      if { [[[sta::sta_to_db_inst $inst] getMaster] isSequential] } {
+        dict set instances [get_full_name $inst] $inst
+      }
+    }
+    foreach pin $pins {
+      if { [$pin is_top_level_port] } {
+        break
+      }
+      if { [get_property $pin direction] != "output" } {
+        continue
+      }
+      set inst [$pin instance]
+      set master [[sta::sta_to_db_inst $inst] getMaster]
+      dict set instances [get_full_name $inst] $inst
+      if { [$master isBlock] || [$master isSequential] } {
+        break
+      }
+    }
+  }
+  return $instances
+}
+
+# The path ends are collected before any swap, since a swap makes them
+# stale. Swaps go through the timer's replace_cell, which keeps its graph up
+# to date.
+set margin $::env(VT_ECO_SETUP_MARGIN)
+for { set pass 1 } { $pass <= 20 } { incr pass } {
+  set path_ends [find_timing_paths -path_delay max -slack_max $margin -group_path_count 5000 \
+    -endpoint_path_count 1 -sort_by_slack]
+  set candidates [data_path_instances $path_ends]
+  set changed 0
+  foreach inst [dict values $candidates] {
+    set fast [slvt_master [[[sta::sta_to_db_inst $inst] getMaster] getName]]
+    if { $fast != "" } {
+      replace_cell $inst [lindex [get_lib_cells */$fast] 0]
+      incr changed
+    }
+  }
+  utl::info FLW 981 "Vt swap pass $pass: [llength $path_ends] endpoints under the margin, $changed cells swapped."
+  report_worst_slack -max -digits 1
+  if { $changed == 0 } {
+    break
+  }
+}
+
+# HOLD
+# A swap that makes a hold path fail is taken back, since a hold repair
+# would need new cells and new routing. With both corners loaded the
+# register clock's hold reads up to 250 ps worse than sign-off reads it, so
+# only misses within the hold window count, here and below.
+set hold_window $::env(VT_ECO_HOLD_WINDOW)
+set hold_ends [find_timing_paths -path_delay min -slack_max 0 -slack_min -$hold_window \
+  -group_path_count 5000 -endpoint_path_count 1]
+set reverted [dict create]
+dict for {name inst} [data_path_instances $hold_ends] {
+  set db_inst [sta::sta_to_db_inst $inst]
+  set master [lindex [dict get $masters [$db_inst getName]] 0]
+  if { [[$db_inst getMaster] getName] != $master } {
+    dict set reverted $name [list $inst $master]
+  }
+}
+dict for {name change} $reverted {
+  lassign $change inst master
+  replace_cell $inst [lindex [get_lib_cells */$master] 0]
+}
+utl::info FLW 982 "Swaps taken back for hold: [dict size $reverted]."
+
+# HOLD SWAPS
+# A path that misses hold within the window takes a slower Vt on the cell
+# nearest its endpoint whose own setup slack can spare the delay. A real
+# miss beyond the window needs buffers.
+proc slower_master { master } {
+  foreach {from to} {SL L L R} {
+    if { [regsub "_ASAP7_75t_${from}\$" $master "_ASAP7_75t_${to}" slow] } {
+      return $slow
+    }
+  }
+  return ""
+}
+
+set spare $::env(VT_ECO_SETUP_SPARE)
+for { set pass 1 } { $pass <= 5 } { incr pass } {
+  set hold_ends [find_timing_paths -path_delay min -slack_max 0 -slack_min -$hold_window \
+    -group_path_count 5000 -endpoint_path_count 1]
+  set pin_lists {}
+  foreach path_end $hold_ends {
+    lappend pin_lists [[$path_end path] pins]
+  }
+  set changed 0
+  foreach pins $pin_lists {
+    foreach pin $pins {
+      if { [$pin is_top_level_port] } {
+        break
+      }
+      if { [get_property $pin direction] != "output" } {
+        continue
+      }
+      set db_inst [sta::sta_to_db_inst [$pin instance]]
+      set slow [slower_master [[$db_inst getMaster] getName]]
+      if { $slow != "" && [get_property $pin slack_max] > $spare } {
+        replace_cell [$pin instance] [lindex [get_lib_cells */$slow] 0]
+        incr changed
+        break
+      }
+      if { [[$db_inst getMaster] isSequential] } {
+        break
+      }
+    }
+  }
+  utl::info FLW 983 "Hold swap pass $pass: [llength $hold_ends] endpoints, $changed cells slowed."
+  if { $changed == 0 } {
+    break
+  }
+}
+
+# Any change but a Vt swap in place stops the stage.
+proc cell_family { master } {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} family
+  return $family
+}
+
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $masters $name] } {
+    error "VT ECO: $name was added."
+  }
+  lassign [dict get $masters $name] master location
+  set new_master [[$inst getMaster] getName]
+  if { [$inst getLocation] != $location } {
+    error "VT ECO: $name moved."
+  }
+  if { $new_master != $master } {
+    if { [cell_family $new_master] != [cell_family $master] } {
+      error "VT ECO: $name changed from $master to $new_master."
+    }
+    incr swapped
+  }
+}
+if { [llength [$block getInsts]] != [dict size $masters] } {
+  error "VT ECO: cells were removed."
+}
+utl::info FLW 980 "Cells swapped to another Vt: $swapped."
+
+report_eco "after swaps"
+
+write_db $::env(RESULTS_DIR)/5_route_vt.odb
