@@ -55,6 +55,25 @@ if { $chain_buffers != {} } {
 # clock net and spread along its south edge, and their clock pins reached
 # 234 ps of slew at TT against 60 ps (run 14). Each partition's latches get
 # a buffer of their own at their centroid.
+#
+# The latches then clocked 0.37 ns ahead of the registers' mean arrival at
+# SS against the 0.2 ns that sign-off allows (run 16), because the partition's
+# own tree lies behind its clk pin. Delay buffers ahead of each latch buffer
+# bring the latches to the mean.
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+set mean_arrival [mean_clock_arrival clk slow]
+
+proc slow_arrival { pin } {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+  expr { [dict get $times clk slow] * 1e12 }
+}
+
+proc pin_driver { iterm } {
+  [[$iterm getNet] getFirstOutput] getInst
+}
+
 set dbu [$block getDbUnitsPerMicron]
 foreach partition [$block getInsts] {
   if { [[$partition getMaster] getName] != "cpr_tributary" } {
@@ -75,10 +94,19 @@ foreach partition [$block getInsts] {
     continue
   }
   set name [$partition getName]_lockup_clock
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pins] \
-    -location [list [expr { double($x) / [llength $pins] / $dbu }] [expr { double($y) / [llength $pins] / $dbu }]] \
+  set location [list [expr { double($x) / [llength $pins] / $dbu }] [expr { double($y) / [llength $pins] / $dbu }]]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pins] -location $location \
     -buffer_name ${name}_buffer -net_name $name
-  utl::info FLW 971 "$name drives [llength $pins] lockup latches."
+  set first [pin_driver [[$block findInst [file dirname [lindex $pins 0]]] findITerm CLK]]
+  set delays 0
+  while { [slow_arrival [lindex $pins 0]] < $mean_arrival - 10 && $delays < 30 } {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$first getName]/A] -location $location \
+      -buffer_name ${name}_delay -net_name ${name}_delay_net
+    set first [pin_driver [$first findITerm A]]
+    incr delays
+  }
+  utl::info FLW 971 [format "%s drives %d lockup latches behind %d delay buffers, at %.1f ps against a mean of %.1f ps (SS)." \
+    $name [llength $pins] $delays [slow_arrival [lindex $pins 0]] $mean_arrival]
 }
 
 # TEST SIGNALS
@@ -91,8 +119,6 @@ foreach partition [$block getInsts] {
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_pins {u_test_mode_synchronizer.data_out$_DFF_P_/QN}]
 unset_path_exceptions -from [get_ports scan_in*]
-set ::clock_tree_built 1
-source /opt/signoff/sdc.tcl
 set_input_delay 0 {*}[at_mean_arrival clk] [get_ports scan_in*]
 
 # REPAIR
