@@ -183,9 +183,39 @@ hold buffers and left +3.3 ps of setup and +10.0 ps of hold before routing.
 The routing does not. The incremental global route hands guides for every
 net to the detailed router, which then routes the whole block again over
 its existing wires. Its first pass had 544,888 violations at 40% and was
-stopped. Until the router leaves unchanged nets alone, finish takes the
-routed database without the ECO, and the stage is run by hand only
-(``make eco-cpr_tributary``).
+stopped. Until the router leaves unchanged nets alone, the stage is run by
+hand only (``make eco-cpr_tributary``). Since run 15 the delay line
+buffers, the scan port buffers and the scan input timing are built into
+the placement and tree steps instead, and finish takes the routed
+database through the Vt swap ECO below.
+
+Vt swap ECO
+-----------
+
+``vt_swap_eco.tcl`` closes the last picoseconds on the routed database of
+either level without new cells. A cell of another Vt has the same layout
+but for its implant, so a swap needs no legalization and no routing, and
+the GDS is written again by the finish stage.
+
+* Every cell on a path under the setup margin (10 ps), from the capturing
+  register back to the launching register, macro or port, goes to SLVT.
+  This is repeated until no failing path has a cell left to swap.
+* A swap is taken back if its cell lies on a path that then misses hold.
+* A path that misses hold by up to 20 ps takes a slower Vt (SLVT to LVT,
+  LVT to RVT) on the cell nearest its endpoint that has 50 ps of setup
+  slack to spare. Larger misses need buffers. In a session with both
+  corners loaded, the top's register clock reads up to 250 ps of hold miss
+  that sign-off does not see, and the window keeps the stage off those.
+
+The stage stops with an error if any cell was added, removed or moved, or
+changed to anything but its own Vt twin. The resizer has a ``vt_swap``
+move of its own, but on a routed database it crashes in the global
+router's callback, so the loop is written with the timer's
+``replace_cell``. The path ends are read out before any swap, because a
+later query can leave them stale.
+
+On run 17's routed top it took setup at SS from -72.7 to -22.2 ps and hold
+at FF from -2.7 to +2.8 ps with 479 swaps, in 2.5 minutes.
 
 Hand-off views
 --------------
@@ -377,7 +407,19 @@ On run 16's routed top (run 17) the stage left -15.8 ps of setup before
 routing, and the detailed router converged in five passes. The routed
 result read -72.7 ps of setup at SS and -2.7 ps of hold at FF in func, and
 +13.5 ps of hold at SS in shift, one corner a session on the flow's
-extraction (which matched sign-off to 0.1 ps on run 16).
+extraction (which matched sign-off to 0.1 ps on run 16). Setup is therefore
+repaired to a 40 ps margin (``ECO_SETUP_MARGIN``), since the new routes
+took 57 ps from the CORDIC paths.
+
+The partitions' lockup latches hang on each partition's clock net, whose
+edge comes the partition's own insertion delay ahead of its flops. Sign-off
+read them 0.37 ns ahead of the registers' mean arrival at SS in shift and
+capture (run 16), against 0.2 ns allowed. The ECO puts BUFx4 delay buffers
+ahead of each partition's latch buffer until the latches reach the mean at
+SS: 12 to 14 buffers a partition brought them within 7.4 ps of the
+582.9 ps mean on run 16's database.
+
+The Vt swap ECO then runs on the result, and finish takes its database.
 
 The technology LEF has no antenna rules. Fill uses filler cells only, as
 in the partition.
