@@ -228,11 +228,22 @@ ones and drop into the channel below their partition. The partition's
 abstract blocks M1 to M6 over its whole area. A channel holds only repeaters
 and lockup latches.
 
-The top grid repeats the partition's rails and M5 and M6 straps in the strip
-and the channels. M7 straps (0.544 um, a pair every 10.8 um) run over the
-whole block and join the partitions' M6 pins. M8 and M9 carry only power,
-with one 1.6 um strap of each rail every 50 um under the bumps, and the M9
-straps are the block's supply pins. Signals route on M2 to M7.
+The top grid repeats the partition's rails and both sets of M5 straps in the
+strip and the channels, and adds a second set of M6 straps. M7 straps
+(0.544 um, a pair every 10.8 um) run over the whole block and join the
+partitions' M6 pins, and one more M7 pair stands on the partitions' centre
+line and on the east window memory's. Each window memory has seven pairs of
+wide M5 straps over its M4 supply bars, as the delay lines do. M8 and M9
+carry only power: M8 straps of 1.5 um, two ground to each power strap, every
+7.5 um, and M9 straps of 2.0 um every 10 um, which keep the bumps' centres.
+The M9 straps are the block's supply pins. Signals route on M2 to M7.
+
+Run 16's sign-off counted the partitions at no power and read 8.30% of drop
+on VDD at window memory 1. The drop analysis with each partition at its
+sign-off power (50.7 mW) reads 9.44% and 9.19% on the run 16 grid and 1.74%
+and 1.85% on this one, against 2.0% (``analyze_power_grid`` on run 17's
+placed database, fed at the bump points only). No top has been routed with
+this grid yet.
 
 Checks
 ------

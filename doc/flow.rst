@@ -431,11 +431,10 @@ resistance and the flow's drop analysis would stop (PSM-0021).
 Power sources
 ~~~~~~~~~~~~~
 
-Bumps stand on a 50 um pitch for each rail. A VDD bump sits where a VDD
-strap on M8 crosses a VDD strap on M9, and likewise for VSS, so each rail
-has one bump every 50 um in both directions and the two rails are offset
-by 25 um. The straps are 1.6 um wide, so a bump's pad covers 16 um of the
-M9 strap under it. ``signoff/cpr.toml`` therefore feeds each bump at five
+Bumps stand on a 50 um pitch for each rail, each on an M9 strap of its
+own rail, so each rail has one bump every 50 um in both directions and the
+two rails are offset by 25 um. A bump's pad covers 16 um of the M9 strap
+under it. ``signoff/cpr.toml`` therefore feeds each bump at five
 points 4 um apart along that strap, which models the pad's whole footprint
 rather than one point. The straps' centres are the grid's own (VDD at
 x = 39.66, 89.66 and 139.66 um and y = 39.66 + 50k um, VSS at

@@ -5,18 +5,52 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails and M5 and M6 straps as in the partition serve the strip and the
-# channels. M7 straps run over the whole block and join the partitions' M6
-# pins. The M8 and M9 mesh has one strap of each rail every 50 um, under the
-# bumps, and the M9 straps are the block's supply pins.
+# Rails and M5 and M6 straps serve the strip and the channels. As in the
+# partition, a second set of M5 straps stands halfway between the first, and
+# here a second set of M6 straps as well. M7 straps run over the whole block
+# and join the partitions' M6 pins. M8 and M9 carry only power, and the M9
+# straps are the block's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 3.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 3.213
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 23.4 -pitch 50 -offset 12.5
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset 12.5
+
+# The drop analysis feeds a macro's current in at the middle of each of its
+# supply pins, so on the partitions' centre line and on each memory's own.
+# One more M7 pair stands on the partitions' line and on the east memory's,
+# which no strap of the set above comes near (the west memory has a power
+# strap 0.4 um from its line). The ground strap of each pair is on the line
+# itself, because the ground bumps are 25 um away from it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_west [[$block getCoreArea] xMin]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set middle [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  if { [[$inst getMaster] getName] == "cpr_tributary" } {
+    set partition_middle $middle
+  }
+  if { [[$inst getMaster] getName] == "fakeregfile_128x64" && [$inst getOrient] == "R0" } {
+    set memory_middle $middle
+  }
+}
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.136 -number_of_straps 2 \
+  -offset [expr { double($partition_middle - $core_west) / $dbu }] \
+  -pitch [expr { double($memory_middle - $partition_middle) / $dbu }]
+
+# The bumps sit on the M9 straps at x = 14.66 + 50k um (VSS) and
+# 39.66 + 50k um (VDD), so M9 keeps those centres at a 10 um pitch. M8 has
+# two ground straps to every power strap, because the partitions' ground
+# current must travel 25 um sideways to the nearest ground bump column, while
+# the power bumps stand on the partitions' centre line. The 1.0 um gaps are
+# the deck's least spacing for straps this wide, and 2.0 um is its widest M9.
+add_pdn_stripe -grid core -layer M8 -nets {VSS VSS VDD} -width 1.5 -spacing 1.0 -pitch 7.5 \
+  -offset 2.5
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.0 -pitch 10 -offset 2.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -34,6 +68,21 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells cpr_tributa
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # WINDOW MEMORIES
-define_pdn_grid -name window_memories -voltage_domains CORE -macro \
-  -cells fakeregfile_128x64 -halo {0.5 0.5 0.5 0.5}
-add_pdn_connect -grid window_memories -layers {M4 M5}
+# The supply pins are M4 bars across the full width, which the core's M5
+# straps crossed only once or twice. Each memory gets seven pairs of wide M5
+# straps with five cuts to every bar and to every M6 strap above, as the delay
+# lines in the partition do. They stop about 1 um short of the pin edge, so
+# the pin escapes keep M5 free.
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "fakeregfile_128x64" } {
+    set name [$inst getName]
+    set offset [expr { [$inst getOrient] == "R0" ? 1.1 : 0.2 }]
+    set grid window_memory_[regsub -all {[^A-Za-z0-9]} $name _]
+    define_pdn_grid -name $grid -voltage_domains CORE -macro \
+      -instances "^[string map {. \\.} $name]\$" -halo {0.5 0.5 0.5 0.5}
+    add_pdn_stripe -grid $grid -layer M5 -width 0.312 -spacing 0.228 -pitch 1.08 \
+      -offset $offset -number_of_straps 7
+    add_pdn_connect -grid $grid -layers {M4 M5}
+    add_pdn_connect -grid $grid -layers {M5 M6}
+  }
+}
