@@ -566,11 +566,14 @@ time-out is a ``FAIL`` too.
    * - ``scripts/check_flat_timing.py``
      - one OpenSTA run for every mode at SS and at FF, reading the top's
        and the partition's final netlists, linking the top, and reading each
-       partition's SPEF under its instance; worst setup and hold slack, and
-       every driver annotated
-     - slack at least 0 ps; no driver without parasitics
-     - a small hierarchy with a 30 ps clock, and with the partition SPEF
-       replaced by the top's
+       partition's SPEF under its instance; worst setup and hold slack,
+       every driver annotated and every SPEF line read
+     - slack at least 0 ps; no driver that has a load without parasitics;
+       no SPEF line unread but the nodes of partition pins that the top
+       leaves open
+     - a small hierarchy with a 30 ps clock, with the partition SPEF
+       replaced by the top's, and with one routed net taken out of the
+       partition SPEF
 
 Every failing case above is a test in ``tests/test_check_<name>.py``. The
 small hierarchy, its SPEF and SDC, the sign-off report stand-ins and an idle

@@ -19,6 +19,10 @@ PARTITION = "cpr_tributary"
 # judges its own paths.
 SLACK_MIN_PS = 0.0
 
+# SPEF reader warnings
+SPEF_WARNING = re.compile(r"^Warning \d+: (\S+) line (\d+), (.*)$", re.M)
+OPEN_PORT_NODE = re.compile(r"^(\S+) not connected to net (\S+)\.$")
+
 
 def add_arguments(parser):
     build = ROOT / "build"
@@ -78,6 +82,43 @@ def run_tool(script, log, timeout, tool="sta"):
     return result.stdout if result.returncode == 0 else None
 
 
+# Each driver that the annotation report lists, with its count of loads, and
+# each partition pin that no top net reaches.
+DRIVER_LOADS_TCL = r"""
+set listed 0
+foreach line [split [read $report] "\n"] {
+  if {[string match "Found *" $line]} {
+    puts $line
+    set listed [regexp {^Found \d+ unannotated drivers} $line]
+  } elseif {$listed && [regexp {^ (\S+)$} $line -> name]} {
+    set driver [get_pins -quiet $name]
+    if {$driver eq ""} {
+      set driver [get_ports -quiet $name]
+    }
+    if {[llength $driver] == 1} {
+      puts "DRIVER $name [llength [get_timing_edges -from $driver]]"
+    } else {
+      puts "DRIVER $name unknown"
+    }
+  }
+}
+close $report
+
+foreach partition $partitions {
+  foreach pin [get_pins -of_objects $partition] {
+    if {[get_nets -quiet -of_objects $pin] in {{} NULL}} {
+      puts "OPEN [get_full_name $pin]"
+    }
+  }
+}
+"""
+
+
+def annotation_tcl(report):
+    return [f"report_parasitic_annotation -report_unannotated > {report}", f"set report [open {report}]",
+            *DRIVER_LOADS_TCL.strip().splitlines()]
+
+
 def time_mode(arguments, mode, corner):
     lines = flat_design_tcl(arguments, corner)
     sdc = arguments.constraints / f"{mode}.sdc"
@@ -93,7 +134,7 @@ def time_mode(arguments, mode, corner):
         "set_propagated_clock [all_clocks]",
         "set sta_recovery_removal_checks_enabled 1",
         "",
-        "report_parasitic_annotation",
+        *annotation_tcl(f"{reports}_annotation.rpt"),
         "foreach delay {max min} {",
         "  set paths [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]",
         "  if {[llength $paths] == 0} {",
@@ -111,7 +152,48 @@ def time_mode(arguments, mode, corner):
     return run_tool(script, arguments.work / f"{mode}_{corner}.log", arguments.timeout)
 
 
-def judge(mode, corner, output, log):
+def judge_drivers(name, drivers, log):
+    """Fail on every driver without parasitics that has a load."""
+    # A driver with no load has either no net (a clock tree's dummy load) or
+    # a net with no other pin (an unused input port, a buffer left without
+    # loads), so no wire was routed and extraction wrote none. Nothing is
+    # timed through it.
+    wireless = [driver for driver, loads in drivers if loads == "0"]
+    loaded = [driver if loads != "unknown" else f"{driver} (not found)" for driver, loads in drivers if loads != "0"]
+    if wireless:
+        print(f"NOTE parasitics.{name}: {len(wireless)} drivers without parasitics have no load")
+    if loaded:
+        print(f"FAIL parasitics.{name}: {len(loaded)} drivers with a load have no parasitics"
+              f" ({', '.join(loaded[:5])}{' and more' if len(loaded) > 5 else ''}), see {log}")
+    return 1 if loaded else 0
+
+
+def judge_spef_warnings(name, output, spefs, log):
+    """Fail on every SPEF line that the reader could not place, except the nodes of open partition pins."""
+    # The node of a partition port that the top leaves open has no pin to
+    # join in the flat design, so the reader drops it with its capacitance.
+    # The rest of the net is read, and the port reaches no load.
+    open_pins = set(re.findall(r"^OPEN (\S+)$", output, re.M))
+    open_nodes = []
+    unread = []
+    for path, line, message in SPEF_WARNING.findall(output):
+        if path not in spefs:
+            continue
+        node = OPEN_PORT_NODE.match(message)
+        if node and node.group(2) in open_pins and node.group(2).endswith(f"/{node.group(1)}"):
+            open_nodes.append(node.group(2))
+        else:
+            unread.append(f"{Path(path).name} line {line} {message.rstrip('.')}")
+    if open_nodes:
+        print(f"NOTE parasitics.{name}: {len(open_nodes)} SPEF lines on {len(set(open_nodes))} partition pins"
+              f" that the top leaves open were not read")
+    if unread:
+        print(f"FAIL parasitics.{name}: {len(unread)} SPEF lines could not be read"
+              f" ({', '.join(unread[:3])}{' and more' if len(unread) > 3 else ''}), see {log}")
+    return 1 if unread else 0
+
+
+def judge(mode, corner, output, log, spefs):
     """Print the items of one mode and corner and return how many failed."""
     name = f"{mode}/{corner}"
     if output is None:
@@ -124,11 +206,14 @@ def judge(mode, corner, output, log):
         print(f"FAIL run.{name}: no instance of {PARTITION} in the top, see {log}")
         failed += 1
     partial = re.search(r"Found (\d+) partially unannotated drivers", output)
-    if annotation is None or int(annotation.group(1)) > 0:
-        count = annotation.group(1) if annotation else "an unknown number of"
-        print(f"FAIL parasitics.{name}: {count} drivers without parasitics, see {log}")
+    drivers = re.findall(r"^DRIVER (\S+) (\d+|unknown)$", output, re.M)
+    if annotation is None or len(drivers) != int(annotation.group(1)):
+        print(f"FAIL parasitics.{name}: the drivers without parasitics could not be listed, see {log}")
         failed += 1
-    elif partial and int(partial.group(1)) > 0:
+    else:
+        failed += judge_drivers(name, drivers, log)
+    failed += judge_spef_warnings(name, output, spefs, log)
+    if partial and int(partial.group(1)) > 0:
         print(f"NOTE parasitics.{name}: {partial.group(1)} drivers reach some of their loads without parasitics")
     for delay, check in [("max", "setup"), ("min", "hold")]:
         match = re.search(rf"^SLACK {delay} (\S+)(?: (\S+))?$", output, re.M)
@@ -166,7 +251,8 @@ def main():
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         outputs = list(pool.map(lambda run: time_mode(arguments, *run), runs))
 
-    failed = sum(judge(mode, corner, output, arguments.work / f"{mode}_{corner}.log")
+    spefs = {str(arguments.top_spef.resolve()), str(arguments.partition_spef.resolve())}
+    failed = sum(judge(mode, corner, output, arguments.work / f"{mode}_{corner}.log", spefs)
                  for (mode, corner), output in zip(runs, outputs))
     if failed:
         print(f"FLAT TIMING CHECK FAILED: {failed} findings")
