@@ -122,10 +122,11 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # VT SWAP ECO
 # Paths under the setup margin go to SLVT on the routed database. Hold
 # misses within the window take a slower Vt where the cell has the spare
-# setup slack (all in ps).
+# setup slack (all in ps). The SLVT share stays under the 32% limit.
 export VT_ECO_SETUP_MARGIN = 10
 export VT_ECO_HOLD_WINDOW = 20
 export VT_ECO_SETUP_SPARE = 50
+export VT_ECO_SLVT_MAX = 31.5
 
 # FILL
 # Filler only. Static drop gains nothing from decap, and decap placed after

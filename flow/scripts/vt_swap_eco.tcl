@@ -61,6 +61,24 @@ proc data_path_instances { path_ends } {
   return $instances
 }
 
+# SLVT SHARE
+# At most 32% of the logic cells may be SLVT, so the swaps stop at the
+# flow's cap below that.
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$master isFiller] || [$master getType] in {CORE_WELLTAP CORE_SPACER} } {
+    continue
+  }
+  incr logic_cells
+  if { [string match *_ASAP7_75t_SL [$master getName]] } {
+    incr slvt_cells
+  }
+}
+set slvt_cap [expr { int($logic_cells * $::env(VT_ECO_SLVT_MAX) / 100.0) }]
+utl::info FLW 984 "SLVT cells before the swaps: $slvt_cells of $logic_cells, cap $slvt_cap."
+
 # The path ends are collected before any swap, since a swap makes them
 # stale. Swaps go through the timer's replace_cell, which keeps its graph up
 # to date.
@@ -72,8 +90,9 @@ for { set pass 1 } { $pass <= 20 } { incr pass } {
   set changed 0
   foreach inst [dict values $candidates] {
     set fast [slvt_master [[[sta::sta_to_db_inst $inst] getMaster] getName]]
-    if { $fast != "" } {
+    if { $fast != "" && $slvt_cells < $slvt_cap } {
       replace_cell $inst [lindex [get_lib_cells */$fast] 0]
+      incr slvt_cells
       incr changed
     }
   }
@@ -103,6 +122,7 @@ dict for {name inst} [data_path_instances $hold_ends] {
 dict for {name change} $reverted {
   lassign $change inst master
   replace_cell $inst [lindex [get_lib_cells */$master] 0]
+  incr slvt_cells -1
 }
 utl::info FLW 982 "Swaps taken back for hold: [dict size $reverted]."
 
@@ -181,7 +201,7 @@ foreach inst [$block getInsts] {
 if { [llength [$block getInsts]] != [dict size $masters] } {
   error "VT ECO: cells were removed."
 }
-utl::info FLW 980 "Cells swapped to another Vt: $swapped."
+utl::info FLW 980 "Cells swapped to another Vt: $swapped. SLVT cells: $slvt_cells of $logic_cells (counted before the hold swaps)."
 
 report_eco "after swaps"
 
