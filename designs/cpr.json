@@ -68,6 +68,7 @@
     "files": [
       "tb/cpr_axil_master.sv",
       "tb/cpr_tap_driver.sv",
+      "tb/cpr_stream_monitor.sv",
       "tb/cpr_tb.sv"
     ],
     "inc": [],

@@ -39,6 +39,7 @@
   "bench": {
     "top": "cpr_tributary_tb",
     "files": [
+      "tb/cpr_stream_monitor.sv",
       "tb/cpr_tributary_tb.sv"
     ],
     "inc": [],

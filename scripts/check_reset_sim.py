@@ -78,7 +78,8 @@ def main():
     # SIMULATION
     program = work / f"{bench}.vvp"
     compile_log = work / "compile.log"
-    command = ["iverilog", "-g2012", "-s", bench, "-o", str(program), str(ROOT / "tb" / f"{bench}.sv")]
+    command = ["iverilog", "-g2012", "-I", str(ROOT / "tb"), "-s", bench, "-o", str(program),
+               str(ROOT / "tb" / f"{bench}.sv")]
     command += [str(path) for path in netlists + models]
     result = subprocess.run(command, capture_output=True, text=True)
     compile_log.write_text(result.stdout + result.stderr)

@@ -97,7 +97,7 @@ def main():
     top = arguments.level == "top"
     design_name = "cpr" if top else "cpr_tributary"
     bench = Path(arguments.bench) if arguments.bench else ROOT / "tb" / f"{design_name}_scan_tb.sv"
-    sources = [bench]
+    sources = [bench, ROOT / "tb" / "cpr_scan_flush.sv"]
     if top:
         if not arguments.partition_report or not arguments.partition_netlist:
             fail("the top needs --partition-report and --partition-netlist")
@@ -136,7 +136,7 @@ def main():
     # SIMULATION
     program = work / f"{design_name}_scan_tb.vvp"
     compile_log = work / "compile.log"
-    command = ["iverilog", "-g2012", "-s", f"{design_name}_scan_tb", "-o", str(program)] + \
+    command = ["iverilog", "-g2012", "-I", str(ROOT / "tb"), "-s", f"{design_name}_scan_tb", "-o", str(program)] + \
         [str(source) for source in sources + simulated + models]
     result = subprocess.run(command, capture_output=True, text=True)
     compile_log.write_text(result.stdout + result.stderr)

@@ -14,76 +14,7 @@ module cpr_reset_tb;
   localparam int TCK_CYCLES = 12;
   localparam int ITEMS = 10;
 
-  // PORTS
-  logic clk;
-  logic rst_n;
-  logic [223:0] in_data;
-  logic in_valid;
-  logic [255:0] out_data;
-  logic out_valid;
-  logic reg_clk_out;
-  logic reg_rst_n;
-  logic axil_awvalid;
-  logic axil_awready;
-  logic [11:0] axil_awaddr;
-  logic axil_wvalid;
-  logic axil_wready;
-  logic [31:0] axil_wdata;
-  logic [3:0] axil_wstrb;
-  logic axil_bvalid;
-  logic axil_bready;
-  logic [1:0] axil_bresp;
-  logic axil_arvalid;
-  logic axil_arready;
-  logic [11:0] axil_araddr;
-  logic axil_rvalid;
-  logic axil_rready;
-  logic [31:0] axil_rdata;
-  logic [1:0] axil_rresp;
-  logic tck;
-  logic tms;
-  logic tdi;
-  logic tdo;
-  logic trst_n;
-  logic scan_en;
-  logic [35:0] scan_in;
-  logic [35:0] scan_out;
-
-  cpr dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .in_data(in_data),
-    .in_valid(in_valid),
-    .out_data(out_data),
-    .out_valid(out_valid),
-    .reg_clk_out(reg_clk_out),
-    .reg_rst_n(reg_rst_n),
-    .axil_awvalid(axil_awvalid),
-    .axil_awready(axil_awready),
-    .axil_awaddr(axil_awaddr),
-    .axil_wvalid(axil_wvalid),
-    .axil_wready(axil_wready),
-    .axil_wdata(axil_wdata),
-    .axil_wstrb(axil_wstrb),
-    .axil_bvalid(axil_bvalid),
-    .axil_bready(axil_bready),
-    .axil_bresp(axil_bresp),
-    .axil_arvalid(axil_arvalid),
-    .axil_arready(axil_arready),
-    .axil_araddr(axil_araddr),
-    .axil_rvalid(axil_rvalid),
-    .axil_rready(axil_rready),
-    .axil_rdata(axil_rdata),
-    .axil_rresp(axil_rresp),
-    .tck(tck),
-    .tms(tms),
-    .tdi(tdi),
-    .tdo(tdo),
-    .trst_n(trst_n),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
+  `include "cpr_harness.svh"
 
   // INPUTS
   // Power-up: both block resets and trst_n asserted together, TCK parked
@@ -125,13 +56,9 @@ module cpr_reset_tb;
   // for a known value here and for its rate below.
   string names [ITEMS] = '{"out_valid", "axil_awready", "axil_wready", "axil_bvalid", "axil_arready",
                            "axil_rvalid", "tdo", "axil_bresp", "axil_rresp", "reg_clk_out"};
-  logic [1:0] value [ITEMS];
   bit must_be_zero [ITEMS] = '{1, 1, 1, 1, 1, 1, 1, 0, 0, 0};
-  int unknown [ITEMS];
-  int active [ITEMS];
-  int first_bad [ITEMS];
-  int last_bad [ITEMS];
-  int cycle;
+
+  `include "cpr_reset_tally.svh"
 
   // reg_clk_out is low while the divider is held, and rises on every other
   // clk edge once it runs. A test mode left on would let clk through.
@@ -146,17 +73,7 @@ module cpr_reset_tb;
               {1'b0, axil_arready}, {1'b0, axil_rvalid}, {1'b0, tdo}, axil_bresp, axil_rresp,
               {1'b0, reg_clk_out}};
     if (cycle >= CHECK_FROM) begin
-      for (int index = 0; index < ITEMS; index++) begin
-        if ($isunknown(value[index]) || (must_be_zero[index] && value[index] != 2'b00)) begin
-          if (unknown[index] + active[index] == 0)
-            first_bad[index] = cycle;
-          last_bad[index] = cycle;
-          if ($isunknown(value[index]))
-            unknown[index]++;
-          else
-            active[index]++;
-        end
-      end
+      tally();
       if (cycle < RESET_CYCLES && reg_clk_out !== 1'b0)
         held_high++;
       if (cycle >= RESET_CYCLES + SETTLE_CYCLES && reg_clk_out === previous_reg_clk) begin
@@ -193,10 +110,6 @@ module cpr_reset_tb;
     failed = 0;
     held_high = 0;
     stuck = 0;
-    for (int index = 0; index < ITEMS; index++) begin
-      unknown[index] = 0;
-      active[index] = 0;
-    end
 
     repeat (TRST_CYCLES) begin
       @(posedge clk);
@@ -223,18 +136,7 @@ module cpr_reset_tb;
       cycle++;
     end
 
-    for (int index = 0; index < ITEMS; index++) begin
-      if (unknown[index] + active[index] == 0 && must_be_zero[index]) begin
-        $display("PASS %s: known and 0 in cycles %0d to %0d", names[index], CHECK_FROM, cycle - 1);
-      end else if (unknown[index] + active[index] == 0) begin
-        $display("PASS %s: known in cycles %0d to %0d", names[index], CHECK_FROM, cycle - 1);
-      end else begin
-        failed++;
-        $display("FAIL %s: unknown in %0d and 1 in %0d of cycles %0d to %0d, first at %0d, last at %0d",
-                 names[index], unknown[index], active[index], CHECK_FROM, cycle - 1, first_bad[index],
-                 last_bad[index]);
-      end
-    end
+    failed += report_outputs("");
     if (held_high == 0 && stuck == 0) begin
       $display("PASS reg_clk_out.rate: low in cycles %0d to %0d under both resets, every other clk pulse in cycles %0d to %0d",
                CHECK_FROM, RESET_CYCLES - 1, RESET_CYCLES + SETTLE_CYCLES, cycle - 1);

@@ -82,76 +82,7 @@ module cpr_tb;
   localparam int FORMAT_WRITE_LINE = 650;
   localparam int STEP_NOMINAL = 1966;                // 0.03 cycles a symbol of the registers case
 
-  // PORTS
-  logic clk;
-  logic rst_n;
-  logic [223:0] in_data;
-  logic in_valid;
-  logic [255:0] out_data;
-  logic out_valid;
-  logic reg_clk_out;
-  logic reg_rst_n;
-  logic axil_awvalid;
-  logic axil_awready;
-  logic [11:0] axil_awaddr;
-  logic axil_wvalid;
-  logic axil_wready;
-  logic [31:0] axil_wdata;
-  logic [3:0] axil_wstrb;
-  logic axil_bvalid;
-  logic axil_bready;
-  logic [1:0] axil_bresp;
-  logic axil_arvalid;
-  logic axil_arready;
-  logic [11:0] axil_araddr;
-  logic axil_rvalid;
-  logic axil_rready;
-  logic [31:0] axil_rdata;
-  logic [1:0] axil_rresp;
-  logic tck;
-  logic tms;
-  logic tdi;
-  logic tdo;
-  logic trst_n;
-  logic scan_en;
-  logic [35:0] scan_in;
-  logic [35:0] scan_out;
-
-  cpr dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .in_data(in_data),
-    .in_valid(in_valid),
-    .out_data(out_data),
-    .out_valid(out_valid),
-    .reg_clk_out(reg_clk_out),
-    .reg_rst_n(reg_rst_n),
-    .axil_awvalid(axil_awvalid),
-    .axil_awready(axil_awready),
-    .axil_awaddr(axil_awaddr),
-    .axil_wvalid(axil_wvalid),
-    .axil_wready(axil_wready),
-    .axil_wdata(axil_wdata),
-    .axil_wstrb(axil_wstrb),
-    .axil_bvalid(axil_bvalid),
-    .axil_bready(axil_bready),
-    .axil_bresp(axil_bresp),
-    .axil_arvalid(axil_arvalid),
-    .axil_arready(axil_arready),
-    .axil_araddr(axil_araddr),
-    .axil_rvalid(axil_rvalid),
-    .axil_rready(axil_rready),
-    .axil_rdata(axil_rdata),
-    .axil_rresp(axil_rresp),
-    .tck(tck),
-    .tms(tms),
-    .tdi(tdi),
-    .tdo(tdo),
-    .trst_n(trst_n),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
+  `include "cpr_harness.svh"
 
   cpr_axil_master u_master (
     .clock(reg_clk_out),
@@ -183,32 +114,18 @@ module cpr_tb;
     .tdo(tdo)
   );
 
-  // RUN STATE
-  string test;
-  real period_ns;
-  realtime clock_high;
-  realtime clock_low;
-  int cycle;                                         // rising edges of clk so far
-  int line;                                          // stimulus line driven last, counted over all parts
-  int errors;
-  string first_error;
+  `include "cpr_bench_common.svh"
 
+  // CASE WORDS
   logic [227:0] stimulus [0:STIMULUS_LINES_MAX-1];
   logic [256:0] expected [0:EXPECTED_LINES_MAX-1];       // top bit set until read
   logic [256:0] expected_new [0:EXPECTED_LINES_MAX-1];
-  logic [31:0] counts [0:1];
   int stimulus_first [0:2];                          // per part of a case
   int stimulus_lines [0:2];
   int expected_first [0:2];
   int expected_lines [0:2];
-  int parts;
 
   initial begin
-    errors = 0;
-    first_error = "";
-    cycle = 0;
-    line = -1;
-    parts = 0;
     for (int part = 0; part < 3; part++) begin
       stimulus_first[part] = 0;
       stimulus_lines[part] = 0;
@@ -217,32 +134,15 @@ module cpr_tb;
     end
   end
 
-  function automatic void fail(string message);
-    if (errors == 0)
-      first_error = message;
-    errors++;
-    $display("BENCH FAIL %s (cycle %0d, line %0d)", message, cycle, line);
-  endfunction
-
+  // ERROR RECORDS
   function automatic int total_errors();
-    return errors + u_master.errors + u_tap.errors;
+    return errors + u_words.errors + u_master.errors + u_tap.errors;
   endfunction
 
-  // CLOCK
-  initial begin
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 0.941;
-    clock_high = real'(int'(period_ns * 500.0)) * 1ps;
-    clock_low = period_ns * 1ns - clock_high;
-    clk = 1'b0;
-    forever begin
-      #(clock_low);
-      clk = 1'b1;
-      cycle++;
-      #(clock_high);
-      clk = 1'b0;
-    end
-  end
+  function automatic string first_failure();
+    return errors > 0 ? first_error : u_words.errors > 0 ? u_words.first_error
+           : u_master.errors > 0 ? u_master.first_error : u_tap.first_error;
+  endfunction
 
   // REGISTER CLOCK MONITOR
   // Every phase of reg_clk_out must last at least one phase of clk, also
@@ -308,20 +208,11 @@ module cpr_tb;
   localparam int SOURCE_EXPECTED_NEW = 1;
   localparam int SOURCE_TIMING_ONLY = 2;
 
-  int due_cycle [$];                                 // cycle in which the word must leave
-  int due_index [$];                                 // its line in the expected words
-  int due_source [$];
-  bit due_optional [$];                              // in flight at a reset or BIST, may be dropped
   int accepted_words;
   int accept_from;                                   // first drive cycle whose word is accepted
-  int block_cycles_in_force;
   int block_register;                                // W as last written
   bit replay;                                        // words played again are checked for timing only
   bit output_checking;
-  int outputs_seen;
-  int outputs_dropped;
-  int first_output_cycle;
-  int last_output_cycle;
 
   initial begin
     accepted_words = 0;
@@ -330,72 +221,19 @@ module cpr_tb;
     block_register = 8;
     replay = 1'b0;
     output_checking = 1'b0;
-    outputs_seen = 0;
-    outputs_dropped = 0;
-    first_output_cycle = -1;
-    last_output_cycle = -1;
   end
-
-  function automatic void pop_due();
-    void'(due_cycle.pop_front());
-    void'(due_index.pop_front());
-    void'(due_source.pop_front());
-    void'(due_optional.pop_front());
-  endfunction
 
   // OUTPUT MONITOR
-  // Outputs are read at the falling edge of clk, so the value seen with
-  // cycle = m is the one registered at rising edge m.
-  always @(negedge clk) begin
-    if (output_checking) begin
-      bit due_now;
-      logic [255:0] word;
-      due_now = due_cycle.size() > 0 && due_cycle[0] == cycle;
-      if (due_cycle.size() > 0 && due_cycle[0] < cycle)
-        fail($sformatf("word %0d due in cycle %0d was never seen", due_index[0], due_cycle[0]));
-      if (out_valid === 1'b1) begin
-        if (!due_now) begin
-          fail("out_valid high with no word due");
-        end else begin
-          word = due_source[0] == SOURCE_EXPECTED_NEW ? expected_new[due_index[0]][255:0] : expected[due_index[0]][255:0];
-          if (due_source[0] != SOURCE_TIMING_ONLY && out_data !== word)
-            fail($sformatf("out_data word %0d: expected %064h seen %064h", due_index[0], word, out_data));
-          if (first_output_cycle < 0)
-            first_output_cycle = cycle;
-          last_output_cycle = cycle;
-          outputs_seen++;
-          pop_due();
-        end
-      end else begin
-        if (out_valid !== 1'b0)
-          fail($sformatf("out_valid is %b", out_valid));
-        if (out_data !== '0)
-          fail($sformatf("out_data %064h while out_valid is low", out_data));
-        if (due_now && !due_optional[0])
-          fail($sformatf("word %0d did not leave in cycle %0d", due_index[0], cycle));
-        // A word in flight at a reset may be dropped, and then every later
-        // word of that flight is gone too.
-        while (due_now && due_cycle.size() > 0 && due_optional[0]) begin
-          pop_due();
-          outputs_dropped++;
-        end
-      end
-    end
-  end
+  cpr_stream_monitor #(.WIDTH(256)) u_words (
+    .clk(clk),
+    .checking(output_checking),
+    .cycle(cycle),
+    .line(line),
+    .valid(out_valid),
+    .data(out_data)
+  );
 
   // STIMULUS
-  function automatic int output_latency();
-    return OUTPUT_LATENCY_BASE + block_cycles_in_force;
-  endfunction
-
-  function automatic int clamp_block(int value);
-    if (value == 0)
-      return 1;
-    if (value > BLOCK_CYCLES_MAX)
-      return BLOCK_CYCLES_MAX;
-    return value;
-  endfunction
-
   function automatic int word_source(int stimulus_line);
     if (replay)
       return SOURCE_TIMING_ONLY;
@@ -410,6 +248,7 @@ module cpr_tb;
 
   task automatic drive_slot(input logic valid, input logic [223:0] data, input int stimulus_line = -1,
                             input int word = -1);
+    int source;
     @(posedge clk);
     #(INPUT_DELAY);
     in_valid = valid;
@@ -419,10 +258,10 @@ module cpr_tb;
     if (valid && cycle >= accept_from) begin
       if (word < 0)
         fail("a word that must be refused is accepted");
-      due_cycle.push_back(cycle + output_latency());
-      due_index.push_back(word);
-      due_source.push_back(word_source(stimulus_line - stimulus_first[0]));
-      due_optional.push_back(1'b0);
+      source = word_source(stimulus_line - stimulus_first[0]);
+      u_words.push(cycle + output_latency(), word,
+                   source == SOURCE_EXPECTED_NEW ? expected_new[word][255:0] : expected[word][255:0],
+                   source != SOURCE_TIMING_ONLY);
       accepted_words++;
     end
   endtask
@@ -478,21 +317,19 @@ module cpr_tb;
   // Words due after the next edge may be lost to the reset or BIST that
   // starts in this slot.
   function automatic void flight_may_drop();
-    for (int i = 0; i < due_cycle.size(); i++)
-      if (due_cycle[i] > cycle + 1)
-        due_optional[i] = 1'b1;
+    u_words.may_drop(cycle + 1);
     accept_from = 32'h7fff_ffff;
   endfunction
 
   task automatic drain();
     int limit;
     limit = cycle + output_latency() + 8;
-    while (due_cycle.size() > 0 && cycle < limit)
+    while (u_words.pending() > 0 && cycle < limit)
       @(posedge clk);
     repeat (4)
       @(posedge clk);
-    if (due_cycle.size() != 0)
-      fail($sformatf("%0d words never left", due_cycle.size()));
+    if (u_words.pending() != 0)
+      fail($sformatf("%0d words never left", u_words.pending()));
   endtask
 
   // REGISTER ACCESS
@@ -796,14 +633,7 @@ module cpr_tb;
     int expected_base;
     stimulus_base = part == 0 ? 0 : stimulus_first[part - 1] + stimulus_lines[part - 1];
     expected_base = part == 0 ? 0 : expected_first[part - 1] + expected_lines[part - 1];
-    counts[0] = '1;
-    counts[1] = '1;
-    $readmemh({"tests/cases/", name, ".count"}, counts);
-    if (counts[0] === '1 || counts[1] === '1 || counts[0] == 0 || counts[1] == 0
-        || stimulus_base + counts[0] > STIMULUS_LINES_MAX || expected_base + counts[1] > EXPECTED_LINES_MAX) begin
-      fail($sformatf("case %s: count file missing or out of range", name));
-      finish_run();
-    end
+    read_counts(name, stimulus_base, expected_base);
     stimulus_first[part] = stimulus_base;
     stimulus_lines[part] = counts[0];
     expected_first[part] = expected_base;
@@ -852,21 +682,7 @@ module cpr_tb;
     end
   endtask
 
-  // VERDICT
-  task automatic finish_run();
-    $display("FIGURE cycles %0d", cycle);
-    if (total_errors() == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL %0d error(s), first: %s", total_errors(),
-               errors > 0 ? first_error : u_master.errors > 0 ? u_master.first_error : u_tap.first_error);
-    $finish;
-  endtask
-
-  always @(posedge clk)
-    if (total_errors() >= 8)
-      finish_run();
-
+  // WATCHDOG
   initial begin : watchdog
     int limit;
     limit = 0;
@@ -892,8 +708,8 @@ module cpr_tb;
     start_traffic();
     play(0);
     drain();
-    if (test == "workload" && outputs_seen > 0)
-      $display("FIGURE symbols_per_cycle %0.3f", 16.0 * outputs_seen / (last_output_cycle - first_output_cycle + 1));
+    if (test == "workload" && u_words.seen > 0)
+      $display("FIGURE symbols_per_cycle %0.3f", 16.0 * u_words.seen / (u_words.last_cycle - u_words.first_cycle + 1));
   endtask
 
   // CORE RESET ALONE
@@ -917,7 +733,7 @@ module cpr_tb;
       end
     join
     drain();
-    if (outputs_dropped == 0)
+    if (u_words.dropped == 0)
       fail("no word was in flight at the core reset");
   endtask
 

@@ -27,209 +27,65 @@ module cpr_tributary_tb;
   localparam int EXPECTED_LINES_MAX = 4096;
   localparam realtime INPUT_DELAY = 100ps;
 
-  // PORTS
-  logic clk;
-  logic rst_n;
-  logic [55:0] in_data;
-  logic in_valid;
-  logic [63:0] out_data;
-  logic out_valid;
-  logic [17:0] freq_i;
-  logic [17:0] freq_q;
-  logic freq_valid;
-  logic [15:0] ramp_phase;
-  logic [15:0] ramp_step;
-  logic cfg_format;
-  logic [3:0] cfg_freq_exponent;
-  logic [2:0] cfg_lane_exponent;
-  logic [71:0] cfg_taps;
-  logic [5:0] cfg_block_cycles;
-  logic bist_run;
-  logic bist_done;
-  logic [1:0] bist_fail;
-  logic scan_en;
-  logic test_mode;
-  logic [7:0] scan_in;
-  logic [7:0] scan_out;
+  `include "cpr_tributary_harness.svh"
 
-  cpr_tributary dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .in_data(in_data),
-    .in_valid(in_valid),
-    .out_data(out_data),
-    .out_valid(out_valid),
-    .freq_i(freq_i),
-    .freq_q(freq_q),
-    .freq_valid(freq_valid),
-    .ramp_phase(ramp_phase),
-    .ramp_step(ramp_step),
-    .cfg_format(cfg_format),
-    .cfg_freq_exponent(cfg_freq_exponent),
-    .cfg_lane_exponent(cfg_lane_exponent),
-    .cfg_taps(cfg_taps),
-    .cfg_block_cycles(cfg_block_cycles),
-    .bist_run(bist_run),
-    .bist_done(bist_done),
-    .bist_fail(bist_fail),
-    .scan_en(scan_en),
-    .test_mode(test_mode),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
+  `include "cpr_bench_common.svh"
 
-  // RUN STATE
-  string test;
-  real period_ns;
-  realtime clock_high;
-  realtime clock_low;
-  int cycle;                                         // rising edges of clk so far
-  int line;                                          // stimulus line driven last
-  int errors;
-  string first_error;
-
+  // CASE WORDS
   logic [91:0] stimulus [0:STIMULUS_LINES_MAX-1];
   logic [64:0] expected [0:EXPECTED_LINES_MAX-1];        // top bit set until read
   logic [36:0] expected_freq [0:EXPECTED_LINES_MAX-1];
-  logic [31:0] counts [0:1];
   int stimulus_lines [0:1];                          // per part of a case
   int expected_lines [0:1];
-  int parts;
 
   initial begin
-    errors = 0;
-    first_error = "";
-    cycle = 0;
-    line = -1;
-    parts = 0;
     stimulus_lines = '{0, 0};
     expected_lines = '{0, 0};
   end
 
-  function automatic void fail(string message);
-    if (errors == 0)
-      first_error = message;
-    errors++;
-    $display("BENCH FAIL %s (cycle %0d, line %0d)", message, cycle, line);
+  // ERROR RECORDS
+  function automatic int total_errors();
+    return errors + u_words.errors + u_products.errors;
   endfunction
 
-  // CLOCK
-  initial begin
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 0.941;
-    clock_high = real'(int'(period_ns * 500.0)) * 1ps;
-    clock_low = period_ns * 1ns - clock_high;
-    clk = 1'b0;
-    forever begin
-      #(clock_low);
-      clk = 1'b1;
-      cycle++;
-      #(clock_high);
-      clk = 1'b0;
-    end
-  end
+  function automatic string first_failure();
+    return errors > 0 ? first_error : u_words.errors > 0 ? u_words.first_error : u_products.first_error;
+  endfunction
 
   // SCOREBOARD
-  // One queue for out_* and one for freq_*, both indexed by accepted word.
-  int out_due_cycle [$];
-  int out_due_index [$];
-  bit out_due_optional [$];                          // in flight at a reset, may be dropped
-  int freq_due_cycle [$];
-  int freq_due_index [$];
-  bit freq_due_optional [$];
+  // One monitor for out_* and one for freq_*, both indexed by accepted word.
   int accepted_words;
-  int block_cycles_in_force;
   bit output_checking;
-  int outputs_seen;
-  int outputs_dropped;
-  int first_output_cycle;
-  int last_output_cycle;
 
   initial begin
     accepted_words = 0;
     block_cycles_in_force = 8;
     output_checking = 1'b0;
-    outputs_seen = 0;
-    outputs_dropped = 0;
-    first_output_cycle = -1;
-    last_output_cycle = -1;
   end
-
-  function automatic void pop_out();
-    void'(out_due_cycle.pop_front());
-    void'(out_due_index.pop_front());
-    void'(out_due_optional.pop_front());
-  endfunction
-
-  function automatic void pop_freq();
-    void'(freq_due_cycle.pop_front());
-    void'(freq_due_index.pop_front());
-    void'(freq_due_optional.pop_front());
-  endfunction
 
   // OUTPUT MONITORS
-  // Outputs are read at the falling edge of clk, so the value seen with
-  // cycle = m is the one registered at rising edge m.
-  always @(negedge clk) begin
-    if (output_checking) begin
-      bit due_now;
-      due_now = out_due_cycle.size() > 0 && out_due_cycle[0] == cycle;
-      if (out_due_cycle.size() > 0 && out_due_cycle[0] < cycle)
-        fail($sformatf("word %0d due in cycle %0d was never seen", out_due_index[0], out_due_cycle[0]));
-      if (out_valid === 1'b1) begin
-        if (!due_now) begin
-          fail("out_valid high with no word due");
-        end else begin
-          if (out_data !== expected[out_due_index[0]][63:0])
-            fail($sformatf("out_data word %0d: expected %016h seen %016h", out_due_index[0], expected[out_due_index[0]][63:0], out_data));
-          if (first_output_cycle < 0)
-            first_output_cycle = cycle;
-          last_output_cycle = cycle;
-          outputs_seen++;
-          pop_out();
-        end
-      end else begin
-        if (out_valid !== 1'b0)
-          fail($sformatf("out_valid is %b", out_valid));
-        if (out_data !== '0)
-          fail($sformatf("out_data %016h while out_valid is low", out_data));
-        if (due_now && !out_due_optional[0])
-          fail($sformatf("word %0d did not leave in cycle %0d", out_due_index[0], cycle));
-        while (due_now && out_due_cycle.size() > 0 && out_due_optional[0]) begin
-          pop_out();
-          outputs_dropped++;
-        end
-      end
-    end
-  end
+  cpr_stream_monitor #(.WIDTH(64)) u_words (
+    .clk(clk),
+    .checking(output_checking),
+    .cycle(cycle),
+    .line(line),
+    .valid(out_valid),
+    .data(out_data)
+  );
 
-  always @(negedge clk) begin
-    if (output_checking) begin
-      bit due_now;
-      due_now = freq_due_cycle.size() > 0 && freq_due_cycle[0] == cycle;
-      if (freq_due_cycle.size() > 0 && freq_due_cycle[0] < cycle)
-        fail($sformatf("product %0d due in cycle %0d was never seen", freq_due_index[0], freq_due_cycle[0]));
-      if (freq_valid === 1'b1) begin
-        if (!due_now) begin
-          fail("freq_valid high with no product due");
-        end else begin
-          if ({freq_q, freq_i} !== expected_freq[freq_due_index[0]][35:0])
-            fail($sformatf("freq product %0d: expected %09h seen %09h", freq_due_index[0],
-                           expected_freq[freq_due_index[0]][35:0], {freq_q, freq_i}));
-          pop_freq();
-        end
-      end else begin
-        if (freq_valid !== 1'b0)
-          fail($sformatf("freq_valid is %b", freq_valid));
-        if (freq_i !== '0 || freq_q !== '0)
-          fail($sformatf("freq_q freq_i %05h %05h while freq_valid is low", freq_q, freq_i));
-        if (due_now && !freq_due_optional[0])
-          fail($sformatf("product %0d did not leave in cycle %0d", freq_due_index[0], cycle));
-        while (due_now && freq_due_cycle.size() > 0 && freq_due_optional[0])
-          pop_freq();
-      end
-    end
-  end
+  cpr_stream_monitor #(
+    .WIDTH(36),
+    .VALID_NAME("freq_valid"),
+    .DATA_NAME("freq"),
+    .ITEM_NAME("product")
+  ) u_products (
+    .clk(clk),
+    .checking(output_checking),
+    .cycle(cycle),
+    .line(line),
+    .valid(freq_valid),
+    .data({freq_q, freq_i})
+  );
 
   // BIST MONITOR
   // bist_done and bist_fail hold until the next rising edge of bist_run.
@@ -260,25 +116,9 @@ module cpr_tributary_tb;
   end
 
   // STIMULUS
-  function automatic int output_latency();
-    return OUTPUT_LATENCY_BASE + block_cycles_in_force;
-  endfunction
-
-  function automatic int clamp_block(int value);
-    if (value == 0)
-      return 1;
-    if (value > BLOCK_CYCLES_MAX)
-      return BLOCK_CYCLES_MAX;
-    return value;
-  endfunction
-
   function automatic void flight_may_drop();
-    for (int i = 0; i < out_due_cycle.size(); i++)
-      if (out_due_cycle[i] > cycle + 1)
-        out_due_optional[i] = 1'b1;
-    for (int i = 0; i < freq_due_cycle.size(); i++)
-      if (freq_due_cycle[i] > cycle + 1)
-        freq_due_optional[i] = 1'b1;
+    u_words.may_drop(cycle + 1);
+    u_products.may_drop(cycle + 1);
   endfunction
 
   // One slot: the word, with the ramp and step of the word before it. A
@@ -298,12 +138,8 @@ module cpr_tributary_tb;
     if (valid && open) begin
       if (stimulus_line < 0)
         fail("a word that must be refused is accepted");
-      out_due_cycle.push_back(cycle + output_latency());
-      out_due_index.push_back(accepted_words);
-      out_due_optional.push_back(1'b0);
-      freq_due_cycle.push_back(cycle + FREQ_LATENCY);
-      freq_due_index.push_back(accepted_words);
-      freq_due_optional.push_back(1'b0);
+      u_words.push(cycle + output_latency(), accepted_words, expected[accepted_words][63:0]);
+      u_products.push(cycle + FREQ_LATENCY, accepted_words, expected_freq[accepted_words][35:0]);
       accepted_words++;
     end
   endtask
@@ -347,12 +183,12 @@ module cpr_tributary_tb;
   task automatic drain();
     int limit;
     limit = cycle + output_latency() + 8;
-    while ((out_due_cycle.size() > 0 || freq_due_cycle.size() > 0) && cycle < limit)
+    while ((u_words.pending() > 0 || u_products.pending() > 0) && cycle < limit)
       @(posedge clk);
     repeat (4)
       @(posedge clk);
-    if (out_due_cycle.size() != 0 || freq_due_cycle.size() != 0)
-      fail($sformatf("%0d words and %0d products never left", out_due_cycle.size(), freq_due_cycle.size()));
+    if (u_words.pending() != 0 || u_products.pending() != 0)
+      fail($sformatf("%0d words and %0d products never left", u_words.pending(), u_products.pending()));
   endtask
 
   // Reset from the slot of the event line on. rst_n rises in the slot of
@@ -425,14 +261,7 @@ module cpr_tributary_tb;
     int expected_first;
     stimulus_first = part == 0 ? 0 : stimulus_lines[0];
     expected_first = part == 0 ? 0 : expected_lines[0];
-    counts[0] = '1;
-    counts[1] = '1;
-    $readmemh({"tests/cases/", name, ".count"}, counts);
-    if (counts[0] === '1 || counts[1] === '1 || counts[0] == 0 || counts[1] == 0
-        || stimulus_first + counts[0] > STIMULUS_LINES_MAX || expected_first + counts[1] > EXPECTED_LINES_MAX) begin
-      fail($sformatf("case %s: count file missing or out of range", name));
-      finish_run();
-    end
+    read_counts(name, stimulus_first, expected_first);
     stimulus_lines[part] = counts[0];
     expected_lines[part] = counts[1];
     stimulus[stimulus_first + counts[0] - 1] = '1;
@@ -462,20 +291,7 @@ module cpr_tributary_tb;
     endcase
   endtask
 
-  // VERDICT
-  task automatic finish_run();
-    $display("FIGURE cycles %0d", cycle);
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL %0d error(s), first: %s", errors, first_error);
-    $finish;
-  endtask
-
-  always @(posedge clk)
-    if (errors >= 8)
-      finish_run();
-
+  // WATCHDOG
   initial begin : watchdog
     int limit;
     limit = 0;
@@ -523,15 +339,15 @@ module cpr_tributary_tb;
       "workload", "qam16", "gaps", "extremes_low", "extremes_high": begin
         play(0);
         drain();
-        if (test == "workload" && outputs_seen > 0)
-          $display("FIGURE symbols_per_cycle %0.3f", 4.0 * outputs_seen / (last_output_cycle - first_output_cycle + 1));
+        if (test == "workload" && u_words.seen > 0)
+          $display("FIGURE symbols_per_cycle %0.3f", 4.0 * u_words.seen / (u_words.last_cycle - u_words.first_cycle + 1));
       end
       "reset": begin
         play(0, EVENT_LINE);
         core_reset(RESET_SYNC_CYCLES);
         play(1);
         drain();
-        if (outputs_dropped == 0)
+        if (u_words.dropped == 0)
           fail("no word was in flight at the reset");
       end
       "bist": begin
@@ -539,7 +355,7 @@ module cpr_tributary_tb;
         bist();
         play(1);
         drain();
-        if (outputs_dropped == 0)
+        if (u_words.dropped == 0)
           fail("no word was in flight at the start of BIST");
         @(posedge clk);
         #(INPUT_DELAY);
