@@ -74,10 +74,13 @@ module cpr_reset_tb;
               {1'b0, reg_clk_out}};
     if (cycle >= CHECK_FROM) begin
       tally();
-      if (cycle < RESET_CYCLES && reg_clk_out !== 1'b0)
+      if (cycle < RESET_CYCLES && reg_clk_out !== 1'b0) begin
+        if (held_high == 0 && stuck == 0)
+          first_rate_bad = cycle;
         held_high++;
+      end
       if (cycle >= RESET_CYCLES + SETTLE_CYCLES && reg_clk_out === previous_reg_clk) begin
-        if (stuck == 0)
+        if (held_high == 0 && stuck == 0)
           first_rate_bad = cycle;
         stuck++;
       end

@@ -167,7 +167,8 @@ module cpr_tributary_tb;
     while (ramp.size() > 0)
       drive_slot(1'b0, '0, ramp.pop_front());
     if (accepted_words != (part == 0 ? expected_lines[0] : expected_lines[0] + expected_lines[1]))
-      fail($sformatf("part %0d: %0d words accepted, %0d expected", part, accepted_words, expected_lines[part]));
+      fail($sformatf("part %0d: %0d words accepted, %0d expected", part,
+                     accepted_words - (part == 0 ? 0 : expected_lines[0]), expected_lines[part]));
   endtask
 
   task automatic refused(input int slots);
