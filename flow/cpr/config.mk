@@ -183,11 +183,14 @@ export ECO_SETUP_MARGIN = 40
 # VT SWAP ECO
 # Paths under the setup margin go to SLVT on the routed database. Hold
 # misses within the window take a slower Vt where the cell has the spare
-# setup slack (all in ps). The SLVT share stays under the 32% limit.
+# setup slack (all in ps). The SLVT share stays under the 32% limit: SLVT
+# cells with 50 ps to spare go back to LVT down to 29% before the swaps.
 export VT_ECO_SETUP_MARGIN = 10
 export VT_ECO_HOLD_WINDOW = 20
 export VT_ECO_SETUP_SPARE = 50
 export VT_ECO_SLVT_MAX = 31.5
+export VT_ECO_SLVT_RECOVER = 29.0
+export VT_ECO_RECOVER_SLACK = 50
 
 # FILL
 # Filler only, of each Vt, since the filler placer wants one for every Vt

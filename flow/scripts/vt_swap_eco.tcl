@@ -79,6 +79,46 @@ foreach inst [$block getInsts] {
 set slvt_cap [expr { int($logic_cells * $::env(VT_ECO_SLVT_MAX) / 100.0) }]
 utl::info FLW 984 "SLVT cells before the swaps: $slvt_cells of $logic_cells, cap $slvt_cap."
 
+# SLVT RECOVERY
+# The top's ECO repair had taken the share to 33.9% (run 18). SLVT cells
+# with the most setup slack go back to LVT, down to the recovery target,
+# which leaves room under the cap for the swaps below.
+set recover_target [expr { int($logic_cells * $::env(VT_ECO_SLVT_RECOVER) / 100.0) }]
+set recover_slack $::env(VT_ECO_RECOVER_SLACK)
+set spare_cells {}
+if { $slvt_cells > $recover_target } {
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { ![string match *_ASAP7_75t_SL $master] } {
+      continue
+    }
+    set worst {}
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+        set slack [get_property [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
+        if { $worst == {} || $slack < $worst } {
+          set worst $slack
+        }
+      }
+    }
+    if { $worst != {} && $worst > $recover_slack } {
+      lappend spare_cells [list $worst $inst [regsub {_SL$} $master {_L}]]
+    }
+  }
+}
+set recovered 0
+foreach spare [lsort -real -decreasing -index 0 $spare_cells] {
+  if { $slvt_cells <= $recover_target } {
+    break
+  }
+  lassign $spare slack inst slower
+  replace_cell [sta::find_instance [$inst getName]] [lindex [get_lib_cells */$slower] 0]
+  incr slvt_cells -1
+  incr recovered
+}
+utl::info FLW 986 "SLVT cells taken back to LVT: $recovered of [llength $spare_cells] with more than $recover_slack ps of setup slack; SLVT cells now $slvt_cells."
+report_worst_slack -max -digits 1
+
 # The path ends are collected before any swap, since a swap makes them
 # stale. Swaps go through the timer's replace_cell, which keeps its graph up
 # to date.
