@@ -19,8 +19,17 @@ foreach inst [$block getInsts] {
 # on a routed database (a crash in the global router's callback), so each
 # failing path's cells go to SLVT here, worst path first, until the path
 # meets the margin or has no cell left to swap.
+proc usable { master } {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if { [string match $pattern $master] } {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc slvt_master { master } {
-  if { [regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} fast] } {
+  if { [regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} fast] && [usable $fast] } {
     return $fast
   }
   return ""
@@ -101,7 +110,7 @@ if { $slvt_cells > $recover_target } {
         }
       }
     }
-    if { $worst != {} && $worst > $recover_slack } {
+    if { $worst != {} && $worst > $recover_slack && [usable [regsub {_SL$} $master {_L}]] } {
       lappend spare_cells [list $worst $inst [regsub {_SL$} $master {_L}]]
     }
   }
@@ -172,7 +181,7 @@ utl::info FLW 982 "Swaps taken back for hold: [dict size $reverted]."
 # miss beyond the window needs buffers.
 proc slower_master { master } {
   foreach {from to} {SL L L R} {
-    if { [regsub "_ASAP7_75t_${from}\$" $master "_ASAP7_75t_${to}" slow] } {
+    if { [regsub "_ASAP7_75t_${from}\$" $master "_ASAP7_75t_${to}" slow] && [usable $slow] } {
       return $slow
     }
   }
