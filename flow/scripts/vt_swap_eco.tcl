@@ -91,7 +91,8 @@ utl::info FLW 984 "SLVT cells before the swaps: $slvt_cells of $logic_cells, cap
 # SLVT RECOVERY
 # The top's ECO repair had taken the share to 33.9% (run 18). SLVT cells
 # with the most setup slack go back to LVT, down to the recovery target,
-# which leaves room under the cap for the swaps below.
+# which leaves room under the cap for the swaps below. Clock tree cells
+# keep their Vt, since a swap would move the tree's arrivals.
 set recover_target [expr { int($logic_cells * $::env(VT_ECO_SLVT_RECOVER) / 100.0) }]
 set recover_slack $::env(VT_ECO_RECOVER_SLACK)
 set spare_cells {}
@@ -103,6 +104,10 @@ if { $slvt_cells > $recover_target } {
     }
     set worst {}
     foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "CLOCK" } {
+        set worst {}
+        break
+      }
       if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
         set slack [get_property [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
         if { $worst == {} || $slack < $worst } {
