@@ -91,7 +91,8 @@ $(tributary)/5_route_eco.odb: $(tributary)/5_route.odb flow/scripts/tributary_ec
 
 vt-eco-cpr_tributary: $(tributary)/5_route_vt.odb
 
-$(tributary)/5_route_vt.odb: $(tributary)/5_route.odb flow/scripts/vt_swap_eco.tcl flow/scripts/eco_parasitics.tcl
+$(tributary)/5_route_vt.odb: $(tributary)/5_route.odb flow/scripts/vt_swap_eco.tcl flow/scripts/eco_parasitics.tcl \
+  flow/scripts/eco_extract.tcl
 	$(call orfs,cpr_tributary,do-vt-eco VT_ECO_SOURCE=5_2_route.odb VT_ECO_SDC=5_route.sdc)
 	cp $(tributary_results)/5_route_vt.odb $@
 
@@ -190,7 +191,8 @@ $(top)/5_route_eco.odb: $(top)/5_route.odb flow/scripts/cpr_eco.tcl flow/scripts
 
 vt-eco-cpr: $(top)/5_route_vt.odb
 
-$(top)/5_route_vt.odb: $(top)/5_route_eco.odb flow/scripts/vt_swap_eco.tcl flow/scripts/eco_parasitics.tcl
+$(top)/5_route_vt.odb: $(top)/5_route_eco.odb flow/scripts/vt_swap_eco.tcl flow/scripts/eco_parasitics.tcl \
+  flow/scripts/eco_extract.tcl
 	$(call orfs,cpr,do-vt-eco VT_ECO_SOURCE=5_route_eco.odb VT_ECO_SDC=5_route.sdc)
 	cp $(top_results)/5_route_vt.odb $@
 

@@ -32,6 +32,9 @@ do-eco:
 
 do-vt-eco:
 	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	rm -f $(RESULTS_DIR)/5_5_vt_input.spef
+	set -o pipefail; $(TIME_CMD) $(OPENROAD_CMD) -no_splash $(FLOW_SCRIPTS)/eco_extract.tcl 2>&1 \
+	  | tee $(LOG_DIR)/5_5_vt_extract.log
 	set -o pipefail; $(TIME_CMD) $(OPENROAD_CMD) -no_splash $(FLOW_SCRIPTS)/vt_swap_eco.tcl 2>&1 \
 	  | tee $(LOG_DIR)/5_5_vt_eco.log
 

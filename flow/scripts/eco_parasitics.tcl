@@ -1,8 +1,16 @@
 # PARASITICS
-# Repair starts from the extracted routed wires, read at each corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $eco_spef
+# Repair starts from the extracted routed wires, read at each corner. A
+# stage that keeps its routing has extracted them in a session of its own
+# (eco_extract.tcl), since extraction rewrites the wires in the database.
+if { [info exists eco_spef_extracted] } {
+  if { ![file exists $eco_spef] } {
+    error "ECO: no extracted parasitics in $eco_spef."
+  }
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $eco_spef
+}
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $eco_spef
 }

@@ -4,6 +4,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 set eco_spef $::env(RESULTS_DIR)/5_5_vt_input.spef
+set eco_spef_extracted 1
 source $::env(FLOW_SCRIPTS)/eco_parasitics.tcl
 
 report_eco "before swaps"
