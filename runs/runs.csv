@@ -33,3 +33,7 @@ run,level,commit,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_a
 15,cpr_tributary,544b60b,global route,-35.5,-1.18,15.0,0,,,,60.5,setup repair at global route held to the worst 5% of endpoints; SS alone -35.5 ps and hold +35.1 ps; scan_in hold +70.7 ps at SS
 15,cpr_tributary,544b60b,detailed route (killed),,,,,7946,,,,second pass at 60% with 7946 violations (first pass 11238) when the kernel killed it for memory at 26 GB while the top's ECO and the CI trial ran beside it
 17,cpr,f4de7d8,detailed route and finish,-72.7,-0.95,-2.7,1186,0,,,,ECO's full reroute converged (4180 517 then 2 2 0 violations); one corner a session on the flow's extraction: func SS setup -72.7 ps (CORDIC) hold +13.5 ps; FF setup +223.5 ps hold -2.7 ps (SI pins); shift SS hold +13.5 ps; not run through the sign-off command
+15,cpr_tributary,544b60b,detailed route (killed again),,,,,15400,,,,second attempt killed for memory at 25 GB in its second pass (first pass 15400 violations) while the top's sign-off and the ECO of run 18 ran beside it
+17,cpr,4b0dbdf,Vt swap ECO (trial),-18.1,,2.8,,,,,,vt_swap_eco.tcl on run 17's routed database in the flow's two-corner session: setup at SS -72.7 to -22.2 ps with 479 swaps to SLVT and back for hold; with the capturing registers added (d3dc7ab) -18.1 ps with 456 swaps and 31.3% SLVT; FF hold -2.7 to +2.8 ps; no new routing
+18,cpr,389f5ab,ECO and detailed route,-31.0,,,997,0,2817.6,,,ECO on run 16's routed top with run 9's views: 639 symbol-input hold buffers out; 12 to 14 delay buffers a partition bring the lockup latches to the mean arrival; setup repaired to a 40 ps margin (-15.2 ps before routing; 2050 cells resized of which 1501 to another Vt; 167 hold buffers); CUGR then detailed route 4314 544 298 7 0 violations in 2 h 3 min at 6 threads; routed -31.0 ps at SS with 33.9% SLVT
+18,cpr,9262f1d,Vt swap ECO and finish (first version),-27.0,,-93.4,,11087,2817.6,,,1075 SLVT cells with 50 ps of slack back to LVT then swaps; sign-off without drc: setup -27.0 ps (CORDIC) hold -93.4 ps (lockup latch D pins) shift hold -96.0 ps (scan input to the register file) 118 slew misses (HB delay cells of the ECO) clock slew 95.8 ps at TT IR 9.51% and 9.19%; routing 11087 findings because the database was written after extraction (passes without the swaps)

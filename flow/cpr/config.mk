@@ -179,6 +179,7 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # ECO
 export ECO_TCL = $(FLOW_SCRIPTS)/cpr_eco.tcl
 export ECO_SETUP_MARGIN = 40
+export ECO_LOCKUP_LEAD = 120
 
 # VT SWAP ECO
 # Paths under the setup margin go to SLVT on the routed database. Hold

@@ -60,7 +60,10 @@ if { $chain_buffers != {} } {
 # The latches then clocked 0.37 ns ahead of the registers' mean arrival at
 # SS against the 0.2 ns that sign-off allows (run 16), because the partition's
 # own tree lies behind its clk pin. Delay buffers ahead of each latch buffer
-# bring the latches to the mean.
+# bring the latches to within ECO_LOCKUP_LEAD of the mean. With none left
+# (run 18), the latches closed after the partitions' earliest scan outputs
+# and missed hold on their D pins by 93 ps at SS, which the hold repair
+# did not mend.
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 set mean_arrival [mean_clock_arrival clk slow]
@@ -100,7 +103,7 @@ foreach partition [$block getInsts] {
     -buffer_name ${name}_buffer -net_name $name
   set first [pin_driver [[$block findInst [file dirname [lindex $pins 0]]] findITerm CLK]]
   set delays 0
-  while { [slow_arrival [lindex $pins 0]] < $mean_arrival - 10 && $delays < 30 } {
+  while { [slow_arrival [lindex $pins 0]] < $mean_arrival - $::env(ECO_LOCKUP_LEAD) && $delays < 30 } {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$first getName]/A] -location $location \
       -buffer_name ${name}_delay -net_name ${name}_delay_net
     set first [pin_driver [$first findITerm A]]
