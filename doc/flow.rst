@@ -417,7 +417,11 @@ read them 0.37 ns ahead of the registers' mean arrival at SS in shift and
 capture (run 16), against 0.2 ns allowed. The ECO puts BUFx4 delay buffers
 ahead of each partition's latch buffer until the latches reach the mean at
 SS: 12 to 14 buffers a partition brought them within 7.4 ps of the
-582.9 ps mean on run 16's database.
+582.9 ps mean on run 16's database (run 18). The latches then closed after
+the partitions' earliest scan outputs arrived, and sign-off read -93.4 ps
+of hold on their D pins at SS. The buffers now stop ``ECO_LOCKUP_LEAD``
+(120 ps) short of the mean, which keeps the skew within the 0.2 ns allowed
+and gives the hop into the latch its hold; no run has used it yet.
 
 The Vt swap ECO then runs on the result, and finish takes its database.
 

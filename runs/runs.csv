@@ -37,3 +37,6 @@ run,level,commit,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_a
 17,cpr,4b0dbdf,Vt swap ECO (trial),-18.1,,2.8,,,,,,vt_swap_eco.tcl on run 17's routed database in the flow's two-corner session: setup at SS -72.7 to -22.2 ps with 479 swaps to SLVT and back for hold; with the capturing registers added (d3dc7ab) -18.1 ps with 456 swaps and 31.3% SLVT; FF hold -2.7 to +2.8 ps; no new routing
 18,cpr,389f5ab,ECO and detailed route,-31.0,,,997,0,2817.6,,,ECO on run 16's routed top with run 9's views: 639 symbol-input hold buffers out; 12 to 14 delay buffers a partition bring the lockup latches to the mean arrival; setup repaired to a 40 ps margin (-15.2 ps before routing; 2050 cells resized of which 1501 to another Vt; 167 hold buffers); CUGR then detailed route 4314 544 298 7 0 violations in 2 h 3 min at 6 threads; routed -31.0 ps at SS with 33.9% SLVT
 18,cpr,9262f1d,Vt swap ECO and finish (first version),-27.0,,-93.4,,11087,2817.6,,,1075 SLVT cells with 50 ps of slack back to LVT then swaps; sign-off without drc: setup -27.0 ps (CORDIC) hold -93.4 ps (lockup latch D pins) shift hold -96.0 ps (scan input to the register file) 118 slew misses (HB delay cells of the ECO) clock slew 95.8 ps at TT IR 9.51% and 9.19%; routing 11087 findings because the database was written after extraction (passes without the swaps)
+15,cpr_tributary,544b60b,detailed route,,,,0,0,,,,third attempt alone on the machine: 15400 1805 1041 40 2 2 0 violations in 3 h 6 min at 8 threads; peak 26.8 GB; 259015 um of wire
+15,cpr_tributary,509852e,Vt swap ECO and finish,-12.2,,3.0,,,,,,153 swaps; 14400 of 79879 cells SLVT (18.0%); setup -12.2 ps at SS (frequency lane fourth-power partial sum) and hold +3.0 ps in the flow's two-corner session; the build was lost during its views and sign-off
+18,cpr,509852e,Vt swap ECO and finish (corrected),-31.1,,,,0,2817.6,,,extraction in a session of its own; 29.4% SLVT; checks without drc: routing equiv gatesim (24 of 24) crossings power macros grid placement passed; the build was lost before the rest reported
