@@ -149,7 +149,21 @@ $(tributary)/abstract/cpr_tributary.lef: $(tributary)/cpr_tributary_slow.lib
 	cp $(tributary)/cpr_tributary.lef $(tributary)/abstract/
 	cp $(foreach corner,$(view_corners),$(tributary)/cpr_tributary_$(corner).lib) $(tributary)/abstract/
 
-floorplan-cpr place-cpr: $(tributary)/abstract/cpr_tributary.lef
+# EARLY ABSTRACT
+# An abstract and timing views from the partition's clock-tree database,
+# with placement parasitics, let the top start before the partition is
+# routed. A top run on them (PARTITION_ABSTRACT=early_abstract) judges its
+# grid, congestion and setup; its tree and hold need the routed views.
+.PHONY: early-abstract-cpr_tributary
+PARTITION_ABSTRACT ?= abstract
+
+early-abstract-cpr_tributary: $(tributary)/early_abstract/cpr_tributary.lef
+
+$(tributary)/early_abstract/cpr_tributary.lef: $(tributary)/4_cts.odb flow/scripts/tributary_views.tcl
+	for corner in $(view_corners); do $(call orfs,cpr_tributary,do-view VIEW_CORNER=$$corner VIEW_STAGE=4_cts \
+	  VIEW_DIR=$(tributary)/early_abstract) || exit 1; done
+
+floorplan-cpr place-cpr: $(tributary)/$(PARTITION_ABSTRACT)/cpr_tributary.lef
 
 # TOP STAGES
 # As for the partition, from the top's placed database on. The finish stage

@@ -229,6 +229,13 @@ section Drivers, loads and slew). The SDC of each mode is written out on the
 final layout, with the reference register that it found for the port
 budgets.
 
+``make early-abstract-cpr_tributary`` writes the same abstract and views
+from the clock tree's database (``4_cts.odb``) with placement parasitics
+into ``build/cpr_tributary/early_abstract/``, and a top run with
+``PARTITION_ABSTRACT=early_abstract`` reads them. Such a run can judge the
+top's grid, congestion and setup while the partition is being routed; its
+tree and hold need the routed views, whose clock latency differs.
+
 Top
 ---
 
@@ -393,8 +400,10 @@ which the inputs do not need once they are timed from the registers'
 mean arrival, and repairs hold and then setup with the flow's margins.
 The register clock's hold paths are held out of this repair, because a
 session with both corners loaded reads them up to 250 ps worse than
-sign-off does. That also leaves the scan inputs that feed the register
-file's first scan cells unrepaired (-112 ps at SS in shift, run 16). The
+sign-off does. That also left the scan inputs that feed the register
+file's first scan cells unrepaired (-112 ps at SS in shift in run 16,
+-96.0 ps in run 18), so the cut now covers the paths to the register
+clocks from registers and from every input but ``scan_in``. The
 scan enable and the test mode are freed from case analysis for the repair,
 so that the resizer buffers the test mode net, and the scan inputs are
 timed with the shift mode's minimum input delay. Every signal wire is then taken out and the top is routed
@@ -422,6 +431,14 @@ the partitions' earliest scan outputs arrived, and sign-off read -93.4 ps
 of hold on their D pins at SS. The buffers now stop ``ECO_LOCKUP_LEAD``
 (120 ps) short of the mean, which keeps the skew within the 0.2 ns allowed
 and gives the hop into the latch its hold; no run has used it yet.
+
+The setup repair sizes registers up, and their larger clock pins load the
+leaf clock nets: 55 CORDIC registers reached 95.8 ps of clock slew at TT
+against 60 ps in run 18. After the repair the stage sizes up the leaf
+buffer of every register whose cell changed, through BUFx4, x8, x12, x16f
+and x24, until the leaf's pins stay under ``ECO_CLOCK_SLEW`` (75 ps at SS,
+where slews run about 1.45 times those at TT in the cells' tables). Neither
+this nor the new cut has been run yet.
 
 The Vt swap ECO then runs on the result, and finish takes its database.
 

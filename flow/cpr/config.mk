@@ -13,7 +13,8 @@ export VERILOG_FILES ?= $(PROJECT_ROOT)/rtl/cpr_pkg.sv \
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/cpr/func.sdc
 export SYNTH_BLACKBOXES = cpr_tributary
 export PARTITION_BUILD = $(PROJECT_ROOT)/build/cpr_tributary
-export PARTITION_VIEWS = $(PARTITION_BUILD)/abstract
+export PARTITION_ABSTRACT ?= abstract
+export PARTITION_VIEWS = $(PARTITION_BUILD)/$(PARTITION_ABSTRACT)
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
   $(PARTITION_VIEWS)/cpr_tributary.lef
@@ -180,6 +181,9 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export ECO_TCL = $(FLOW_SCRIPTS)/cpr_eco.tcl
 export ECO_SETUP_MARGIN = 40
 export ECO_LOCKUP_LEAD = 120
+# Clock slew at the pins of registers that the repair sized up, in ps at SS
+# (60 ps at TT reads about 87 ps at SS).
+export ECO_CLOCK_SLEW = 75
 
 # VT SWAP ECO
 # Paths under the setup margin go to SLVT on the routed database. Hold

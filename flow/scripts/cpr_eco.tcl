@@ -130,9 +130,21 @@ set_input_delay 0 {*}[at_mean_arrival clk] [get_ports scan_in*]
 # takes the slow corner's delay up to its divider, so its hold paths read
 # up to 250 ps worse than sign-off reads them. They were repaired at the
 # tree step, and the exceptions keep this repair off them.
+#
+# The scan inputs into the register file's scan cells are the exception:
+# they missed hold by 96 ps at SS in shift mode (run 18) because this cut
+# left them out. Paths to the register clocks are cut from the registers
+# and from every input but scan_in, so the scan inputs are repaired.
 set register_clocks [get_clocks {reg_clk reg_clk_out}]
+set other_inputs {}
+foreach port [all_inputs] {
+  if { ![string match scan_in* [get_full_name $port]] } {
+    lappend other_inputs $port
+  }
+}
 set_false_path -hold -from $register_clocks
-set_false_path -hold -to $register_clocks
+set_false_path -hold -from [all_registers] -to $register_clocks
+set_false_path -hold -from $other_inputs -to $register_clocks
 
 # Setup is repaired with a margin, because the CORDIC paths lost 57 ps to
 # the new routes after a repair to -15.8 ps (run 17).
@@ -141,7 +153,61 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 
 unset_path_exceptions -hold -from $register_clocks
-unset_path_exceptions -hold -to $register_clocks
+unset_path_exceptions -hold -from [all_registers] -to $register_clocks
+unset_path_exceptions -hold -from $other_inputs -to $register_clocks
+
+# CLOCK PINS OF RESIZED REGISTERS
+# The setup repair sizes registers up, whose larger clock pins load the
+# leaf clock nets: 55 CORDIC registers reached 95.8 ps of clock slew at TT
+# against 60 ps (run 18). The leaf buffer of each such register is sized up
+# until its clock pins stay under ECO_CLOCK_SLEW at SS, where slews run
+# about 1.45 times those at TT.
+set leaf_drivers [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if { ![dict exists $masters $name] || ![$master isSequential] ||
+       [dict get $masters $name] == [$master getName] } {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if { $clock_pin == "NULL" || [$clock_pin getNet] == "NULL" } {
+    continue
+  }
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if { $driver != "NULL" } {
+    dict set leaf_drivers [[$driver getInst] getName] 1
+  }
+}
+set leaf_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+proc leaf_slew { inst } {
+  set worst 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if { [$iterm isInputSignal] || [[$iterm getMTerm] getSigType] == "CLOCK" } {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr { max($worst, [get_property $pin slew_max]) }]
+    }
+  }
+  return $worst
+}
+set upsized 0
+foreach driver [dict keys $leaf_drivers] {
+  set inst [$block findInst $driver]
+  set size [lsearch $leaf_sizes [[$inst getMaster] getName]]
+  if { $size < 0 } {
+    utl::warn FLW 973 "Clock leaf $driver is a [[$inst getMaster] getName], not one of the tree's buffers; left alone."
+    continue
+  }
+  set before [leaf_slew $inst]
+  while { [leaf_slew $inst] > $::env(ECO_CLOCK_SLEW) && $size < [llength $leaf_sizes] - 1 } {
+    incr size
+    replace_cell $inst [lindex $leaf_sizes $size]
+    incr upsized
+  }
+  utl::info FLW 974 [format "Clock leaf %s (%s): %.1f ps before, %.1f ps after (SS)." \
+    $driver [[$inst getMaster] getName] $before [leaf_slew $inst]]
+}
+utl::info FLW 975 "Clock leaves sized up: $upsized steps on [dict size $leaf_drivers] leaves of resized registers."
 report_eco "after repair, before routing"
 
 # LEGALIZATION
