@@ -79,6 +79,7 @@ export MACRO_PLACE_HALO = 0 0
 
 # POWER GRID
 export PDN_TCL = $(FLOW_SCRIPTS)/cpr_pdn.tcl
+export PDN_SECOND_SETS ?= M5 M6
 
 # CORNERS
 # Synthesis maps at SS alone, with the partition as a black box. Every later
