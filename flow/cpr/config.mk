@@ -78,8 +78,12 @@ export WINDOW_GAP = 21.60
 export MACRO_PLACE_HALO = 0 0
 
 # POWER GRID
+# Of the strip's second strap sets only M5's stays: the second M6 set, over
+# the whole strip or only at its ends, sent the CORDIC's nets on detours of
+# up to 700 um at global route (runs 20 and 21).
 export PDN_TCL = $(FLOW_SCRIPTS)/cpr_pdn.tcl
-export PDN_SECOND_SETS ?= M5 M6
+export PDN_SECOND_SETS ?= M5
+export PDN_M6_END_STRAPS ?= 0
 
 # CORNERS
 # Synthesis maps at SS alone, with the partition as a black box. Every later

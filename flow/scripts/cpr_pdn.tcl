@@ -24,6 +24,19 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 if { "M6" in $::env(PDN_SECOND_SETS) } {
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 3.213
 }
+
+# With PDN_M6_END_STRAPS set, the second M6 set stands only at the strip's
+# two ends, that many straps at each, where the drop is worst and the
+# strip's routes are thin; the CORDIC in the middle keeps its tracks.
+if { $::env(PDN_M6_END_STRAPS) > 0 && !("M6" in $::env(PDN_SECOND_SETS)) } {
+  set core_width [expr { double([[[ord::get_db_block] getCoreArea] dx]) / [[ord::get_db_block] getDbUnitsPerMicron] }]
+  set last [expr { int(($core_width - 3.213 - 0.672) / 5.4) }]
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 3.213 \
+    -number_of_straps $::env(PDN_M6_END_STRAPS)
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 \
+    -offset [expr { 3.213 + 5.4 * ($last - $::env(PDN_M6_END_STRAPS) + 1) }] \
+    -number_of_straps $::env(PDN_M6_END_STRAPS)
+}
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 
 # The drop analysis feeds a macro's current in at the middle of each of its
