@@ -120,10 +120,18 @@ with five at each end.
 
 The top's grid therefore keeps the second M5 set and no second M6 set
 (commit that adds this record). By the ranking above its drop lies about
-17% above the grid of commit 58cc0f7, which the flow's analysis had put
+17 to 21% above the grid of commit 58cc0f7, which the flow's analysis had put
 at 1.74% and 1.85%, so sign-off may read it just over the 2% limit; the
 next full top run will tell.
 
 Settings: ``NUM_CORES`` 4 for run 20 and 2 for runs 21a and 21b;
 ``PARTITION_ABSTRACT=early_abstract``; the global route alone was run
 (the flow's ``do-5_1_grt``), with the command line of ``make route-cpr``.
+
+.. image:: images/cpr_strip_placed_run21b.png
+   :width: 700
+
+The picture is run 21b's strip after the tree, supply wires hidden: the
+two window memories stand in the middle, the partitions' south edge runs
+along the top, and the detoured nets of run 20 lay between x = 62 and
+98 um, around the west memory.
