@@ -229,7 +229,7 @@ abstract blocks M1 to M6 over its whole area. A channel holds only repeaters
 and lockup latches.
 
 The top grid repeats the partition's rails and both sets of M5 straps in the
-strip and the channels, and adds a second set of M6 straps. M7 straps
+strip and the channels, with one set of M6 straps. M7 straps
 (0.544 um, a pair every 10.8 um) run over the whole block and join the
 partitions' M6 pins, and one more M7 pair stands on the partitions' centre
 line and on the east window memory's. Each window memory has seven pairs of
@@ -241,9 +241,14 @@ The M9 straps are the block's supply pins. Signals route on M2 to M7.
 Run 16's sign-off counted the partitions at no power and read 8.30% of drop
 on VDD at window memory 1. The drop analysis with each partition at its
 sign-off power (50.7 mW) reads 9.44% and 9.19% on the run 16 grid and 1.74%
-and 1.85% on this one, against 2.0% (``analyze_power_grid`` on run 17's
-placed database, fed at the bump points only). No top has been routed with
-this grid yet.
+and 1.85% on the grid of commit 58cc0f7, against 2.0% (``analyze_power_grid``
+on run 17's placed database, fed at the bump points only). That grid also
+had a second set of M6 straps in the strip, which took about 15% of the
+strip's M6 tracks and sent the CORDIC's nets on detours of up to 700 um at
+global route (run 20). Without it the strip routes as with the old grid,
+and the same analysis ranks the drop 17 to 21% higher
+(``runs/run20_top_early_grid.rst``). No top has been routed with this grid
+yet.
 
 Checks
 ------
