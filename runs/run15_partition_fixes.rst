@@ -61,3 +61,17 @@ trial and the flat timing check were running beside it. The run needs its
 detailed route again. Utilization (60.5%) and the higher skew, worst at the
 phase buffer's gated row clocks, would probably fail sign-off as they
 stand.
+
+Detailed routing, Vt swap and the lost build
+--------------------------------------------
+
+A second attempt was killed for memory as well (25 GB, in its second
+pass). The third ran alone on the machine and converged in seven passes
+(15,400, 1,805, 1,041, 40, 2, 2 and 0 violations) in 3 hours 6 minutes at
+8 threads, at a peak of 26.8 GB, with 259,015 um of wire. The Vt swap ECO
+(commit 509852e) then swapped 153 cells and left -12.2 ps of setup at SS,
+on the frequency lane's fourth-power partial sum, and +3.0 ps of hold in
+its two-corner session, with 14,400 of 79,879 cells SLVT. Finish ran, but
+the build was lost while the views and the sign-off run were under way, so
+no sign-off figure of run 15 exists. Run 19 builds the same partition again
+from a clean checkout.
