@@ -41,6 +41,7 @@ run,level,commit,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_a
 15,cpr_tributary,509852e,Vt swap ECO and finish,-12.2,,3.0,,,,,,153 swaps; 14400 of 79879 cells SLVT (18.0%); setup -12.2 ps at SS (frequency lane fourth-power partial sum) and hold +3.0 ps in the flow's two-corner session; the build was lost during its views and sign-off
 18,cpr,509852e,Vt swap ECO and finish (corrected),-31.1,,,,0,2817.6,,,extraction in a session of its own; 29.4% SLVT; checks without drc: routing equiv gatesim (24 of 24) crossings power macros grid placement passed; the build was lost before the rest reported
 19,cpr_tributary,00fab9f,clock tree,-20.9,,13.9,,,,,,run 15's flow rebuilt from a clean checkout by make views-cpr_tributary at 12 threads; the same as run 15 through the tree: 66957 cells in synthesis; 10939 um2 placed; 6305 hold buffers; skew 160.7 ps at SS
-19,cpr_tributary,00fab9f,global route,,,,0,,11627,,60.5,no overflow; M2 at 51% of its resource and M5 and M6 under 3%; detailed route 15437 1799 1082 35 10 violations in its first five passes at 12 threads (run 15: 15400 1805 1041 40 2); peak 26 GB
+19,cpr_tributary,00fab9f,global route,,,,0,,11627,,60.5,no overflow; M2 at 51% of its resource and M5 and M6 under 3%
 20,cpr,476cc16,global route,-977.3,-123.4,-237.1,2876,,,,,top on run 19's early abstract (clock tree database with placement parasitics) and the grid of 58cc0f7; 3079 hold buffers at the tree against misses only the two-corner session reads; CUGR detoured nine CORDIC nets and the register clock root by 560 to 744 um; detailed route stopped
 21,cpr,5b67f16,global route,-225.5,,-226.5,1436,,,,,run 21b: as run 20 with only the strip's second M5 strap set (PDN_SECOND_SETS=M5); no second set at all (run 21a) 1496 overflows and -215.9 ps; the second M6 set at the strip's ends alone 2729 to 3088 overflows and -1028 ps
+19,cpr_tributary,00fab9f,detailed route,,,,,0,,,,nine passes (15437 1799 1082 35 10 4 3 3 0 violations) in 3 h 17 min at 12 threads against run 15's 3 h 6 min at 8; peak 29.7 GB; 259008 um of wire; the Vt swap ECO was running at this commit
