@@ -1,5 +1,5 @@
 Runs 20 and 21: the top's new grid at global route, on an early partition abstract
-=================================================================================
+==================================================================================
 
 Run 20 took the top from synthesis to global route with the grid of commit
 58cc0f7, while run 19 was routing the partition. It read the partition
