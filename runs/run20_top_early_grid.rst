@@ -111,8 +111,9 @@ and the tree, which came out the same as run 20's (3,079 hold buffers,
 Without the second M6 set the overflow and the setup figure are back where
 the old grid had them (run 16: 1,149 and -200.7 ps), and the second M5 set
 costs no routing. A second M6 set only at the strip's two ends
-(``PDN_M6_END_STRAPS``, 5 or 8 straps at each end, rebuilt on run 21b's
-tree database in a session of its own) brought the detours back (2,729 and
+(5 or 8 straps at each end, drawn by a trial change to ``cpr_pdn.tcl`` that
+was not kept, and rebuilt on run 21b's tree database in a session of its
+own) brought the detours back (2,729 and
 3,088 overflows, -1,028.5 and -1,028.9 ps), because the links to the upper
 partitions climb at the strip's ends. The drop estimate on the same
 database read 5.74% and 3.94% without those straps, and 5.03% and 3.79%

@@ -6,16 +6,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Rails and M5 and M6 straps serve the strip and the channels. As in the
-# partition, a second set of M5 straps can stand halfway between the first,
-# and here a second set of M6 straps as well. M7 straps run over the whole block
-# and join the partitions' M6 pins. M8 and M9 carry only power, and the M9
+# partition, a second set of M5 straps stands halfway between the first by
+# default; a second set of M6 straps can stand there too. M7 straps run over the whole
+# block and join the partitions' M6 pins. M8 and M9 carry only power, and the M9
 # straps are the block's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-#
-# PDN_SECOND_SETS names the layers that get the second set. Each set takes
-# about 8% of the strip's M5 tracks and 15% of its M6 tracks.
+
+# PDN_SECOND_SETS names the layers that get the second set. The second M5
+# set takes about 8% of the strip's M5 tracks, the second M6 set about 15%
+# of its M6 tracks.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 if { "M5" in $::env(PDN_SECOND_SETS) } {
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 3.0
@@ -23,19 +24,6 @@ if { "M5" in $::env(PDN_SECOND_SETS) } {
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 if { "M6" in $::env(PDN_SECOND_SETS) } {
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 3.213
-}
-
-# With PDN_M6_END_STRAPS set, the second M6 set stands only at the strip's
-# two ends, that many straps at each, where the drop is worst and the
-# strip's routes are thin; the CORDIC in the middle keeps its tracks.
-if { $::env(PDN_M6_END_STRAPS) > 0 && !("M6" in $::env(PDN_SECOND_SETS)) } {
-  set core_width [expr { double([[[ord::get_db_block] getCoreArea] dx]) / [[ord::get_db_block] getDbUnitsPerMicron] }]
-  set last [expr { int(($core_width - 3.213 - 0.672) / 5.4) }]
-  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 3.213 \
-    -number_of_straps $::env(PDN_M6_END_STRAPS)
-  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 \
-    -offset [expr { 3.213 + 5.4 * ($last - $::env(PDN_M6_END_STRAPS) + 1) }] \
-    -number_of_straps $::env(PDN_M6_END_STRAPS)
 }
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 
