@@ -75,3 +75,21 @@ its two-corner session, with 14,400 of 79,879 cells SLVT. Finish ran, but
 the build was lost while the views and the sign-off run were under way, so
 no sign-off figure of run 15 exists. Run 19 builds the same partition again
 from a clean checkout.
+
+Run 19
+------
+
+Run 19 took the same flow from a clean checkout with ``make
+views-cpr_tributary`` at 12 threads. Through global route it repeated run
+15 to the figure (6,305 hold buffers, -20.9 ps of setup and +13.9 ps of
+hold after the tree, 60.5% utilization, no overflow). Global route left M2
+at 51% of its resource and M5 and M6 under 3%. Detailed routing converged
+in nine passes (15,437, 1,799, 1,082, 35, 10, 4, 3, 3 and 0 violations) in
+3 hours 17 minutes at a peak of 29.7 GB, no faster at 12 threads than run
+15 at 8. Its Vt swap ECO, finish, views and sign-off had not run when this
+record was written.
+
+.. image:: images/cpr_tributary_routed_run19.png
+   :width: 480
+
+The picture is run 19's routed partition, supply wires hidden.
