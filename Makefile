@@ -182,21 +182,28 @@ $(top)/4_cts.odb: $(top)/3_place.odb flow/scripts/cpr_cts.tcl flow/scripts/cpr_c
 	$(call orfs,cpr,do-cts)
 	cp $(top_results)/4_cts.odb $@
 
-route-cpr: $(top)/5_route.odb
+# The top's route stage is global routing alone, which judges congestion
+# and setup. The ECO repairs on that database and routes the top in detail
+# once (cpr_eco.tcl).
+route-cpr: $(top)/5_1_grt.odb
 
-$(top)/5_route.odb: $(top)/4_cts.odb flow/scripts/cpr_global_route.tcl \
+$(top)/5_1_grt.odb: $(top)/4_cts.odb flow/scripts/cpr_global_route.tcl \
   flow/scripts/cpr_global_route_report.tcl
-	$(call orfs,cpr,do-5_1_grt do-5_2_route do-5_route.sdc)
-	cp $(top_results)/5_2_route.odb $@
+	$(call orfs,cpr,do-5_1_grt)
+	cp $(top_results)/5_1_grt.odb $@
 
-# The top's ECO repairs timing on the extracted routed database and routes
-# the top again from new global routes.
+# The ECO's first part repairs with both corners loaded, the second repairs
+# the register clocks' hold with the fast corner alone and routes.
 .PHONY: eco-cpr
 
 eco-cpr: $(top)/5_route_eco.odb
 
-$(top)/5_route_eco.odb: $(top)/5_route.odb flow/scripts/cpr_eco.tcl flow/scripts/eco_parasitics.tcl
+$(top)/5_route_eco.odb: $(top)/5_1_grt.odb flow/scripts/cpr_eco.tcl flow/scripts/eco_parasitics.tcl \
+  flow/scripts/cpr_eco_constraints.tcl flow/scripts/cpr_eco_register_hold.tcl flow/scripts/cpr_legalize.tcl \
+  flow/scripts/eco_ndr.tcl
 	$(call orfs,cpr,do-eco)
+	$(call orfs,cpr,do-eco ECO_TCL=$(CURDIR)/flow/scripts/cpr_eco_register_hold.tcl ECO_LOG=5_4_eco_register_hold CORNERS=fast)
+	$(call orfs,cpr,do-5_route.sdc)
 	cp $(top_results)/5_route_eco.odb $@
 
 # The Vt swap ECO follows on the ECO's routed database, and finish takes

@@ -25,8 +25,11 @@ fresh checkout of the same sources reruns nothing.
    * - ``make eco-cpr_tributary``
      - ``5_route.odb``
      - ``5_route_eco.odb``
-   * - ``make finish-cpr_tributary``
+   * - ``make vt-eco-cpr_tributary``
      - ``5_route.odb`` (the ECO is not chained yet, see ECO)
+     - ``5_route_vt.odb``
+   * - ``make finish-cpr_tributary``
+     - ``5_route_vt.odb``
      - ``6_final.odb``, ``.gds``, ``.v``, ``.spef`` and ``.sdc``
    * - ``make views-cpr_tributary``
      - ``6_final.odb`` and ``6_final.spef``
@@ -258,12 +261,15 @@ takes the partition's routed GDS in.
      - ``4_cts.odb``
    * - ``make route-cpr``
      - ``4_cts.odb``
-     - ``5_route.odb``
+     - ``5_1_grt.odb``, global routing alone
    * - ``make eco-cpr``
-     - ``5_route.odb``
+     - ``5_1_grt.odb``
+     - ``5_route_eco.odb``, repaired and routed in detail
+   * - ``make vt-eco-cpr``
      - ``5_route_eco.odb``
+     - ``5_route_vt.odb``
    * - ``make finish-cpr``
-     - ``5_route_eco.odb``
+     - ``5_route_vt.odb``
      - ``6_final.odb``, ``.gds``, ``.v``, ``.spef`` and ``.sdc``
    * - ``make views-cpr``
      - ``6_final.odb`` and ``6_final.spef``
@@ -349,8 +355,11 @@ launched one subtree earlier than the master really launches them.
 
 With both corners in one session, the register clock gets the slow
 corner's latency up to the clock gate at FF too. The flow therefore sees
-the register file about 150 ps late at FF and repairs hold into it that
-sign-off, one corner at a time, does not see.
+the register file about 150 ps late at FF and repaired hold into it that
+sign-off, one corner at a time, does not see: 3,079 hold buffers in run
+20, in the strip that the long links cross. Since run 22 the hook cuts
+the register clocks' paths from its hold repair, and the ECO repairs them
+in a session with the fast corner alone (see ECO).
 
 After the tree, the hook reads the SDC again with the tree built, so the
 port budgets count from the mean arrival at the registers, and repairs
@@ -393,24 +402,38 @@ routing session had shown -1,145 ps and the routed layout -1,127 ps.
 ECO
 ~~~
 
-``cpr_eco.tcl`` repairs the routed top with the extracted parasitics,
-read at each corner. It takes out the hold buffers that the tree step
+The top's ECO starts from the global-routed database and routes the top
+in detail once. Up to run 18 it started from a routed top, took every
+wire out and routed again, which cost a second detailed route of about
+two hours; since run 22 the route stage is global routing alone, where
+congestion and setup are judged, and the ECO follows on that database.
+
+``cpr_eco.tcl``, the first part, repairs with placement parasitics and
+both corners loaded. It takes out the hold buffers that the tree step
 chained between the symbol inputs and the partitions (639 in run 14),
 which the inputs do not need once they are timed from the registers'
 mean arrival, and repairs hold and then setup with the flow's margins.
-The register clock's hold paths are held out of this repair, because a
-session with both corners loaded reads them up to 250 ps worse than
-sign-off does. That also left the scan inputs that feed the register
-file's first scan cells unrepaired (-112 ps at SS in shift in run 16,
--96.0 ps in run 18), so the cut now covers the paths to the register
-clocks from registers and from every input but ``scan_in``. The
-scan enable and the test mode are freed from case analysis for the repair,
-so that the resizer buffers the test mode net, and the scan inputs are
-timed with the shift mode's minimum input delay. Every signal wire is then taken out and the top is routed
-again, globally with CUGR and in detail from its guides. An incremental
-route would use the stock global router for the changed nets, and in the
-partition's ECO the detailed router read the old wires as hundreds of
-thousands of violations.
+The scan enable and the test mode are freed from case analysis for the
+repair, so that the resizer buffers the test mode net, and the scan
+inputs are timed with the shift mode's minimum input delay
+(``cpr_eco_constraints.tcl``).
+
+Paths launched or captured on the register clocks are cut from hold
+repair in that session, as at the tree step. With both corners loaded,
+the register clock's fast-corner latency takes the slow corner's delay up
+to its gate, so paths captured on it read up to 340 ps worse than
+sign-off reads them, and paths launched on it read better: the tree step
+inserted 3,079 hold buffers for them in run 20, and in run 18 the scan
+inputs into the register file's first scan cells, cut then, missed hold
+by 96 ps at SS in shift. ``cpr_eco_register_hold.tcl``, the second part,
+loads the fast corner alone (``CORNERS=fast`` on the flow's command line),
+cuts hold between the other clocks and repairs hold on the register
+clocks' paths. Setup at SS is not seen in that session; the register
+clock runs at half the rate, and the Vt swap ECO and sign-off read setup
+again on the routed top. The second part then legalizes the new cells and
+routes the top, globally with CUGR and in detail from its guides. An
+incremental route would use the stock global router for the changed
+nets, which takes no route over a partition.
 
 On run 16's routed top (run 17) the stage left -15.8 ps of setup before
 routing, and the detailed router converged in five passes. The routed
@@ -438,7 +461,7 @@ against 60 ps in run 18. After the repair the stage sizes up the leaf
 buffer of every register whose cell changed, through BUFx4, x8, x12, x16f
 and x24, until the leaf's pins stay under ``ECO_CLOCK_SLEW`` (75 ps at SS,
 where slews run about 1.45 times those at TT in the cells' tables). Neither
-this nor the new cut has been run yet.
+this nor the lockup lead had been run before run 22.
 
 The Vt swap ECO then runs on the result, and finish takes its database.
 

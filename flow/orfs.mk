@@ -21,11 +21,12 @@ do-report-placed:
 .PHONY: do-eco do-fill do-report-routed do-view do-mode-sdc
 
 ECO_TCL ?= $(FLOW_SCRIPTS)/tributary_eco.tcl
+ECO_LOG ?= 5_4_eco
 
 do-eco:
 	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
 	set -o pipefail; $(TIME_CMD) $(OPENROAD_CMD) -no_splash $(ECO_TCL) 2>&1 \
-	  | tee $(LOG_DIR)/5_4_eco.log
+	  | tee $(LOG_DIR)/$(ECO_LOG).log
 
 # The Vt swap ECO reads VT_ECO_SOURCE and VT_ECO_SDC from the results folder.
 .PHONY: do-vt-eco

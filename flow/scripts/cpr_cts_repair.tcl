@@ -318,7 +318,19 @@ while { 1 } {
 }
 
 # TIMING REPAIR
+# With both corners loaded, the register clock's fast-corner latency takes
+# the slow corner's delay up to its gate, so paths captured on the register
+# clocks read up to 340 ps of hold miss at FF that sign-off, one corner at a
+# time, does not see, and paths launched on them read better than they are.
+# The repair here inserted 3,079 hold buffers for that (run 20). Hold on
+# the register clocks is left to the ECO, which repairs it with the fast
+# corner alone (cpr_eco_register_hold.tcl).
+set register_clocks [get_clocks {reg_clk reg_clk_out}]
+set_false_path -hold -from $register_clocks
+set_false_path -hold -to $register_clocks
 repair_timing_helper
+unset_path_exceptions -hold -from $register_clocks
+unset_path_exceptions -hold -to $register_clocks
 detailed_placement
 check_placement -verbose
 global_connect

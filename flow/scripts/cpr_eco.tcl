@@ -1,10 +1,18 @@
+# TOP ECO, FIRST PART
+# The ECO starts from the global-routed database and repairs with placement
+# parasitics, so that the top is routed in detail once. Up to run 18 it
+# started from a routed top, took every wire out and routed again, which
+# cost a second detailed route of about two hours. This part repairs with
+# both corners loaded and legalizes; the second part
+# (cpr_eco_register_hold.tcl) repairs the register clocks' hold with the
+# fast corner alone and routes.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_route.sdc
+load_design 5_1_grt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-set eco_spef $::env(RESULTS_DIR)/5_4_eco_input.spef
+set eco_parasitics_placement 1
 source $::env(FLOW_SCRIPTS)/eco_parasitics.tcl
 
 report_eco "before repair"
@@ -114,47 +122,29 @@ foreach partition [$block getInsts] {
 }
 
 # TEST SIGNALS
-# The resizer leaves nets under case analysis alone, and the test mode net
-# to the four partitions reached 1.31 ns of slew at SS (run 16). The scan
-# inputs are cut in the functional SDC, so their hold into the first scan
-# cells missed by 112 ps in shift mode. For this repair the scan enable and
-# the test mode are left free, and the scan inputs are timed with the shift
-# mode's minimum input delay.
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_pins {u_test_mode_synchronizer.data_out$_DFF_P_/QN}]
-unset_path_exceptions -from [get_ports scan_in*]
-set_input_delay 0 {*}[at_mean_arrival clk] [get_ports scan_in*]
+source $::env(FLOW_SCRIPTS)/cpr_eco_constraints.tcl
 
 # REPAIR
 # With several corners loaded, the register clock's fast-corner latency
-# takes the slow corner's delay up to its divider, so its hold paths read
-# up to 250 ps worse than sign-off reads them. They were repaired at the
-# tree step, and the exceptions keep this repair off them.
-#
-# The scan inputs into the register file's scan cells are the exception:
-# they missed hold by 96 ps at SS in shift mode (run 18) because this cut
-# left them out. Paths to the register clocks are cut from the registers
-# and from every input but scan_in, so the scan inputs are repaired.
+# takes the slow corner's delay up to its gate, so its hold paths read up
+# to 340 ps worse (captured) or better (launched) than sign-off reads them.
+# The exceptions keep this repair off them; the second part repairs them
+# with the fast corner alone.
 set register_clocks [get_clocks {reg_clk reg_clk_out}]
-set other_inputs {}
-foreach port [all_inputs] {
-  if { ![string match scan_in* [get_full_name $port]] } {
-    lappend other_inputs $port
-  }
-}
 set_false_path -hold -from $register_clocks
-set_false_path -hold -from [all_registers] -to $register_clocks
-set_false_path -hold -from $other_inputs -to $register_clocks
+set_false_path -hold -to $register_clocks
 
 # Setup is repaired with a margin, because the CORDIC paths lost 57 ps to
 # the new routes after a repair to -15.8 ps (run 17).
+source $::env(FLOW_SCRIPTS)/eco_ndr.tcl
+ndr_take_off
 repair_design
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 
 unset_path_exceptions -hold -from $register_clocks
-unset_path_exceptions -hold -from [all_registers] -to $register_clocks
-unset_path_exceptions -hold -from $other_inputs -to $register_clocks
+unset_path_exceptions -hold -to $register_clocks
+ndr_put_back
 
 # CLOCK PINS OF RESIZED REGISTERS
 # The setup repair sizes registers up, whose larger clock pins load the
@@ -230,28 +220,4 @@ foreach inst $unchanged {
 check_placement -verbose
 global_connect
 
-# ROUTING
-# The detailed router, given a few nets to route among the old wires, read
-# the partition's whole layout as hundreds of thousands of violations (run
-# 12), and incremental global routing uses the stock router, which takes no
-# route over a partition. Every signal wire is therefore taken out, and the
-# top is routed again from new CUGR guides.
-set stripped 0
-foreach net [$block getNets] {
-  if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    incr stripped
-  }
-}
-puts "ECO: wires taken out of $stripped nets"
-write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
-source $::env(FLOW_SCRIPTS)/cpr_global_route.tcl
-pin_access
-global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-if { ![design_is_routed] } {
-  error "ECO: the design has unrouted nets."
-}
-
-write_db $::env(RESULTS_DIR)/5_route_eco.odb
+write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb

@@ -2,7 +2,11 @@
 # Repair starts from the extracted routed wires, read at each corner. A
 # stage that keeps its routing has extracted them in a session of its own
 # (eco_extract.tcl), since extraction rewrites the wires in the database.
-if { [info exists eco_spef_extracted] } {
+# A stage that starts before detailed routing (the top's ECO) sets
+# eco_parasitics_placement and repairs with placement parasitics.
+if { [info exists eco_parasitics_placement] } {
+  estimate_parasitics -placement
+} elseif { [info exists eco_spef_extracted] } {
   if { ![file exists $eco_spef] } {
     error "ECO: no extracted parasitics in $eco_spef."
   }
@@ -11,8 +15,10 @@ if { [info exists eco_spef_extracted] } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $eco_spef
 }
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $eco_spef
+if { ![info exists eco_parasitics_placement] } {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $eco_spef
+  }
 }
 
 proc report_eco { title } {

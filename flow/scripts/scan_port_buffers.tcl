@@ -19,8 +19,11 @@ proc buffer_scan_ports { } {
       continue
     }
 
+    # The port's net keeps the port's name, which the netlist writer gives
+    # it anyway; the buffer's inner net takes the new name.
     set name port_buffer_[regsub -all {[^A-Za-z0-9]} $port _]
-    set port_net [odb::dbNet_create $block ${name}_net]
+    $inner_net rename ${name}_net
+    set port_net [odb::dbNet_create $block $port]
     set buffer [odb::dbInst_create $block $port_buffer $name]
     $bterm connect $port_net
     if { [$bterm getIoType] == "INPUT" } {

@@ -19,6 +19,30 @@ foreach net [$block getNets] {
   }
 }
 
+# A port's net must carry the port's name. The scan port buffers of
+# commit c0eeadc moved each scan port onto a new net and left the port's
+# name on the buffer's inner net, and the netlist then read as the port
+# driven by its own buffer, with the chain's first buffer undriven (run 19's
+# partition, sign-off checks undriven and drivers). The two names are
+# swapped.
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  set port_net [$bterm getNet]
+  if { $port_net == "NULL" || [$port_net getName] == $port } {
+    continue
+  }
+  set old_name [$port_net getName]
+  set other [$block findNet $port]
+  if { $other != "NULL" } {
+    $other rename ${old_name}_swap
+  }
+  $port_net rename $port
+  if { $other != "NULL" } {
+    $other rename $old_name
+  }
+  utl::warn FLW 986 "Port $port's net $old_name renamed to $port."
+}
+
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
