@@ -93,3 +93,61 @@ record was written.
    :width: 480
 
 The picture is run 19's routed partition, supply wires hidden.
+
+Run 19: Vt swap ECO, finish and sign-off
+----------------------------------------
+
+The Vt swap ECO read -12.1 ps of setup at SS on the flow's extraction and
+left -11.7 ps after twelve passes, with 151 cells swapped and 14,398 of
+79,879 cells SLVT (18.0%); the last 13 endpoints had no cell left to
+swap. Hold read +2.3 ps.
+
+The first sign-off run of the finished partition failed ``undriven`` and
+``drivers``: the netlist read each scan input as driven by its own port
+buffer, and the first buffer of the chain behind it as undriven::
+
+    fail undriven: 8 undriven nets and pins not listed under [[allow]] what = "undriven": hold24476.A, hold24554.A, ...
+    fail drivers: 8 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_in[0], scan_in[1], ...
+
+The database was sound. The scan port buffers of commit c0eeadc moved
+each scan port onto a new net (``port_buffer_scan_in_0__net``) and left
+the port's name on the buffer's inner net, and the Verilog writer gives a
+port's net the port's name, so two nets were written as ``scan_in[0]``.
+From commit c5a91ec the buffers keep the port's name on the port's net,
+and the finish stage swaps the names on a database built before
+(``FLW-0986`` on 16 ports here). The views, written from the database,
+came out identical.
+
+The partition was finished again and signed off in the four modes
+(``make own-checks-cpr_tributary signoff-run-cpr_tributary``, 6 jobs,
+33 minutes):
+
+.. code-block:: text
+
+   OPEN  electrical   13 of 25 items passed, 996 s
+           fail slew/func/SS: 2 pins over; worst _114253_/A 0.2171 ns (at most 0.2), place17551/A 0.2105 ns (at most 0.2)
+   OPEN  slack        70 of 72 items passed, 1005 s
+           fail setup/func/SS: -0.011739 ns (at least 0), u_frequency_lane.u_square_q.product[2]$_DFF_P_/QN to u_frequency_lane.u_fourth_i.partial_low[14]$_DFF_P_/D; 4 of 18884 endpoints miss, by 0.02709 ns in all
+   FAIL  ir           2 of 3 items passed, 1357 s
+           fail pending/*: nothing fails under the pending row cpr_tributary:ir: remove the row
+   FAIL  rtl          7 of 8 items passed, 1637 s
+           fail pending/*: nothing fails under the pending row cpr_tributary:rtl: remove the row
+   FAIL  record       16 of 17 items passed, 0 s
+           fail hold_slack_ns: 0.002303, recorded as -0.055433 (within 0.0188)
+   SIGNOFF FAIL cpr_tributary (not signed off): 24 passed; failed: rtl, ir, record; open: slack, electrical
+
+Against run 9, the fixes held: hold is met in every mode (+2.3 ps at FF,
+from -55.4 ps in shift), the static drop fell from 1.53% to 0.39%
+(2.44 mV, within the partition's 0.4%), ``rtl`` passes with the naming fix,
+and DRC, LVS, routing, equivalence, the bench and BIST on the final
+netlist (``gatesim``, 16 of 16) pass. Setup is 11.7 ps short on 4
+endpoints in func and bist, and two pins reach 217 and 211 ps of slew.
+The three failures are records of run 9: the ``ir`` and ``rtl`` rows
+are taken out of ``signoff/pending``, and ``runs/signoff.csv`` takes run
+19's figures (``scripts/record_figures.py``).
+
+The own checks passed but utilization (60.5%, 11,627.5 um2 on 19,228.1
+um2): chains of 1,167 and 1,168 flops with hops of at most 11.9 um, the
+flush of 2,062 bits (and 134 bits differ with chain 5 cut), 18.0% SLVT,
+hold buffers 4.22% of cell area, port registers within 12.3 ps of the
+reference at SS, and the reset simulation.

@@ -45,3 +45,5 @@ run,level,commit,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_a
 20,cpr,476cc16,global route,-977.3,-123.4,-237.1,2876,,,,,top on run 19's early abstract (clock tree database with placement parasitics) and the grid of 58cc0f7; 3079 hold buffers at the tree against misses only the two-corner session reads; CUGR detoured nine CORDIC nets and the register clock root by 560 to 744 um; detailed route stopped
 21,cpr,5b67f16,global route,-225.5,,-226.5,1436,,,,,run 21b: as run 20 with only the strip's second M5 strap set (PDN_SECOND_SETS=M5); no second set at all (run 21a) 1496 overflows and -215.9 ps; the second M6 set at the strip's ends alone 2729 to 3088 overflows and -1028 ps
 19,cpr_tributary,00fab9f,detailed route,,,,,0,,,,nine passes (15437 1799 1082 35 10 4 3 3 0 violations) in 3 h 17 min at 12 threads against run 15's 3 h 6 min at 8; peak 29.7 GB; 259008 um of wire; the Vt swap ECO was running at this commit
+19,cpr_tributary,26ff8ac,Vt swap ECO,-11.7,,2.3,,,,79879,,flow extraction; -12.1 ps before; 151 cells swapped in 12 passes; 18.0% SLVT
+19,cpr_tributary,c5a91ec,sign-off,-11.7,-0.027,2.3,,0,11099.5,79879,60.5,finished again with the scan port net names swapped; SIGNOFF FAIL: rtl ir record (stale pending rows and record) and open slack electrical; 24 passed; IR 0.39%; 51.3 mW; 2 slew pins at 217 and 211 ps; own checks pass but utilization
