@@ -463,6 +463,13 @@ and x24, until the leaf's pins stay under ``ECO_CLOCK_SLEW`` (75 ps at SS,
 where slews run about 1.45 times those at TT in the cells' tables). Neither
 this nor the lockup lead had been run before run 22.
 
+In run 22 the first part reached -64.4 ps of setup at SS in placement
+parasitics, and the routed top read -142.0 ps on the flow's extraction
+(-129.9 ps after the Vt swap ECO): a repair before detailed routing does
+not see CUGR's detours in the strip, which run 18's repair on the routed
+wires did (-31.0 ps routed). The second part found the register clocks'
+hold at FF at -63.1 ps and mended it with 15 buffers.
+
 The Vt swap ECO then runs on the result, and finish takes its database.
 
 The technology LEF has no antenna rules. Fill uses filler cells only, as

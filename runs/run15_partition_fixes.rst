@@ -151,3 +151,9 @@ um2): chains of 1,167 and 1,168 flops with hops of at most 11.9 um, the
 flush of 2,062 bits (and 134 bits differ with chain 5 cut), 18.0% SLVT,
 hold buffers 4.22% of cell area, port registers within 12.3 ps of the
 reference at SS, and the reset simulation.
+
+With the two rows taken out and the record updated (commit 00c6abb), the
+same partition was signed off again (``make SIGNOFF_JOBS=10
+signoff-run-cpr_tributary``)::
+
+    SIGNOFF OPEN cpr_tributary (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults

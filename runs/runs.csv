@@ -47,3 +47,9 @@ run,level,commit,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_a
 19,cpr_tributary,00fab9f,detailed route,,,,,0,,,,nine passes (15437 1799 1082 35 10 4 3 3 0 violations) in 3 h 17 min at 12 threads against run 15's 3 h 6 min at 8; peak 29.7 GB; 259008 um of wire; the Vt swap ECO was running at this commit
 19,cpr_tributary,26ff8ac,Vt swap ECO,-11.7,,2.3,,,,79879,,flow extraction; -12.1 ps before; 151 cells swapped in 12 passes; 18.0% SLVT
 19,cpr_tributary,c5a91ec,sign-off,-11.7,-0.027,2.3,,0,11099.5,79879,60.5,finished again with the scan port net names swapped; SIGNOFF FAIL: rtl ir record (stale pending rows and record) and open slack electrical; 24 passed; IR 0.39%; 51.3 mW; 2 slew pins at 217 and 211 ps; own checks pass but utilization
+19,cpr_tributary,00c6abb,sign-off,-11.7,-0.027,2.3,,0,11099.5,79879,60.5,SIGNOFF OPEN: 27 passed; open slack (4 endpoints) and electrical (2 slew pins)
+22e,cpr,c5a91ec-,ECO,,,,1510,,,,,trial of the register clock cut and the ECO from global route on run 21b's placement and the early abstract: 1516 hold buffers at the tree; stopped at ODB-0445 in the ECO's setup repair; no record of its own (run 22's record)
+22,cpr,c5a91ec,clock tree,-66.6,-0.715,,,,,,,register clocks cut from the two-corner hold repair: 1402 hold buffers (run 20: 3079); 16 delay buffers hold the register tree back; repair 21 min
+22,cpr,c5a91ec,global route,-223.3,-14.55,,1319,,,,,1139 nets overflowed; fast corner +7.4 ps
+22,cpr,c5a91ec,ECO and detailed route,-64.4,-0.485,12.4,1372,0,,,,placement parasitics; 758 symbol-input hold buffers out and 969 in; register clocks' hold at FF -63.1 to +12.4 ps with 15 buffers; detailed route 5110 to 0 in 42 passes (1 h 3 min at 8 threads); hold figure is the FF-only session's
+22,cpr,c5a91ec,Vt swap ECO,-129.9,-2.79,,,,,21269,,flow extraction: -142.0 before; 1363 SLVT back to LVT and 531 swapped; 31.5% SLVT

@@ -1,0 +1,101 @@
+Run 22: the top from synthesis to sign-off on run 19's routed partition
+======================================================================
+
+Run 22 took the top from synthesis to GDS with the flow of commit c5a91ec
+(``make NUM_CORES=8 route-cpr``, then ``eco-cpr`` and ``views-cpr``), on
+the routed partition views of run 19 and the grid that keeps only the
+strip's second M5 strap set. Two changes of that commit were made for it.
+
+* The tree step's hold repair and the ECO's first part cut hold on the
+  register clocks' paths, which a session with both corners loaded reads
+  up to 340 ps wrong, and a second ECO session repairs them with the fast
+  corner alone (``cpr_eco_register_hold.tcl``).
+* The ECO starts from the global-routed database and routes the top in
+  detail once, where up to run 18 it started from a routed top, took
+  every wire out and routed again.
+
+Run 22e, a trial of these changes on run 21b's placement and the early
+abstract, stopped in the ECO's setup repair with::
+
+    [CRITICAL ODB-0445] No undo_updateField support for type dbTechNonDefaultRule
+
+so the ECO takes the tree's non-default rules off its 16 clock root nets
+for the repairs and puts them back before routing (``eco_ndr.tcl``).
+
+Clock tree
+----------
+
+The register tree was held back by 16 delay buffers, after which the
+partitions' flops stood 5.3 ps (SS) and 13.4 ps (FF) after the top's
+registers::
+
+    [INFO FLW-0958] Partition flops minus top registers after 16 delay buffers: slow 5.3 fast 13.4 ps
+    [INFO RSZ-0046] Found 339 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1402 hold buffers.
+
+With the register clocks cut, the repair inserted 1,402 hold buffers
+against run 20's 3,079, and took 21 minutes where run 21b's took 43. The
+rest went to the symbol inputs: the repair's worst endpoints were
+partition ``in_data`` pins at -123.6 ps. A session with the fast corner
+alone on the tree's database (a probe script, not part of the flow) read
+``u_tributary0/in_data[10]`` at -3.8 ps with three of those buffers in
+place, so the partitions' input pins need about 40 ps of delay at FF in
+a single-corner reading as well: the partition view's hold constraint there
+is 138 ps, and the partition's clock pin stood 92 ps ahead of the top's
+reference register.
+
+Global route
+------------
+
+CUGR left 1,319 wire overflows on 1,139 nets, and the routing session read
+-223.3 ps of setup at SS (run 21b: 1,436 and -225.5 ps)::
+
+    Total wire overflow:   1319
+    Global route worst slack max slow: -223.3 ps
+    Global route worst slack max fast: 7.4 ps
+
+ECO
+---
+
+The first part took out 758 hold buffers from the symbol inputs, gave
+the lockup latches of tributaries 0 to 3 three, five, four and no delay
+buffers, and then put 969 hold buffers back on 291 endpoints, whose
+worst at the start was again a partition ``in_data`` pin (-82.3 ps); how
+they split between the symbol inputs and other paths was not counted. Setup was repaired
+from -67.4 ps to -64.4 ps in placement parasitics (2,108 cells resized,
+1,703 of them to another Vt, and 504 buffers). It took 21 minutes.
+
+The second part, with the fast corner alone, found the register clocks'
+worst hold at -63.1 ps and mended it with 15 buffers::
+
+    ECO register clocks at FF, before repair
+    worst slack min -63.1
+    [INFO RSZ-0032] Inserted 15 hold buffers.
+    ECO register clocks at FF, after repair
+    worst slack min 12.4
+
+CUGR then left 1,372 overflows, and the detailed router went from 5,110
+violations through 711, 473, 21 and 7 to one, which stood for 36 passes
+before the last pass cleared it: 1 hour 3 minutes at 8 threads, 14.3 GB,
+211,952 um of wire.
+
+Vt swap ECO and finish
+----------------------
+
+On the flow's extraction the routed top read -142.0 ps of setup at SS on
+the CORDIC's fourth stage (``stage_q[4][27]``). The Vt swap ECO took
+1,363 SLVT cells with over 50 ps of slack back to LVT, swapped 531 cells
+on failing paths and stopped at the 31.5% cap, at -129.9 ps::
+
+    [INFO FLW-0980] Cells swapped to another Vt: 1885. SLVT cells: 6699 of 21269 (counted before the hold swaps).
+    worst slack max -129.9
+
+The routed result is worse than the -64.4 ps that the ECO reached in
+placement parasitics, and worse than run 18 (-31.0 ps routed), because
+the repair no longer sees the routed wires: CUGR's detours in the strip
+(run 20's record) cost the CORDIC its margin only at routing.
+
+.. image:: images/cpr_routed_run22.png
+   :width: 300
+
+The picture is run 22's routed top, supply wires hidden.
