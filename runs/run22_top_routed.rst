@@ -99,3 +99,51 @@ the repair no longer sees the routed wires: CUGR's detours in the strip
    :width: 300
 
 The picture is run 22's routed top, supply wires hidden.
+
+Sign-off
+--------
+
+The partition's sign-off (run 19, SIGNOFF OPEN) ran first, and the top's
+after it (``make SIGNOFF_JOBS=10 signoff-run-cpr``, 51 minutes, most of it
+``drc``), since the top reads the partition's report for its power and
+its ``levels`` check::
+
+    FAIL  drc          3 of 5 items passed, 3085 s
+            fail rule/M4.W.3: 466 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (5.98, 445.06) in cpr, (6.30, 445.06) in cpr, (7.06, 445.06) in cpr and 463 more; stock blocks have none
+            fail rule/M5.AUX.3: 40 of 'M5 may not bend' at (70.83, 30.60) in cpr, (70.83, 30.65) in cpr, (70.83, 31.37) in cpr and 37 more; stock blocks have none
+    OPEN  slack        70 of 84 items passed, 238 s
+            fail setup/func/SS: -0.12992 ns (at least 0), u_frequency_combiner.u_cordic.stage_q[3][9]$_DFF_P_/QN to u_frequency_combiner.u_cordic.stage_q[4][27]$_DFF_P_/D; 61 of 4086 endpoints miss, by 2.751 ns in all
+            fail hold/func/SS: -0.052123 ns (at least 0), u_tributary1/freq_i[6] to u_frequency_combiner.product_i[1][6]$_DFF_P_/D; 7 of 4068 endpoints miss, by 0.1873 ns in all
+            fail hold/func/FF: -0.035659 ns (at least 0), u_tributary1/freq_i[6] to u_frequency_combiner.product_i[1][6]$_DFF_P_/D; 10 of 4068 endpoints miss, by 0.11 ns in all
+    OPEN  electrical   13 of 25 items passed, 237 s
+            fail slew/func/SS: 154 pins over; worst scan_out[33] 0.749 ns (at most 0.2), scan_out[35] 0.7004 ns (at most 0.2)
+    OPEN  clocks       32 of 38 items passed, 793 s
+            fail slew/func/TT: 89.804 ps (at most 60), u_frequency_combiner.product_q[0][16]$_DFF_P_/CLK; 50 of 1674 pins over
+            fail port_skew/shift/SS/clk: 0.24846 ns (at most 0.2), u_tributary3_scan_lockup_3/CLK at 0.3753, mean 0.6237; 9 of 170 port registers over
+    OPEN  ir           1 of 2 items passed, 1028 s
+            fail drop/VDD: 2.1314 % (at most 2), 13.4 mV at u_window_memory0.u_macro (74.65, 19.104)
+    OPEN  levels       0 of 1 items passed, 0 s
+    FAIL  record       16 of 19 items passed, 0 s
+    SIGNOFF FAIL cpr (not signed off): 23 passed; failed: drc, record; open: ir, slack, clocks, electrical, levels
+
+``lvs``, ``rtl``, ``equiv``, ``routing``, ``crossings``, ``gatesim`` (24
+of 24), the bench, ``power`` (229.0 mW), ``macros`` and ``sdc`` pass.
+Against run 18:
+
+* No path to or from the register clocks misses hold, nor the scan
+  inputs into the register file (run 18: -96.0 ps in shift), nor the hop
+  into the lockup latches (run 18: -93.4 ps). The last hold misses are
+  the partitions' frequency outputs into the product registers, whose
+  clock pins arrive 86 ps after the mean at SS.
+* Setup is worse (-129.9 ps, 61 endpoints, against -27.0 ps), for the
+  reason given under Vt swap ECO.
+* The static drop fell from 9.51% to 2.13% on VDD with the new grid.
+* The lockup latches of tributary 3 stand 248 ps ahead of the mean
+  arrival in shift. The ECO hung no delay buffer ahead of them, since the
+  two-corner session put their clock 105 ps ahead of the mean (within
+  ``ECO_LOCKUP_LEAD``), and sign-off reads them 143 ps earlier than that.
+* ``drc`` failed on two rules that run 14's top did not break. Which
+  shapes draw them has not been read; the M4 markers lie in the west side
+  column beside tributary 3 and the M5 markers in the strip at x = 70.8 um.
+* ``record`` compared with run 14's figures; ``runs/signoff.csv`` now
+  holds run 22's.

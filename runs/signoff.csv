@@ -1,21 +1,21 @@
 name,figure,value
 cpr,bench_cycles,3206
 cpr,bench_symbols_per_cycle,16
-cpr,cell_area_um2,2820.66
+cpr,cell_area_um2,2779.06
 cpr,core_area_um2,89943.4
 cpr,die_area_um2,92938.8
 cpr,excepted_endpoints,520
 cpr,exceptions,16
-cpr,hold_slack_ns,-0.492814
+cpr,hold_slack_ns,-0.052123
 cpr,max_delays_ns,14.941
 cpr,multicycles,3
 cpr,period_ns,0.941
-cpr,power_mw,226.503
-cpr,setup_slack_ns,-1.12659
+cpr,power_mw,228.996
+cpr,setup_slack_ns,-0.129918
 cpr,synth_cells,16227
 cpr,throughput_gbaud,17.0032
 cpr,timed_endpoints,17764
-cpr,wire_length_um,220484
+cpr,wire_length_um,211952
 cpr_tributary,bench_cycles,2115
 cpr_tributary,bench_symbols_per_cycle,4
 cpr_tributary,cell_area_um2,11099.5
