@@ -141,7 +141,7 @@ Against run 18:
 * The lockup latches of tributary 3 stand 248 ps ahead of the mean
   arrival in shift. The ECO hung no delay buffer ahead of them, since the
   two-corner session put their clock 105 ps ahead of the mean (within
-  ``ECO_LOCKUP_LEAD``), and sign-off reads them 143 ps earlier than that.
+  ``ECO_LOCKUP_LEAD``), and sign-off reads them 141 ps earlier than that.
 * ``drc`` failed on two rules that run 14's top did not break. Which
   shapes draw them has not been read; the M4 markers lie in the west side
   column beside tributary 3 and the M5 markers in the strip at x = 70.8 um.
