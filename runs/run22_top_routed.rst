@@ -142,8 +142,12 @@ Against run 18:
   arrival in shift. The ECO hung no delay buffer ahead of them, since the
   two-corner session put their clock 105 ps ahead of the mean (within
   ``ECO_LOCKUP_LEAD``), and sign-off reads them 141 ps earlier than that.
-* ``drc`` failed on two rules that run 14's top did not break. Which
-  shapes draw them has not been read; the M4 markers lie in the west side
-  column beside tributary 3 and the M5 markers in the strip at x = 70.8 um.
+* ``drc`` failed on two rules that run 14's top did not break. The M4
+  markers are edges of 96 nm tall M4 shapes inside the partitions'
+  outlines, 1 to 6 um from their west edge (168 in one window at
+  y = 104.40 um in tributary 0), where the partition's own GDS passes, so
+  they come from the top's wiring into the partitions' west pins or from
+  the merge; the M5 markers lie in the strip at x = 70.8 um. Neither has
+  been read further.
 * ``record`` compared with run 14's figures; ``runs/signoff.csv`` now
   holds run 22's.
