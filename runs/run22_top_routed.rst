@@ -151,3 +151,28 @@ Against run 18:
   been read further.
 * ``record`` compared with run 14's figures; ``runs/signoff.csv`` now
   holds run 22's.
+
+Own checks
+----------
+
+The own checks ran on run 22's top with run 19's partition (``make -k
+own-checks-cpr``, the targets started side by side)::
+
+    SCAN CHECK PASSED
+    SCAN FLUSH PASS 36 chains, 1425 shift cycles, 12393 bits compared
+    PASS slvt_share: 6699 of 21269 cells are SLVT, 31.5% against at most 32%
+    PASS hold_buffers: 1628 hold buffers, 118.8 of 2779.1 um2 of cell area, 4.27% against under 8%
+    RESET SIM PASS
+    FAIL ir_sum: partition 0.387% + top 2.131% = 2.519% at the measured power (3.148% at 1.25 times) against 2.40% (3% at 1.25 times)
+    FAIL insertion.u_tributary1.slow: mean arrival of 9340 flip-flops -48.0 ps from the top's, against 20 ps
+    FAIL insertion.u_tributary3.fast: mean arrival of 9340 flip-flops +27.9 ps from the top's, against 20 ps
+    FAIL setup/func/slow: worst slack -129.9 ps at u_frequency_combiner.u_cordic.stage_q[4][27]$_DFF_P_/D, against at least 0 ps
+    FAIL hold/func/slow: worst slack -68.2 ps at u_frequency_combiner.product_i[1][6]$_DFF_P_/D, against at least 0 ps
+    FAIL hold/func/fast: worst slack -41.1 ps at u_frequency_combiner.product_i[1][6]$_DFF_P_/D, against at least 0 ps
+
+The channels (6.48 um) pass. Flat timing reads the last hold miss 16 ps
+worse than the top did through the partition's view, and the flat clock
+check puts the four copies' flops 76 ps apart at SS: the tree step holds
+the register tree back against the copies' mean arrival, not each copy,
+and tributaries 1 and 2 run 36 to 48 ps early. The same product registers
+lie behind both.
