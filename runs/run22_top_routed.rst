@@ -172,7 +172,6 @@ own-checks-cpr``, the targets started side by side)::
 
 The channels (6.48 um) pass. Flat timing reads the last hold miss 16 ps
 worse than the top did through the partition's view, and the flat clock
-check puts the four copies' flops 76 ps apart at SS: the tree step holds
+check puts the four copies' flops 61 ps apart at SS: the tree step holds
 the register tree back against the copies' mean arrival, not each copy,
-and tributaries 1 and 2 run 36 to 48 ps early. The same product registers
-lie behind both.
+and tributaries 1 and 2 run 36 to 48 ps early.
