@@ -7,6 +7,12 @@ slack, global-route overflow, router DRC count and cell area. A short record
 (``.rst``) beside it describes each run that decided something, failed runs
 included. Figures name the commit of the RTL and scripts that made them.
 
+``signoff.csv`` holds the main figures of each level's last sign-off run,
+which the sign-off check ``record`` compares with the next run. It is
+generated: ``python3 scripts/record_figures.py LEVEL
+build/signoff/LEVEL/report.json`` replaces a level's rows with that run's
+figures (runs 19 and 22 at present).
+
 RTL freeze
 ----------
 
