@@ -160,6 +160,7 @@ own-checks-cpr``, the targets started side by side)::
 
     SCAN CHECK PASSED
     SCAN FLUSH PASS 36 chains, 1425 shift cycles, 12393 bits compared
+    SCAN FLUSH FAIL 498 of 12393 bits differ          (the same flush with chain 2 cut)
     PASS slvt_share: 6699 of 21269 cells are SLVT, 31.5% against at most 32%
     PASS hold_buffers: 1628 hold buffers, 118.8 of 2779.1 um2 of cell area, 4.27% against under 8%
     RESET SIM PASS
