@@ -143,12 +143,16 @@ Against run 18:
   two-corner session put their clock 105 ps ahead of the mean (within
   ``ECO_LOCKUP_LEAD``), and sign-off reads them 141 ps earlier than that.
 * ``drc`` failed on two rules that run 14's top did not break. The M4
-  markers are edges of 96 nm tall M4 shapes inside the partitions'
-  outlines, 1 to 6 um from their west edge (168 in one window at
-  y = 104.40 um in tributary 0), where the partition's own GDS passes, so
-  they come from the top's wiring into the partitions' west pins or from
-  the merge; the M5 markers lie in the strip at x = 70.8 um. Neither has
-  been read further.
+  markers are the 96 nm M4 enclosures of VIA45 arrays
+  (``VIA_VIA45_1_5_58_58``) inside the partition's own GDS, over its west
+  delay line (168 in one window at y = 104.40 um in tributary 0), where
+  the partition's grid joins the delay lines' M4 supply pins to its M5
+  straps (read from the top's GDS with klayout). The partition's own
+  sign-off counts M4.W.3 among the rules that stock blocks break too and
+  does not judge it (two markers a window there); the top's counts it
+  among those they do not. The partition's macro grid therefore needs
+  another via array. What draws the M5 markers in the strip at
+  x = 70.8 um has not been read.
 * ``record`` compared with run 14's figures; ``runs/signoff.csv`` now
   holds run 22's.
 
