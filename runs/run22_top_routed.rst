@@ -151,8 +151,10 @@ Against run 18:
   sign-off counts M4.W.3 among the rules that stock blocks break too and
   does not judge it (two markers a window there); the top's counts it
   among those they do not. The partition's macro grid therefore needs
-  another via array. What draws the M5 markers in the strip at
-  x = 70.8 um has not been read.
+  another via array. The M5 markers lie on an M5 strap of the strip's
+  grid (x = 70.514 to 70.826 um), where the M5 enclosures of its VIA45
+  arrays end at 70.828 um, 2 nm past the strap's edge: the strap and its
+  vias stand 2 nm apart in x, which the strip's grid script must align.
 * ``record`` compared with run 14's figures; ``runs/signoff.csv`` now
   holds run 22's.
 
