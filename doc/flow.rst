@@ -465,9 +465,10 @@ this nor the lockup lead had been run before run 22.
 
 In run 22 the first part reached -64.4 ps of setup at SS in placement
 parasitics, and the routed top read -142.0 ps on the flow's extraction
-(-129.9 ps after the Vt swap ECO): a repair before detailed routing does
-not see CUGR's detours in the strip, which run 18's repair on the routed
-wires did (-31.0 ps routed). The second part found the register clocks'
+(-129.9 ps after the Vt swap ECO), where run 18's repair on the routed
+wires reached -31.0 ps routed. A repair before detailed routing does not
+see the routed wires, and CUGR's detours in the strip (run 20) are the
+likely cost; run 22's routed paths were not read for detours. The second part found the register clocks'
 hold at FF at -63.1 ps and mended it with 15 buffers.
 
 The Vt swap ECO then runs on the result, and finish takes its database.

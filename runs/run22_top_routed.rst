@@ -91,9 +91,11 @@ on failing paths and stopped at the 31.5% cap, at -129.9 ps::
     worst slack max -129.9
 
 The routed result is worse than the -64.4 ps that the ECO reached in
-placement parasitics, and worse than run 18 (-31.0 ps routed), because
-the repair no longer sees the routed wires: CUGR's detours in the strip
-(run 20's record) cost the CORDIC its margin only at routing.
+placement parasitics, and worse than run 18 (-31.0 ps routed). The
+likely cause is that the repair no longer sees the routed wires, and that
+CUGR detours in the strip, as run 20's record showed on CORDIC nets, cost
+the CORDIC its margin only at routing; run 22's routed paths were not read
+for detours, so this stays a reading, not a finding.
 
 .. image:: images/cpr_routed_run22.png
    :width: 300
