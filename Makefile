@@ -58,6 +58,8 @@ $(addprefix report-place-,$(LEVELS)): report-place-%:
 tributary = $(BUILD)/cpr_tributary
 tributary_results = $(call results,cpr_tributary)
 tributary_reports = $(BUILD)/cpr_tributary/reports/asap7/cpr_tributary/base
+routed_eco_scripts = flow/scripts/routed_eco.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_parasitics.tcl \
+  flow/scripts/eco_ndr.tcl
 
 .PHONY: cts-cpr_tributary route-cpr_tributary eco-cpr_tributary finish-cpr_tributary
 .PHONY: report-final-cpr_tributary views-cpr_tributary
@@ -96,7 +98,18 @@ $(tributary)/5_route_vt.odb: $(tributary)/5_route.odb flow/scripts/vt_swap_eco.t
 	$(call orfs,cpr_tributary,do-vt-eco VT_ECO_SOURCE=5_2_route.odb VT_ECO_SDC=5_route.sdc)
 	cp $(tributary_results)/5_route_vt.odb $@
 
-finish_source = $(tributary)/5_route_vt.odb
+# The ECO on the routed database repairs the last misses after the Vt
+# swap ECO and routes only the nets it changed (routed_eco.tcl), and
+# finish takes its result.
+.PHONY: routed-eco-cpr_tributary
+
+routed-eco-cpr_tributary: $(tributary)/5_6_routed_eco.odb
+
+$(tributary)/5_6_routed_eco.odb: $(tributary)/5_route_vt.odb $(routed_eco_scripts)
+	$(call orfs,cpr_tributary,do-routed-eco ROUTED_ECO_SOURCE=5_route_vt.odb ROUTED_ECO_SDC=5_route.sdc)
+	cp $(tributary_results)/5_6_routed_eco.odb $@
+
+finish_source = $(tributary)/5_6_routed_eco.odb
 
 finish-cpr_tributary: $(tributary)/6_final.gds
 
@@ -217,7 +230,18 @@ $(top)/5_route_vt.odb: $(top)/5_route_eco.odb flow/scripts/vt_swap_eco.tcl flow/
 	$(call orfs,cpr,do-vt-eco VT_ECO_SOURCE=5_route_eco.odb VT_ECO_SDC=5_route.sdc)
 	cp $(top_results)/5_route_vt.odb $@
 
-top_finish_source = $(top)/5_route_vt.odb
+# As for the partition, the ECO on the routed database follows, and finish
+# takes its result.
+.PHONY: routed-eco-cpr
+
+routed-eco-cpr: $(top)/5_6_routed_eco.odb
+
+$(top)/5_6_routed_eco.odb: $(top)/5_route_vt.odb $(routed_eco_scripts) flow/scripts/cpr_eco_constraints.tcl \
+  flow/scripts/cpr_legalize.tcl flow/scripts/cpr_global_route.tcl
+	$(call orfs,cpr,do-routed-eco ROUTED_ECO_SOURCE=5_route_vt.odb ROUTED_ECO_SDC=5_route.sdc)
+	cp $(top_results)/5_6_routed_eco.odb $@
+
+top_finish_source = $(top)/5_6_routed_eco.odb
 
 finish-cpr: $(top)/6_final.gds
 

@@ -28,8 +28,11 @@ fresh checkout of the same sources reruns nothing.
    * - ``make vt-eco-cpr_tributary``
      - ``5_route.odb`` (the ECO is not chained yet, see ECO)
      - ``5_route_vt.odb``
-   * - ``make finish-cpr_tributary``
+   * - ``make routed-eco-cpr_tributary``
      - ``5_route_vt.odb``
+     - ``5_6_routed_eco.odb``
+   * - ``make finish-cpr_tributary``
+     - ``5_6_routed_eco.odb``
      - ``6_final.odb``, ``.gds``, ``.v``, ``.spef`` and ``.sdc``
    * - ``make views-cpr_tributary``
      - ``6_final.odb`` and ``6_final.spef``
@@ -186,8 +189,8 @@ hold buffers and left +3.3 ps of setup and +10.0 ps of hold before routing.
 The routing does not. The incremental global route hands guides for every
 net to the detailed router, which then routes the whole block again over
 its existing wires. Its first pass had 544,888 violations at 40% and was
-stopped. Until the router leaves unchanged nets alone, the stage is run by
-hand only (``make eco-cpr_tributary``). Since run 15 the delay line
+stopped. The stage is run by hand only (``make eco-cpr_tributary``); the routed
+ECO below routes only the changed nets. Since run 15 the delay line
 buffers, the scan port buffers and the scan input timing are built into
 the placement and tree steps instead, and finish takes the routed
 database through the Vt swap ECO below.
@@ -219,6 +222,49 @@ later query can leave them stale.
 
 On run 17's routed top it took setup at SS from -72.7 to -22.2 ps and hold
 at FF from -2.7 to +2.8 ps with 479 swaps, in 2.5 minutes.
+
+Scan flops stand on the don't-use list only to keep them out of
+synthesis, so the stage lets a scan flop take its own Vt twin. Before run
+23 it did not, and the launching flop of the partition's worst path
+(``u_square_q.product[2]``, 81 ps from clock to output at SS) stayed LVT
+while every cell after it was SLVT.
+
+Routed ECO
+----------
+
+``routed_eco.tcl`` repairs what is left after the Vt swap ECO on the
+routed database of either level and routes only the nets that it
+changed. It reads the wires extracted in a session of its own, so that a
+new or changed net is estimated from its placement and every other net
+keeps its extracted parasitics.
+
+* ``repair_design`` mends slew, capacitance and fanout.
+* ``repair_timing`` repairs setup to ``ROUTED_ECO_SETUP_MARGIN`` and hold
+  to ``ROUTED_ECO_HOLD_MARGIN``. Registers keep their masters, so that the clock
+  trees stay as built, and pins are not swapped, because a swap changes a
+  net's pins without a sign on the cell. The top cuts its register clocks
+  from the hold repair, as its first ECO does.
+* New and resized cells are legalized with every other cell locked.
+* Every net whose pins changed, by a new, resized or moved cell or by
+  buffering, is stripped of its wire. A full global route finds guides,
+  and only the stripped nets keep theirs.
+* The detailed router runs one pass at a time (``-single_step_dr`` and
+  ``drt::step_dr``): one in its incremental mode, which routes the
+  stripped nets and rips up only what they run into, then passes in its
+  rule-repair mode until no violation is left. A net that was ripped up
+  and left without a wire gets its guides back, and the router runs
+  again, for three rounds at most.
+
+Run whole, the router's first pass rips up every net of each tile and
+routes the block again (544,888 violations at 40% of that pass on run 9's
+partition). With guides on every net, track assignment takes every net
+and the incremental pass costs about as much: on run 22's top it took
+54 minutes and left 3,087 violations, and on the partition it reached 25
+GB at 40% of the pass, where the machine ran out of memory. The
+incremental global route fails on a routed database (FastRoute finds no
+segment at a resized cell's pin, GRT-0703, and CUGR stops on a
+segmentation fault in its congestion update), so the stage runs a full
+global route.
 
 Hand-off views
 --------------
@@ -268,8 +314,11 @@ takes the partition's routed GDS in.
    * - ``make vt-eco-cpr``
      - ``5_route_eco.odb``
      - ``5_route_vt.odb``
-   * - ``make finish-cpr``
+   * - ``make routed-eco-cpr``
      - ``5_route_vt.odb``
+     - ``5_6_routed_eco.odb``
+   * - ``make finish-cpr``
+     - ``5_6_routed_eco.odb``
      - ``6_final.odb``, ``.gds``, ``.v``, ``.spef`` and ``.sdc``
    * - ``make views-cpr``
      - ``6_final.odb`` and ``6_final.spef``

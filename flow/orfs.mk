@@ -39,6 +39,21 @@ do-vt-eco:
 	set -o pipefail; $(TIME_CMD) $(OPENROAD_CMD) -no_splash $(FLOW_SCRIPTS)/vt_swap_eco.tcl 2>&1 \
 	  | tee $(LOG_DIR)/5_5_vt_eco.log
 
+# The ECO on the routed database reads ROUTED_ECO_SOURCE and ROUTED_ECO_SDC
+# from the results folder and extracts the source's wires first.
+.PHONY: do-routed-eco
+ROUTED_ECO_SPEF ?= 5_6_routed_eco_input.spef
+
+do-routed-eco:
+	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	rm -f $(RESULTS_DIR)/$(ROUTED_ECO_SPEF) $(RESULTS_DIR)/5_6_routed_eco.odb
+	set -o pipefail; ECO_EXTRACT_SOURCE=$(ROUTED_ECO_SOURCE) ECO_EXTRACT_SDC=$(ROUTED_ECO_SDC) \
+	  ECO_EXTRACT_SPEF=$(ROUTED_ECO_SPEF) $(TIME_CMD) $(OPENROAD_CMD) -no_splash $(FLOW_SCRIPTS)/eco_extract.tcl 2>&1 \
+	  | tee $(LOG_DIR)/5_6_routed_eco_extract.log
+	set -o pipefail; ROUTED_ECO_SOURCE=$(ROUTED_ECO_SOURCE) ROUTED_ECO_SDC=$(ROUTED_ECO_SDC) \
+	  ROUTED_ECO_SPEF=$(ROUTED_ECO_SPEF) $(TIME_CMD) $(OPENROAD_CMD) -no_splash $(FLOW_SCRIPTS)/routed_eco.tcl 2>&1 \
+	  | tee $(LOG_DIR)/5_6_routed_eco.log
+
 do-fill:
 	mkdir -p $(LOG_DIR)
 	$(TIME_CMD) $(OPENROAD_CMD) -no_splash $(FLOW_SCRIPTS)/tributary_fill.tcl 2>&1 \

@@ -189,6 +189,15 @@ export ECO_LOCKUP_LEAD = 120
 # (60 ps at TT reads about 87 ps at SS).
 export ECO_CLOCK_SLEW = 75
 
+# ROUTED ECO
+# The last misses are repaired on the routed database after the Vt swap
+# ECO, timed on its extracted wires, and only the changed nets are routed
+# again (routed_eco.tcl). Setup and hold are repaired to margins in ps,
+# and the router gets at most this many rule-repair passes.
+export ROUTED_ECO_SETUP_MARGIN = 20
+export ROUTED_ECO_HOLD_MARGIN = 10
+export ROUTED_ECO_DR_PASSES = 20
+
 # VT SWAP ECO
 # Paths under the setup margin go to SLVT on the routed database. Hold
 # misses within the window take a slower Vt where the cell has the spare

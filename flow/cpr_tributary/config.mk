@@ -119,6 +119,17 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
+# ROUTED ECO
+# The last misses are repaired on the routed database after the Vt swap
+# ECO, timed on its extracted wires, and only the changed nets are routed
+# again (routed_eco.tcl). Setup and hold are repaired to margins in ps,
+# and the router gets at most this many rule-repair passes. The partition
+# repairs only what sign-off misses: every cell changed here sends its
+# nets back to the detailed router.
+export ROUTED_ECO_SETUP_MARGIN = 0
+export ROUTED_ECO_HOLD_MARGIN = 0
+export ROUTED_ECO_DR_PASSES = 20
+
 # VT SWAP ECO
 # Paths under the setup margin go to SLVT on the routed database. Hold
 # misses within the window take a slower Vt where the cell has the spare

@@ -20,9 +20,11 @@ foreach inst [$block getInsts] {
 # on a routed database (a crash in the global router's callback), so each
 # failing path's cells go to SLVT here, worst path first, until the path
 # meets the margin or has no cell left to swap.
+# Scan flops are on the don't-use list only to keep them out of synthesis,
+# which the scan swap follows, so a scan flop may take its own Vt twin.
 proc usable { master } {
   foreach pattern $::env(DONT_USE_CELLS) {
-    if { [string match $pattern $master] } {
+    if { $pattern != "SDF*" && [string match $pattern $master] } {
       return 0
     }
   }
