@@ -54,7 +54,10 @@ export MACRO_ROWS_HALO_X = $(MACRO_HALO)
 export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
 
 # POWER GRID
+# pdngen fills the whole overlap of strap and pin with metal, so the via
+# arrays on the delay lines' bars are cut down after it (pdn_vias.tcl).
 export PDN_TCL = $(FLOW_SCRIPTS)/tributary_pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_vias.tcl
 
 # PLACEMENT
 # The top is built on run 9's abstract, so every signal pin stays where run
