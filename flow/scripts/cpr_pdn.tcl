@@ -56,8 +56,26 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.136 -number_of_strap
 # current must travel 25 um sideways to the nearest ground bump column, while
 # the power bumps stand on the partitions' centre line. The 1.0 um gaps are
 # the deck's least spacing for straps this wide, and 2.0 um is its widest M9.
-add_pdn_stripe -grid core -layer M8 -nets {VSS VSS VDD} -width 1.5 -spacing 1.0 -pitch 7.5 \
-  -offset 2.5
+#
+# The strip has no power bump. Its power current climbs to the bump row at
+# y = 39.66 um, while a ground bump row runs through it at y = 14.66 um. So
+# in the strip's upper two M8 periods (y = 28.9 to 42.9 um) two places of
+# three carry power, where the rest of the core gives power one. In the
+# flow's drop analysis of run 22's placed top this cut the power drop at the
+# window memories by 18%, for 2 to 6% more ground drop at tributary 0 and
+# window memory 0. pdngen drops a strap that a separate stripe command puts
+# 1.0 um from another, so one place stays empty where two sets meet.
+set m8_pitch 7.5
+set m8_place [expr { $m8_pitch / 3 }]
+set m8_offset 2.5
+set strip_periods [expr { int(ceil(($::env(SOUTH_STRIP) - $m8_offset) / $m8_pitch)) }]
+set upper_offset [expr { $m8_offset + ($strip_periods - 2) * $m8_pitch + $m8_place }]
+add_pdn_stripe -grid core -layer M8 -nets {VSS VSS VDD} -width 1.5 -spacing 1.0 \
+  -pitch $m8_pitch -offset $m8_offset -number_of_straps [expr { $strip_periods - 2 }]
+add_pdn_stripe -grid core -layer M8 -nets {VDD VDD VSS} -width 1.5 -spacing 1.0 \
+  -pitch $m8_pitch -offset $upper_offset -number_of_straps 2
+add_pdn_stripe -grid core -layer M8 -nets {VDD VSS VSS} -width 1.5 -spacing 1.0 \
+  -pitch $m8_pitch -offset [expr { $upper_offset + 2 * $m8_pitch + $m8_place }]
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.0 -pitch 10 -offset 2.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
