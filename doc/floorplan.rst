@@ -140,8 +140,19 @@ partition's share of the drop is only 0.4%. Run 9's grid, with one pair of
 M5 straps every 5.4 um, dropped 1.53% at the delay lines and 0.58% at the
 cells, so a second set of M5 straps stands halfway between the first, and
 each delay line has a macro grid of its own, whose wide M5 straps cross
-every M4 supply bar with five-cut vias and stop 1 um short of the pin edge.
-The M6 straps keep run 9's positions, because the top joins them from M7.
+every M4 supply bar with five-cut vias. The straps lie wholly over the bars
+and end on the bar ends away from the pins, which leaves 0.93 um of the pin
+edge free of M5. The M6 straps keep run 9's positions, because the top
+joins them from M7.
+
+pdngen fills the whole overlap of strap and bar with the via's M4, which on
+the macros' 96 nm bars is an even multiple of the 24 nm M4 width and breaks
+M4.W.3. The top does not draw the delay lines' bars inside the partition,
+so there these enclosures stand alone (466 markers in run 22's top). A hook
+after pdngen (``pdn_vias.tcl``, at both levels) cuts each such enclosure to
+72 nm, flush with the bar's lower edge, and renames every via of the grid
+after the design. The top's GDS takes the partition's cells in by name, and
+a via of the same name at both levels then carries the shapes of both.
 
 Layers
 ~~~~~~
@@ -233,9 +244,11 @@ strip and the channels, with one set of M6 straps. M7 straps
 (0.544 um, a pair every 10.8 um) run over the whole block and join the
 partitions' M6 pins, and one more M7 pair stands on the partitions' centre
 line and on the east window memory's. Each window memory has seven pairs of
-wide M5 straps over its M4 supply bars, as the delay lines do. M8 and M9
-carry only power: M8 straps of 1.5 um, two ground to each power strap, every
-7.5 um, and M9 straps of 2.0 um every 10 um, which keep the bumps' centres.
+wide M5 straps over its M4 supply bars, as the delay lines do, and they too
+lie wholly over the bars. M8 and M9 carry only power: M8 straps of 1.5 um,
+two ground to each power strap, every 7.5 um, and M9 straps of 2.0 um every
+10 um, which keep the bumps' centres. The strip has no power bump, so in its
+upper two M8 periods (y = 28.9 to 42.9 um) two straps of three carry power.
 The M9 straps are the block's supply pins. Signals route on M2 to M7.
 
 Run 16's sign-off counted the partitions at no power and read 8.30% of drop
@@ -247,8 +260,12 @@ had a second set of M6 straps in the strip, which took about 15% of the
 strip's M6 tracks and sent the CORDIC's nets on detours of up to 700 um at
 global route (run 20). Without it the strip routes as with the old grid,
 and the same analysis ranks the drop 17 to 21% higher
-(``runs/run20_top_early_grid.rst``). No top has been routed with this grid
-yet.
+(``runs/run20_top_early_grid.rst``). Run 22 routed this grid, and its
+sign-off read 2.13% on VDD at window memory 0 and 1.85% on VSS at the
+partitions. The strip's power-heavy M8 periods take the flow's estimate of
+the power drop at both window memories 18% lower and raise the ground drop
+at tributary 0 by 2%. Scaled by those ratios, run 22's sign-off would read
+about 1.75% on VDD and 1.9% on VSS. No sign-off has read this grid yet.
 
 Checks
 ------

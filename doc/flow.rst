@@ -220,6 +220,25 @@ later query can leave them stale.
 On run 17's routed top it took setup at SS from -72.7 to -22.2 ps and hold
 at FF from -2.7 to +2.8 ps with 479 swaps, in 2.5 minutes.
 
+Grid via ECO
+------------
+
+``grid_via_eco.tcl`` gives a routed database of either level the grid vias
+that ``pdn_vias.tcl`` draws after pdngen (Floorplan, section Power grid):
+72 nm M4 enclosures on the macros' supply bars and via names of the design's
+own. Every cut and M5 shape stays where it was, and each M4 enclosure only
+shrinks inside its bar, where no signal routes on M4, so no signal wire or
+timing changes. It rewrites ``5_route_vt.odb`` and keeps the original
+beside it, and finish must then stream the GDS again, the partition's before
+the top's. The Makefile does not call it. The straps keep their routed
+places, so the arrays on the strap that overhangs a bar end keep their
+narrower width, and the strip's M8 change needs a new floorplan.
+
+On a copy of the routed partition it rebuilt 80,350 vias in about a minute.
+Streamed and merged into run 22's top, that partition left 72 nm enclosures
+over the west delay line and a plain M5 rectangle where run 22's strip strap
+had its 2 nm step.
+
 Hand-off views
 --------------
 
