@@ -228,9 +228,11 @@ that ``pdn_vias.tcl`` draws after pdngen (Floorplan, section Power grid):
 72 nm M4 enclosures on the macros' supply bars and via names of the design's
 own. Every cut and M5 shape stays where it was, and each M4 enclosure only
 shrinks inside its bar, where no signal routes on M4, so no signal wire or
-timing changes. It rewrites ``5_route_vt.odb`` and keeps the original
-beside it, and finish must then stream the GDS again, the partition's before
-the top's. The Makefile does not call it. The straps keep their routed
+timing changes. It rewrites the database named by ``VIA_ECO_DATABASE``
+(``build/<level>/5_route_vt.odb``, which finish reads) and keeps the
+original beside it. Finish must then stream the GDS again, the partition's
+before the top's, and the ECO on the top also makes its finish run again.
+The Makefile does not call it. The straps keep their routed
 places, so the arrays on the strap that overhangs a bar end keep their
 narrower width, and the strip's M8 change needs a new floorplan.
 

@@ -83,6 +83,8 @@ export MACRO_PLACE_HALO = 0 0
 # up to 700 um at global route (runs 20 and 21).
 export PDN_TCL = $(FLOW_SCRIPTS)/cpr_pdn.tcl
 export PDN_SECOND_SETS ?= M5
+
+# Via arrays as in the partition (pdn_vias.tcl).
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_vias.tcl
 
 # CORNERS

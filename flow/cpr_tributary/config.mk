@@ -54,8 +54,9 @@ export MACRO_ROWS_HALO_X = $(MACRO_HALO)
 export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
 
 # POWER GRID
-# pdngen fills the whole overlap of strap and pin with metal, so the via
-# arrays on the delay lines' bars are cut down after it (pdn_vias.tcl).
+# pdngen fills the whole overlap of strap and pin with M4, so a hook after it
+# cuts down the via arrays on the delay lines' bars and gives the grid's vias
+# the design's name (pdn_vias.tcl).
 export PDN_TCL = $(FLOW_SCRIPTS)/tributary_pdn.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_vias.tcl
 

@@ -1,17 +1,17 @@
 # GRID VIA ECO
-# Brings a routed database of either level to the grid vias of pdn_vias.tcl
-# without a new floorplan. Only supply vias change: every cut and M5 shape
-# stays where it was, and an M4 enclosure only shrinks inside the macro's
-# supply bar, where no signal routes on M4. So no signal wire is touched and
-# timing does not change, but the GDS must be written again (make
-# finish-<level>), and the top's after the partition's. Straps keep their
-# routed positions, so the arrays at the strap that overhangs a bar end keep
-# their narrower width. Run by hand, for example:
-#   make -C $FLOW_HOME -f $FLOW_HOME/Makefile -f flow/orfs.mk \
-#     DESIGN_CONFIG=flow/cpr_tributary/config.mk WORK_HOME=build/cpr_tributary \
-#     do-eco ECO_TCL=flow/scripts/grid_via_eco.tcl ECO_LOG=5_6_grid_via_eco
-set database $::env(RESULTS_DIR)/5_route_vt.odb
-file copy -force $database $::env(RESULTS_DIR)/5_route_vt_before_grid_vias.odb
+# Gives a routed database of either level the grid vias of pdn_vias.tcl
+# without a new floorplan. Only supply vias change, and every M4 enclosure
+# shrinks inside its macro's bar, where no signal routes on M4, so signal
+# wires and timing stay as they are. Finish must stream the GDS again, the
+# partition's before the top's. Run by hand on both levels, for example:
+#   make -C $FLOW_HOME -f $FLOW_HOME/Makefile -f $PWD/flow/orfs.mk \
+#     DESIGN_CONFIG=$PWD/flow/cpr_tributary/config.mk \
+#     WORK_HOME=$PWD/build/cpr_tributary do-eco ECO_LOG=5_6_grid_via_eco \
+#     ECO_TCL=$PWD/flow/scripts/grid_via_eco.tcl \
+#     VIA_ECO_DATABASE=$PWD/build/cpr_tributary/5_route_vt.odb
+# and then make finish-cpr_tributary finish-cpr.
+set database $::env(VIA_ECO_DATABASE)
+file copy -force $database [file rootname $database]_before_grid_vias.odb
 read_db $database
 source $::env(FLOW_SCRIPTS)/pdn_vias.tcl
 
