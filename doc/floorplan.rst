@@ -148,11 +148,15 @@ joins them from M7.
 pdngen fills the whole overlap of strap and bar with the via's M4, which on
 the macros' 96 nm bars is an even multiple of the 24 nm M4 width and breaks
 M4.W.3. The top does not draw the delay lines' bars inside the partition,
-so there these enclosures stand alone (466 markers in run 22's top). A hook
-after pdngen (``pdn_vias.tcl``, at both levels) cuts each such enclosure to
-72 nm, flush with the bar's lower edge, and renames every via of the grid
-after the design. The top's GDS takes the partition's cells in by name, and
-a via of the same name at both levels then carries the shapes of both.
+so there these enclosures stand alone (466 markers in run 22's top). An M4
+shape may only be 24, 120, 216, 312 or 408 nm tall, because it must also
+span an odd number of tracks (M4.W.4, which the deck does not check). A hook
+after pdngen (``pdn_vias.tcl``, at both levels) therefore makes each such
+enclosure one 24 nm track inside the bar, the one that starts on the bar's
+centre line, and moves the cuts and the M5 shape onto it (12 nm along the
+strap). It also renames every via of the grid after the design. The top's
+GDS takes the partition's cells in by name, and a via of the same name at
+both levels then carries the shapes of both.
 
 Layers
 ~~~~~~

@@ -225,10 +225,11 @@ Grid via ECO
 
 ``grid_via_eco.tcl`` gives a routed database of either level the grid vias
 that ``pdn_vias.tcl`` draws after pdngen (Floorplan, section Power grid):
-72 nm M4 enclosures on the macros' supply bars and via names of the design's
-own. Every cut and M5 shape stays where it was, and each M4 enclosure only
-shrinks inside its bar, where no signal routes on M4, so no signal wire or
-timing changes. It rewrites the database named by ``VIA_ECO_DATABASE``
+one-track M4 enclosures on the macros' supply bars and via names of the
+design's own. Each M4 enclosure shrinks to a track inside its bar, and the
+cuts and M5 shape above it move 12 nm along their strap. No signal routes on
+M4 over the macros, and the straps stand about 1 um from the nearest
+signal pin, so no signal wire or timing changes. It rewrites the database named by ``VIA_ECO_DATABASE``
 (``build/<level>/5_route_vt.odb``, which finish reads) and keeps the
 original beside it. Finish must then stream the GDS again, the partition's
 before the top's, and the ECO on the top also makes its finish run again.
@@ -237,7 +238,7 @@ places, so the arrays on the strap that overhangs a bar end keep their
 narrower width, and the strip's M8 change needs a new floorplan.
 
 On a copy of the routed partition it rebuilt 80,350 vias in about a minute.
-Streamed and merged into run 22's top, that partition left 72 nm enclosures
+Streamed and merged into run 22's top, that partition left 24 nm enclosures
 over the west delay line and a plain M5 rectangle where run 22's strip strap
 had its 2 nm step.
 

@@ -17,19 +17,24 @@ M4 enclosures over the delay lines
 ----------------------------------
 
 The ASAP7 design rule manual allows an M4 shape only an odd multiple of the
-24 nm minimum width in height (M4.W.3, (2N + 1) x 24 nm, up to 480 nm), and
-the platform's deck flags every M4 shape shorter than 481 nm whose height is
-48, 96, ... 480 nm. pdngen fills the overlap of an M5 strap and a macro's
-M4 supply bar with the via's M4, and the bars of both macros are 96 nm tall.
-Inside the partition the delay lines have no layout, so at the top each
-312 by 96 nm enclosure stands alone. The partition's own sign-off draws the
-black box's pins, which hide them.
+24 nm minimum width in height (M4.W.3), and no height that makes it span an
+even number of tracks (M4.W.4), so 24, 120, 216, 312 or 408 nm, the widths
+of the technology LEF's M4 width table. The platform's deck checks only
+M4.W.3: it flags every M4 shape shorter than 481 nm whose height is 48, 96,
+... 480 nm, and would pass 72 nm. pdngen fills the overlap of an M5 strap
+and a macro's M4 supply bar with the via's M4, and the bars of both macros
+are 96 nm tall. Inside the partition the delay lines have no layout, so at
+the top each 312 by 96 nm enclosure stands alone. The partition's own
+sign-off draws the black box's pins, which hide them.
 
-A hook after pdngen (``pdn_vias.tcl``) cuts every M4 enclosure of an even
-number of widths down by one width, keeping the bar's lower edge, so the
-edges stay on the bar's 24 nm grid. The cuts keep 36 nm of M4 below and
-12 nm above them. The straps now end on the bar ends, so every strap gets a
-full array. Read from each floorplan database:
+A hook after pdngen (``pdn_vias.tcl``) makes each such enclosure one 24 nm
+track inside the bar, the one that starts on the bar's centre line, and
+moves the cuts and the M5 shape 12 nm up onto it. A 120 nm enclosure would
+stand 12 nm out of the bar on each side and bend the drawn bar where the
+macro's pins are drawn. The cuts keep 28 nm of M4 on their outer sides and
+none above and below, as in the core's own VIA45 arrays. The straps now end
+on the bar ends, so every strap gets a full array. Read from each floorplan
+database:
 
 .. list-table::
    :header-rows: 1
@@ -44,13 +49,14 @@ full array. Read from each floorplan database:
      - inside, the 4-cut ones 52 nm short of the strap's west edge
    * - after
      - 518 of 5 cuts
-     - 312 x 72
+     - 312 x 24
      - exactly the strap, 0 nm either side
 
 On the bar at y = 65.52 um of the partition (104.40 um in tributary 0), for
 example, the array on the strap from x = 1.124 to 1.436 um had M4 from
 y = 65.520 to 65.616 um. In the new floorplan that strap runs from 1.176 to
-1.488 um, and its array's M4 from y = 65.520 to 65.592 um.
+1.488 um, its array's M4 from y = 65.568 to 65.592 um and its M5 from 65.557
+to 65.603 um.
 
 The step on the strip's strap
 -----------------------------
@@ -75,9 +81,10 @@ in the top, 28,787 in the partition), so only the GDS showed the step.
 of the partition's GDS shares a name with one of the top's, and the memory
 straps now end on the bar ends, so every array is exactly its strap's width.
 On the top floorplan of this grid, the first strap runs from x = 70.518 to
-70.830 um and so do the M5 enclosures of its 44 arrays, whose M4 runs from
-y = 30.576 to 30.648 um on the bar at 30.576 um. All 1,232 arrays have a 312
-by 72 nm M4 enclosure and exactly their strap's width.
+70.830 um and so do the M5 enclosures of its 44 arrays. On the bar from
+y = 30.576 to 30.672 um the array's M4 runs from 30.624 to 30.648 um. All
+1,232 arrays have a 312 by 24 nm M4 enclosure and exactly their strap's
+width.
 
 Power drop at the window memories
 ---------------------------------
@@ -145,16 +152,20 @@ Routed databases
 
 ``grid_via_eco.tcl`` applies ``pdn_vias.tcl`` to a routed database. On a
 copy of the routed partition it rebuilt 80,350 vias and left 500 arrays on
-the bars, all with 72 nm of M4, the 19 four-cut ones still 52 nm short of
-their strap. That database streamed with the flow's merge script and merged
-into run 22's top DEF gave::
+the bars, all with a 24 nm M4 track, the 19 four-cut ones still 52 nm short
+of their strap. On a copy of run 22's routed top it rebuilt 56,430 vias.
+The partition's database, streamed with the flow's merge script and merged
+into run 22's top DEF, gave::
 
+    VIA_cpr_tributary_VIA45_1_5_58_58  M4 (-156,0;156,24)  M5 (-156,-11;156,35)
+    VIA_VIA45_1_5_58_58                M4 (-154,-48;154,48)  M5 (-154,-23;154,23)
     M5 polygon with 4 corners: (70.514, 30.5) (70.514, 30.75) (70.826, 30.75) (70.826, 30.5)
-    M4 shapes over the west delay line at y = 104.40 um (height nm, corners): {(24, 4): 5, (72, 4): 7}
+    M4 shapes over the west delay line at y = 104.40 um (height nm, corners): {(24, 4): 12}
 
-where run 22's GDS has seven 96 nm shapes. The partition's ECO alone thus
-clears both rules at the top, once both levels are finished again. The M8
-change needs a new top floorplan and routing.
+where run 22's GDS has one ``VIA_VIA45_1_5_58_58`` with the shapes of both
+levels, the 8-corner polygon above and seven 96 nm shapes. The partition's
+ECO alone thus clears both rules at the top once both levels are finished
+again. The M8 change needs a new top floorplan and routing.
 
 Not run
 -------

@@ -1,7 +1,8 @@
 # GRID VIA ECO
 # Gives a routed database of either level the grid vias of pdn_vias.tcl
-# without a new floorplan. Only supply vias change, and every M4 enclosure
-# shrinks inside its macro's bar, where no signal routes on M4, so signal
+# without a new floorplan. Only supply vias over the macros change: each M4
+# enclosure shrinks to a track inside its bar, and the cuts and M5 shape
+# move 12 nm along their strap. No signal routes on M4 there, so signal
 # wires and timing stay as they are. Finish must stream the GDS again, the
 # partition's before the top's. Run by hand on both levels, for example:
 #   make -C $FLOW_HOME -f $FLOW_HOME/Makefile -f $PWD/flow/orfs.mk \
@@ -29,7 +30,8 @@ foreach net [$block getNets] {
         continue
       }
       foreach box [[$sbox getBlockVia] getBoxes] {
-        if { [[$box getTechLayer] getName] == "M4" && [$box getDY] % (2 * $m4_width) == 0 } {
+        set height [$box getDY]
+        if { [[$box getTechLayer] getName] == "M4" && ($height % $m4_width != 0 || $height / $m4_width % 4 != 1) } {
           incr wrong
         }
       }
@@ -37,7 +39,7 @@ foreach net [$block getNets] {
   }
 }
 if { $wrong > 0 } {
-  utl::error FLW 993 "$wrong grid vias still have an M4 enclosure of an even number of widths."
+  utl::error FLW 993 "$wrong grid vias still have an M4 enclosure of a height that the rules forbid."
 }
 
 write_db $database

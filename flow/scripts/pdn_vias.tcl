@@ -5,13 +5,15 @@
 # VIA45_1_5_58_58 (308 nm wide) took on the partition's (312 nm), which
 # stood 2 nm past its strap (M5.AUX.3).
 #
-# An M4 enclosure whose height is an even multiple of the M4 width is cut
-# back by one width (M4.W.3). pdngen fills the whole overlap of strap and
-# pin, so on the macros' 96 nm supply bars it draws 96 nm of M4. The
-# enclosure keeps the bar's lower edge and ends 24 nm below its upper one,
-# so both edges stay on the bar's 24 nm grid. Inside the partition the
-# delay lines draw no metal of their own, so at the top these enclosures
-# stand alone.
+# pdngen fills the whole overlap of strap and pin with the via's M4, which on
+# the macros' 96 nm supply bars is 96 nm tall. The design rules allow an M4
+# shape only 24, 120, 216, 312 or 408 nm tall: an odd multiple of the 24 nm
+# width (M4.W.3) that spans an odd number of tracks (M4.W.4, which the deck
+# does not check, so 72 nm would pass it). 120 nm would stand out of the bar,
+# so such an enclosure becomes one 24 nm track, the one whose lower edge is
+# the bar's centre line, and the cuts and the M5 shape move up onto it by
+# 12 nm. Inside the partition the delay lines draw no metal of their own, so
+# at the top these enclosures stand alone.
 set block [ord::get_db_block]
 set design [$block getName]
 set m4 [[ord::get_db_tech] findLayer M4]
@@ -29,13 +31,30 @@ proc grid_via {block old design m4 m4_width} {
     $new setViaParams [$old getViaParams]
     return $new
   }
+  set track {}
+  set cut_middle 0
+  foreach box [$old getBoxes] {
+    set height [$box getDY]
+    if { [$box getTechLayer] == $m4 && ($height % $m4_width != 0 || $height / $m4_width % 4 != 1) } {
+      set low [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      set track [list [$box xMin] $low [$box xMax] [expr { $low + $m4_width }]]
+    }
+    if { [[$box getTechLayer] getType] == "CUT" } {
+      set cut_middle [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    }
+  }
+  set shift 0
+  if { $track != {} } {
+    set shift [expr { [lindex $track 1] + $m4_width / 2 - $cut_middle }]
+  }
   foreach box [$old getBoxes] {
     set layer [$box getTechLayer]
-    set top [$box yMax]
-    if { $layer == $m4 && [$box getDY] % (2 * $m4_width) == 0 } {
-      set top [expr { $top - $m4_width }]
+    if { $layer == $m4 && $track != {} } {
+      odb::dbBox_create $new $layer {*}$track
+    } else {
+      odb::dbBox_create $new $layer [$box xMin] [expr { [$box yMin] + $shift }] \
+        [$box xMax] [expr { [$box yMax] + $shift }]
     }
-    odb::dbBox_create $new $layer [$box xMin] [$box yMin] [$box xMax] $top
   }
   return $new
 }
