@@ -8,7 +8,7 @@ Run 22's top failed ``drc`` on two rules and missed ``ir``::
     fail drop/VDD: 2.1314 % (at most 2), 13.4 mV at u_window_memory0.u_macro (74.65, 19.104)
 
 All three come from the grid scripts. The fixes were checked on a partition
-floorplan of their own (``make floorplan-cpr_tributary``), on the top's grid
+floorplan built with them (``make floorplan-cpr_tributary``), on the top's grid
 rebuilt over run 22's tapcell database, on a top floorplan built with the
 partition's routed abstract, and with the flow's drop analysis on run 22's
 placed top. No sign-off has run on them.
@@ -65,8 +65,8 @@ pdngen names a via array by its cuts and pitch alone. The first M5 strap of
 ``u_window_memory0`` ran 4 nm past its bar ends, so the first array it drew
 there was 308 nm wide, and under the name ``VIA45_1_5_58_58`` that array
 served all 1,232 arrays of both memories, 2 nm inside each edge of their
-312 nm straps (4 and 0 nm on the first strap). The
-partition's arrays of the same name are 312 nm wide. The flow's GDS merge
+312 nm straps (4 and 0 nm on the first strap). The partition's arrays of the
+same name are 312 nm wide. The flow's GDS merge
 reads the partition's GDS into the top's layout by cell name, and the top's
 cell ``VIA_VIA45_1_5_58_58`` took the shapes of both. On the first strap,
 centred 2 nm east of the strap's centre, the 312 nm copy then stood 2 nm
@@ -137,10 +137,14 @@ count (mV):
      - 13.2
      - 12.6
 
-The kept grid changes only M8, which carries no signal. Scaled by these
-ratios, run 22's sign-off figures (13.4 mV on VDD at memory 0, 12.3 mV at
-memory 1, 11.6 mV on VSS at tributary 0) would become about 11.0 mV (1.75%),
-10.1 mV and 11.9 mV (1.89%). The extra M7 straps would take VDD to about
+The kept grid changes only M8, which carries no signal. Each of the 26,441
+instances that both databases hold was given run 22's sign-off drop times
+its own ratio in the table's analysis. The worst were then 11.0 mV (1.75%)
+on VDD at memory 0, 10.1 mV at memory 1 and 10.0 mV at the CORDIC's
+registers beside it (x = 81.7 um), and 11.9 mV (1.89%) on VSS at tributary
+0, against 13.4, 12.3, 12.0 and 11.6 mV in run 22. The strip's worst VSS
+was memory 0, 10.9 mV. With the partition's 0.387%, the two levels would
+sum to about 2.28% against 2.4%. The extra M7 straps would take VDD to about
 1.5% but cost M7 tracks over all four partitions, where every link to an
 upper partition climbs, and VSS would still bind, so they were left out.
 With three stripe sets on M8, pdngen dropped the first strap of each later
