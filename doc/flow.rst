@@ -235,7 +235,16 @@ original beside it. Finish must then stream the GDS again, the partition's
 before the top's, and the ECO on the top also makes its finish run again.
 The Makefile does not call it. The straps keep their routed
 places, so the arrays on the strap that overhangs a bar end keep their
-narrower width, and the strip's M8 change needs a new floorplan.
+narrower width.
+
+``cpr_strip_m8_eco.tcl`` gives a routed top the strip's power-heavy M8
+periods in the same way (``M8_ECO_DATABASE``). M8 and M9 carry no signal,
+and each new power strap is a copy of the power strap two places away with
+its vias, whose M7 shapes lie inside the M7 power straps. On a copy of run
+22's routed top it removed four ground straps with their vias (152 shapes)
+and copied two power straps (72 shapes), and the flow's drop analysis of
+the result read 18% less power drop at both window memories, the same as on
+a new floorplan.
 
 On a copy of the routed partition it rebuilt 80,350 vias in about a minute.
 Streamed and merged into run 22's top, that partition left 24 nm enclosures

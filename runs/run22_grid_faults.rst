@@ -169,13 +169,39 @@ into run 22's top DEF, gave::
 where run 22's GDS has one ``VIA_VIA45_1_5_58_58`` with the shapes of both
 levels, the 8-corner polygon above and seven 96 nm shapes. The partition's
 ECO alone thus clears both rules at the top once both levels are finished
-again. The M8 change needs a new top floorplan and routing.
+again.
+
+``cpr_strip_m8_eco.tcl`` makes the M8 change on a routed top. On a copy of
+run 22's routed top it removed four ground straps with their vias
+(152 shapes) and copied the power strap at y = 31.41 um with its 36 vias to
+y = 28.91 and 36.41 um. Every new M7 via shape lies inside an M7 power
+strap, and no M8 straps of the two nets come closer than 1.0 um. The flow's
+drop analysis on that routed top, before and after (mV):
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed top
+     - VDD, memory 0
+     - VDD, memory 1
+     - VSS, memory 0
+     - VSS, tributary 0
+   * - run 22
+     - 23.4
+     - 22.0
+     - 13.0
+     - 12.4
+   * - with the strip M8 ECO
+     - 19.1
+     - 18.0
+     - 13.8
+     - 12.7
 
 Not run
 -------
 
-* Sign-off ``drc`` and ``ir`` at either level, on a new floorplan or on the
-  ECO.
+* Sign-off ``drc`` and ``ir`` at either level, on a new floorplan or on
+  the ECOs, and a stream of the top after the M8 ECO.
 * The top routed with the new grid, so its effect on congestion and setup
   is not measured (M8 carries no signal, and the memory straps moved by
   4 to 36 nm).
