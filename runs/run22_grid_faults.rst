@@ -207,3 +207,6 @@ Not run
   4 to 36 nm).
 * The partition's own sign-off, which draws the delay lines' pins over the
   new enclosures.
+* The router's checker (``drt::check_drc``) over the west delay line of the
+  routed partition, before and after the via ECO: neither run had finished
+  after 25 minutes at two threads, and both were stopped.
