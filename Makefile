@@ -109,7 +109,19 @@ $(tributary)/5_6_routed_eco.odb: $(tributary)/5_route_vt.odb $(routed_eco_script
 	$(call orfs,cpr_tributary,do-routed-eco ROUTED_ECO_SOURCE=5_route_vt.odb ROUTED_ECO_SDC=5_route.sdc)
 	cp $(tributary_results)/5_6_routed_eco.odb $@
 
-finish_source = $(tributary)/5_6_routed_eco.odb
+# The grid's via arrays on the delay lines' supply bars get one-track M4
+# enclosures and the partition's own via names (grid_via_eco.tcl), so
+# that the top's GDS merge keeps them apart from its own.
+.PHONY: grid-eco-cpr_tributary
+
+grid-eco-cpr_tributary: $(tributary)/5_7_grid_eco.odb
+
+$(tributary)/5_7_grid_eco.odb: $(tributary)/5_6_routed_eco.odb flow/scripts/grid_via_eco.tcl flow/scripts/pdn_vias.tcl
+	$(call orfs,cpr_tributary,do-eco ECO_TCL=$(CURDIR)/flow/scripts/grid_via_eco.tcl ECO_LOG=5_7_grid_via_eco \
+	  VIA_ECO_SOURCE=5_6_routed_eco.odb VIA_ECO_RESULT=5_7_grid_eco.odb)
+	cp $(tributary_results)/5_7_grid_eco.odb $@
+
+finish_source = $(tributary)/5_7_grid_eco.odb
 
 finish-cpr_tributary: $(tributary)/6_final.gds
 
@@ -241,7 +253,17 @@ $(top)/5_6_routed_eco.odb: $(top)/5_route_vt.odb $(routed_eco_scripts) flow/scri
 	$(call orfs,cpr,do-routed-eco ROUTED_ECO_SOURCE=5_route_vt.odb ROUTED_ECO_SDC=5_route.sdc)
 	cp $(top_results)/5_6_routed_eco.odb $@
 
-top_finish_source = $(top)/5_6_routed_eco.odb
+# The strip's upper M8 periods carry more power straps (cpr_strip_m8_eco.tcl).
+.PHONY: grid-eco-cpr
+
+grid-eco-cpr: $(top)/5_7_grid_eco.odb
+
+$(top)/5_7_grid_eco.odb: $(top)/5_6_routed_eco.odb flow/scripts/cpr_strip_m8_eco.tcl
+	$(call orfs,cpr,do-eco ECO_TCL=$(CURDIR)/flow/scripts/cpr_strip_m8_eco.tcl ECO_LOG=5_7_strip_m8_eco \
+	  M8_ECO_SOURCE=5_6_routed_eco.odb M8_ECO_RESULT=5_7_grid_eco.odb)
+	cp $(top_results)/5_7_grid_eco.odb $@
+
+top_finish_source = $(top)/5_7_grid_eco.odb
 
 finish-cpr: $(top)/6_final.gds
 

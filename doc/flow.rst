@@ -266,6 +266,37 @@ segment at a resized cell's pin, GRT-0703, and CUGR stops on a
 segmentation fault in its congestion update), so the stage runs a full
 global route.
 
+Grid via ECO
+------------
+
+``grid_via_eco.tcl`` gives a routed database of either level the grid vias
+that ``pdn_vias.tcl`` draws after pdngen (Floorplan, section Power grid):
+one-track M4 enclosures on the macros' supply bars and via names of the
+design's own. Each M4 enclosure shrinks to a track inside its bar, and the
+cuts and M5 shape above it move 12 nm along their strap. No signal routes on
+M4 over the macros, and the straps stand about 1 um from the nearest
+signal pin, so no signal wire or timing changes. The Makefile runs it on
+the partition after the routed ECO (``make grid-eco-cpr_tributary``,
+``5_7_grid_eco.odb``), and finish takes its result. The straps keep their
+routed places, so the arrays on the strap that overhangs a bar end keep
+their narrower width. With ``VIA_ECO_CHECK_ONLY`` set it only checks, and
+on run 19's routed partition the check fails.
+
+``cpr_strip_m8_eco.tcl`` gives a routed top the strip's power-heavy M8
+periods in the same way, after the top's routed ECO (``make
+grid-eco-cpr``). M8 and M9 carry no signal,
+and each new power strap is a copy of the power strap two places away with
+its vias, whose M7 shapes lie inside the M7 power straps. On a copy of run
+22's routed top it removed four ground straps with their vias (152 shapes)
+and copied two power straps (72 shapes), and the flow's drop analysis of
+the result read 18% less power drop at both window memories, the same as on
+a new floorplan.
+
+On a copy of the routed partition it rebuilt 80,350 vias in about a minute.
+Streamed and merged into run 22's top, that partition left 24 nm enclosures
+over the west delay line and a plain M5 rectangle where run 22's strip strap
+had its 2 nm step.
+
 Hand-off views
 --------------
 

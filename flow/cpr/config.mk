@@ -84,6 +84,9 @@ export MACRO_PLACE_HALO = 0 0
 export PDN_TCL = $(FLOW_SCRIPTS)/cpr_pdn.tcl
 export PDN_SECOND_SETS ?= M5
 
+# Via arrays as in the partition (pdn_vias.tcl).
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_vias.tcl
+
 # CORNERS
 # Synthesis maps at SS alone, with the partition as a black box. Every later
 # stage times SS and FF together with the partition's own timing views, so
