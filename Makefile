@@ -116,9 +116,15 @@ $(tributary)/5_6_routed_eco.odb: $(tributary)/5_route_vt.odb $(routed_eco_script
 
 grid-eco-cpr_tributary: $(tributary)/5_7_grid_eco.odb
 
-$(tributary)/5_7_grid_eco.odb: $(tributary)/5_6_routed_eco.odb flow/scripts/grid_via_eco.tcl flow/scripts/pdn_vias.tcl
+# The partition's routed ECO is left out of the chain (TRIBUTARY_ROUTED_ECO
+# empty): on run 19's database a one-buffer change cost a 43-minute router
+# pass that left 483 violations (doc/flow.rst, section Routed ECO).
+TRIBUTARY_ROUTED_ECO ?=
+grid_eco_source = $(if $(TRIBUTARY_ROUTED_ECO),5_6_routed_eco.odb,5_route_vt.odb)
+
+$(tributary)/5_7_grid_eco.odb: $(tributary)/$(grid_eco_source) flow/scripts/grid_via_eco.tcl flow/scripts/pdn_vias.tcl
 	$(call orfs,cpr_tributary,do-eco ECO_TCL=$(CURDIR)/flow/scripts/grid_via_eco.tcl ECO_LOG=5_7_grid_via_eco \
-	  VIA_ECO_SOURCE=5_6_routed_eco.odb VIA_ECO_RESULT=5_7_grid_eco.odb)
+	  VIA_ECO_SOURCE=$(grid_eco_source) VIA_ECO_RESULT=5_7_grid_eco.odb)
 	cp $(tributary_results)/5_7_grid_eco.odb $@
 
 finish_source = $(tributary)/5_7_grid_eco.odb

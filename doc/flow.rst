@@ -30,9 +30,12 @@ fresh checkout of the same sources reruns nothing.
      - ``5_route_vt.odb``
    * - ``make routed-eco-cpr_tributary``
      - ``5_route_vt.odb``
-     - ``5_6_routed_eco.odb``
+     - ``5_6_routed_eco.odb``, out of the chain (see Routed ECO)
+   * - ``make grid-eco-cpr_tributary``
+     - ``5_route_vt.odb``
+     - ``5_7_grid_eco.odb``
    * - ``make finish-cpr_tributary``
-     - ``5_6_routed_eco.odb``
+     - ``5_7_grid_eco.odb``
      - ``6_final.odb``, ``.gds``, ``.v``, ``.spef`` and ``.sdc``
    * - ``make views-cpr_tributary``
      - ``6_final.odb`` and ``6_final.spef``
@@ -266,6 +269,15 @@ segment at a resized cell's pin, GRT-0703, and CUGR stops on a
 segmentation fault in its congestion update), so the stage runs a full
 global route.
 
+On the partition the stage does not pay. Run 19's database, after the Vt
+swap ECO, needed one buffer for its two slew pins, so two nets were
+routed again. The incremental pass still worked through every tile of
+the block in 43 minutes at 8 threads and 27 GB and left 483 violations,
+most of them M1 and M2 spacing, and the rule-repair passes that followed
+took 20 minutes each and cleared six. It was stopped, and the Makefile
+leaves the stage out of the partition's chain unless
+``TRIBUTARY_ROUTED_ECO`` is set.
+
 Grid via ECO
 ------------
 
@@ -276,7 +288,7 @@ design's own. Each M4 enclosure shrinks to a track inside its bar, and the
 cuts and M5 shape above it move 12 nm along their strap. No signal routes on
 M4 over the macros, and the straps stand about 1 um from the nearest
 signal pin, so no signal wire or timing changes. The Makefile runs it on
-the partition after the routed ECO (``make grid-eco-cpr_tributary``,
+the partition after the Vt swap ECO (``make grid-eco-cpr_tributary``,
 ``5_7_grid_eco.odb``), and finish takes its result. The straps keep their
 routed places, so the arrays on the strap that overhangs a bar end keep
 their narrower width. With ``VIA_ECO_CHECK_ONLY`` set it only checks, and
@@ -348,8 +360,11 @@ takes the partition's routed GDS in.
    * - ``make routed-eco-cpr``
      - ``5_route_vt.odb``
      - ``5_6_routed_eco.odb``
-   * - ``make finish-cpr``
+   * - ``make grid-eco-cpr``
      - ``5_6_routed_eco.odb``
+     - ``5_7_grid_eco.odb``, the strip's M8
+   * - ``make finish-cpr``
+     - ``5_7_grid_eco.odb``
      - ``6_final.odb``, ``.gds``, ``.v``, ``.spef`` and ``.sdc``
    * - ``make views-cpr``
      - ``6_final.odb`` and ``6_final.spef``

@@ -129,7 +129,8 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # again (routed_eco.tcl). Setup and hold are repaired to margins in ps,
 # and the router gets at most this many rule-repair passes. The partition
 # repairs only what sign-off misses: every cell changed here sends its
-# nets back to the detailed router.
+# nets back to the detailed router. The Makefile leaves the stage out of
+# the partition's chain unless TRIBUTARY_ROUTED_ECO is set.
 export ROUTED_ECO_SETUP_MARGIN = 0
 export ROUTED_ECO_HOLD_MARGIN = 0
 export ROUTED_ECO_DR_PASSES = 20
