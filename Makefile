@@ -264,9 +264,13 @@ $(top)/5_6_routed_eco.odb: $(top)/5_route_vt.odb $(routed_eco_scripts) flow/scri
 
 grid-eco-cpr: $(top)/5_7_grid_eco.odb
 
-$(top)/5_7_grid_eco.odb: $(top)/5_6_routed_eco.odb flow/scripts/cpr_strip_m8_eco.tcl
+# TOP_ROUTED_ECO empty leaves the routed ECO out of the top's chain.
+TOP_ROUTED_ECO ?= 1
+top_grid_eco_source = $(if $(TOP_ROUTED_ECO),5_6_routed_eco.odb,5_route_vt.odb)
+
+$(top)/5_7_grid_eco.odb: $(top)/$(top_grid_eco_source) flow/scripts/cpr_strip_m8_eco.tcl
 	$(call orfs,cpr,do-eco ECO_TCL=$(CURDIR)/flow/scripts/cpr_strip_m8_eco.tcl ECO_LOG=5_7_strip_m8_eco \
-	  M8_ECO_SOURCE=5_6_routed_eco.odb M8_ECO_RESULT=5_7_grid_eco.odb)
+	  M8_ECO_SOURCE=$(top_grid_eco_source) M8_ECO_RESULT=5_7_grid_eco.odb)
 	cp $(top_results)/5_7_grid_eco.odb $@
 
 top_finish_source = $(top)/5_7_grid_eco.odb
