@@ -54,3 +54,7 @@ run,level,commit,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_a
 22,cpr,c5a91ec,ECO and detailed route,-64.4,-0.485,12.4,1372,0,,,,placement parasitics; 758 symbol-input hold buffers out and 969 in; register clocks' hold at FF -63.1 to +12.4 ps with 15 buffers; detailed route 5110 to 0 in 42 passes (1 h 3 min at 8 threads); hold figure is the FF-only session's
 22,cpr,c5a91ec,Vt swap ECO,-129.9,-2.79,,,,,21269,,flow extraction: -142.0 before; 1363 SLVT back to LVT and 531 swapped; 31.5% SLVT
 22,cpr,c5a91ec,sign-off,-129.9,-2.751,-52.1,,0,2779.1,21269,,SIGNOFF FAIL: drc (466 M4.W.3 and 40 M5.AUX.3 markers) and record; open ir (VDD 2.13%) slack clocks electrical (154 slew pins) levels; 23 passed incl. lvs rtl equiv routing gatesim 24/24; 229.0 mW; own checks: flush of 36 chains passes; IR sum 2.52%; flat hold -68.2 ps; partitions' insertion -48.0 to +27.9 ps
+24r,cpr_tributary,8c5159a-,routed ECO,10.3,,2.3,,483,,,,trial of the routed ECO on run 19's database after the Vt swap ECO: one slew buffer and two nets to route again; the router's incremental pass took 43 min at 8 threads and 27 GB and left 483 violations (463 M1 and M2 spacing); the first rule-repair pass cleared six in 20 min; stopped; out of the chain since 8c5159a
+24,cpr_tributary,8c5159a,Vt swap ECO,10.3,0.0,2.3,,,,79879,,run 19's routed database; scan flops may take their Vt twin: 131 swaps in 7 passes from -12.1 ps; 18.0% SLVT; then the grid via ECO rebuilt 80350 vias with one-track M4 under the partition's own names
+25r,cpr,95a18d3-,routed ECO,-77.0,-0.644,,,3452,,,,trial on run 22's database after the Vt swap ECO (-96.5 ps): 18 slew buffers, 149 setup and 91 hold buffers, 371 resized; 1279 nets to route again; the incremental pass took 43 min at 6 threads and left 3452 violations (3087 and 54 min with guides on every net); the first rule-repair pass reached 10% in 8 min; stopped
+25,cpr,e1c6fc8,Vt swap ECO,-96.5,-2.143,,,,,21269,,run 22's routed database; scan flops may take their Vt twin: -142.0 ps before, 1363 SLVT back to LVT and 531 swapped at the 31.5% cap; then the strip's M8 ECO (152 shapes out, 72 in); routed ECO left out

@@ -25,8 +25,8 @@ cpr_tributary,excepted_endpoints,32
 cpr_tributary,exceptions,6
 cpr_tributary,hold_slack_ns,0.002303
 cpr_tributary,period_ns,0.941
-cpr_tributary,power_mw,51.3126
-cpr_tributary,setup_slack_ns,-0.011739
+cpr_tributary,power_mw,51.3309
+cpr_tributary,setup_slack_ns,0.010268
 cpr_tributary,synth_cells,66955
 cpr_tributary,throughput_gbaud,4.2508
 cpr_tributary,timed_endpoints,75988
