@@ -15,7 +15,7 @@ FIR_REACH = (FIR_TAPS - 1) // 2         # cycles on each side of the filtered on
 # package check and the case table read them from one place.
 BROADCAST_LATENCY = 1
 FREQ_LATENCY = 10
-LOOP_LATENCY = 25
+LOOP_LATENCY = 32
 STAGE1_DELAY = 43
 ML_LATENCY = 20
 OUTPUT_LATENCY_BASE = 77

@@ -18,7 +18,8 @@ module cpr_frequency_combiner (
 
   localparam int READ_LATENCY = 3;
   localparam int CORDIC_ITERATIONS = 14;
-  localparam int CORDIC_LATENCY = 1 + (CORDIC_ITERATIONS + 1) / 2;
+  localparam int CORDIC_ITERATIONS_PER_STAGE = 1;
+  localparam int CORDIC_LATENCY = 1 + (CORDIC_ITERATIONS + CORDIC_ITERATIONS_PER_STAGE - 1) / CORDIC_ITERATIONS_PER_STAGE;
 
   logic signed [17:0] product_i [4];
   logic signed [17:0] product_q [4];
@@ -199,7 +200,7 @@ module cpr_frequency_combiner (
   cpr_cordic_vector #(
     .INPUT_WIDTH          (28),
     .ITERATIONS           (CORDIC_ITERATIONS),
-    .ITERATIONS_PER_STAGE (2)
+    .ITERATIONS_PER_STAGE (CORDIC_ITERATIONS_PER_STAGE)
   ) u_cordic (
     .clk   (clk),
     .in_i  (average_i[43:16]),

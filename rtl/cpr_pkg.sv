@@ -11,7 +11,7 @@ package cpr_pkg;
   /* verilator lint_off UNUSEDPARAM */
   localparam int BROADCAST_LATENCY = 1;
   localparam int FREQ_LATENCY = 10;
-  localparam int LOOP_LATENCY = 25;
+  localparam int LOOP_LATENCY = 32;
   localparam int STAGE1_DELAY = 43;
   localparam int ML_LATENCY = 20;
   localparam int OUTPUT_LATENCY_BASE = 77;
