@@ -383,7 +383,7 @@ accepted words before it, both from 0 after a reset::
 
     R(u) = wrap(sum over accepted cycles v < u of 4 * step(v), 16)
 
-The hold bit stops the step, never the ramp. ``LOOP_LATENCY`` is 25 cycles.
+The hold bit stops the step, never the ramp. ``LOOP_LATENCY`` is 32 cycles.
 
 Acceptance
 ~~~~~~~~~~
@@ -412,7 +412,7 @@ Pipeline and latency
      - 10
      - the word in cycle n gives ``freq_*`` in cycle n + 10
    * - ``LOOP_LATENCY``
-     - 25
+     - 32
      - see Frequency loop
    * - ``STAGE1_DELAY`` (D1)
      - 43
@@ -430,9 +430,11 @@ The values are the same for every lane count. D1 and D2 stay within
 and writes one address in the same cycle.
 
 Every multiplier wider than 8 by 8 bits has two pipeline stages or more. A
-CORDIC takes one or two micro-rotations a stage, and the two arctangents of
-the partition take one. SRAM inputs come straight
-from registers, and SRAM outputs are registered before any logic.
+CORDIC takes one or two micro-rotations a stage. The rotations take two and
+the three arctangents one. The frequency combiner's arctangent works on 28
+bits and has 15 register stages, because at two micro-rotations a stage it
+missed setup at SS after routing. SRAM inputs come straight from registers,
+and SRAM outputs are registered before any logic.
 
 Block length W
 ~~~~~~~~~~~~~~

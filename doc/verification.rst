@@ -144,7 +144,7 @@ We run the bit-exact model of the top for 49,152 cycles at the default
 configuration (a = 14, every coefficient 0x40), linewidth times symbol period
 1e-5, and count symbol errors of tributary 0 up to the quadrant ambiguity
 from cycle 32,768 on. The table comes from ``tests/test_model.py`` with the
-paired taps and a loop latency of 25 cycles.
+paired taps and a loop latency of 32 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -155,15 +155,35 @@ paired taps and a loop latency of 25 cycles.
      - largest settled step error
      - symbol error rate
    * - 64-QAM, 24 dB
+     - 1
+     - 0.01
+     - 0.00084
+     - 8.18%
+   * - 64-QAM, 24 dB
+     - 1
+     - 0.05
+     - 0.00103
+     - 9.98%
+   * - 64-QAM, 24 dB
+     - 1
+     - -0.08
+     - 0.00050
+     - 4.04%
+   * - 16-QAM, 20 dB
+     - 1
+     - -0.08
+     - 0.00072
+     - 0.17%
+   * - 64-QAM, 24 dB
      - 2
      - 0.01
      - 0.00084
-     - 2.78%
+     - 2.79%
    * - 64-QAM, 24 dB
      - 2
      - 0.05
      - 0.00103
-     - 3.10%
+     - 3.17%
    * - 64-QAM, 24 dB
      - 2
      - -0.08
@@ -173,29 +193,24 @@ paired taps and a loop latency of 25 cycles.
      - 2
      - -0.08
      - 0.00072
-     - 0.005%
-   * - 64-QAM, 24 dB
-     - 1
-     - 0.01
-     - 0.00084
-     - 8.19%
+     - 0.003%
    * - 64-QAM, 24 dB
      - 3
      - 0.01
      - 0.00084
-     - 1.49%
+     - 1.50%
 
 At the reset coefficients the paired filter has 33 equal taps, exactly as a
 filter with one coefficient per tap would, so pairing does not move these
-figures. With the exact step, 64-QAM at 24 dB gives 0.62%, and 2.7% and
-1.8% at a fixed step error of +0.0005 and -0.0005. The averaged step error
-wanders over about 16,000 cycles, so the 64-QAM error rate swings between
-0.5% and 4.6% from one stretch of 4,096 cycles to the next.
+figures. With the exact step and two lanes, 64-QAM at 24 dB gives 0.62%,
+and 2.7% and 1.8% at a fixed step error of +0.0005 and -0.0005. The averaged
+step error wanders over about 16,000 cycles, so the 64-QAM error rate swings
+between 0.5% and 4.6% from one stretch of 4,096 cycles to the next.
 
-The rows for one and three lanes set the lane count in the model only, and
-the package keeps two. The lane count does not reach the frequency loop, so
-these runs share the channel, the seed and the step error of the two-lane
-run at 0.01, and only stage 1 and the ML stage differ.
+The package keeps one lane, and the rows for two and three lanes set the
+lane count in the model only. The lane count does not reach the frequency
+loop, so the runs at one offset share the channel, the seed and the step
+error, and only stage 1 and the ML stage differ.
 
 64-QAM misses its bound of 1e-2 at two of the three offsets with two lanes,
 and at 0.01 with every lane count. The miss is listed as open, and the tests

@@ -13,7 +13,7 @@ KNOWN_MISSES = {
     "test_symbol_error_rate_once_settled[qam64_+0.01]": "64-QAM 8.2% against 1%",
     "test_symbol_error_rate_once_settled[qam64_+0.05]": "64-QAM 10.0% against 1%",
     "test_symbol_error_rate_once_settled[qam64_-0.08]": "64-QAM 4.0% against 1%",
-    "test_symbol_error_rate_once_settled[qam16_-0.08]": "16-QAM 0.18% against 0.1%",
+    "test_symbol_error_rate_once_settled[qam16_-0.08]": "16-QAM 0.17% against 0.1%",
     "test_symbol_error_rate_at_other_lane_counts[qam64_+0.01_lanes1]": "64-QAM 8.2% against 1%",
     "test_symbol_error_rate_at_other_lane_counts[qam64_+0.01_lanes3]": "64-QAM 1.5% against 1%",
     "test_window_estimate_matches_the_reference[True-0.003]": "window error 0.0111 against 0.0094",
