@@ -23,3 +23,12 @@ digest of the files under ``rtl/`` for that commit, and
 matches the last row. A later change adds a row with its commit and the
 report, review finding or failing test that calls for it, and the commit
 message names the same reason.
+
+One change has been recorded since. At commit c4c65e8 the frequency
+combiner's arctangent takes one micro-rotation a stage instead of two,
+because run 22's sign-off missed setup by 129.9 ps at SS on its fourth stage
+and the ECO on the routed top reached only about -77 ps. The arctangent is
+7 cycles longer, so ``LOOP_LATENCY`` is 32 and the cases were made again.
+The partition's logic is unchanged, but ``rtl/cpr_pkg.sv``, which both
+levels read, carries the new ``LOOP_LATENCY``. No flow run has taken this
+RTL yet.
