@@ -142,8 +142,9 @@ export MAX_ROUTING_LAYER = M7
 # macro tree of their own and the registers on another. Balancing them by
 # the insertion delay of the partition views, it clocked the partition pins
 # 300 ps after the registers instead of before them (21 delay buffers ahead
-# of the macro tree, run 11). The repair hook takes those buffers out and
-# holds the register tree back instead. The window memories and the
+# of the macro tree, run 11). The repair hook takes those buffers out,
+# holds the register tree back instead, and gives each partition a clock
+# driver and delay buffers of its own. The window memories and the
 # partitions' lockup latches are kept off the tree (cpr_cts.tcl). The
 # memories join the register tree afterwards and each latch its partition's
 # clock net.

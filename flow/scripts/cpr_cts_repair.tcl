@@ -83,7 +83,9 @@ estimate_parasitics -placement
 # buffers, which it put ahead of the partitions' macro tree, are taken out,
 # and a chain of delay buffers ahead of the register tree holds the top's
 # registers back by that much instead, so that both sides of every link
-# between the strip and a partition see one edge.
+# between the strip and a partition see one edge. Each copy is then
+# balanced on its own, since the macro tree reaches the four clk pins over
+# wires of 0 to 125 um.
 foreach inst [$block getInsts] {
   if { ![string match delaybuf_* [$inst getName]] } {
     continue
@@ -118,29 +120,158 @@ proc view_insertion { corner } {
   error "No partition timing view for corner $corner."
 }
 
-proc partition_arrival { corner } {
-  sta::worst_slack_cmd max
-  set total 0.0
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { [[$inst getMaster] getName] != "cpr_tributary" } {
-      continue
-    }
-    set driver [[[$inst findITerm clk] getNet] getFirstOutput]
-    set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-    set times [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
-    set total [expr { $total + [dict get $times clk $corner] * 1e12 }]
-    incr count
-  }
-  expr { $total / $count }
+set ::view_delay {}
+foreach corner $::env(CORNERS) {
+  dict set ::view_delay $corner [view_insertion $corner]
 }
 
-proc partition_gap { } {
-  set gaps {}
+# Copy drivers
+# Each copy's clk pin gets a driver of its own beside it, which also
+# clocks the copy's lockup latches. The tree builder hung tributaries 2 and
+# 3 on one net, and the wire from there up to the far pin, loaded with the
+# latches, set tributary 3 about 120 ps after tributary 2 (run 22).
+set ::partitions {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "cpr_tributary" } {
+    lappend ::partitions $inst
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set driver_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+foreach partition $::partitions {
+  set name [$partition getName]
+  set loads [list $name/clk]
+  foreach entry $::partition_lockups {
+    lassign $entry latch owner
+    if { $owner == $partition } {
+      lappend loads [$latch getName]/CLK
+    }
+  }
+  set x [lindex [pin_centre [$partition findITerm clk]] 0]
+  set y [expr { [[$partition getBBox] yMin] - round($::env(MACRO_HALO) * $dbu) - [$driver_master getHeight] }]
+  insert_buffer -buffer_cell [$driver_master getName] -load_pins [get_pins $loads] \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -buffer_name ${name}_clock -net_name ${name}_clock
+  [[$partition findITerm clk] getNet] setSigType CLOCK
+}
+
+# Long feeds
+# A wire's delay does not scale from SS to FF as a buffer's does, so a copy
+# fed over a long wire can be balanced at one corner only. The wire from
+# the macro tree to a copy's driver is cut into pieces of at most 60 um by
+# repeaters in the west side column, where rows run past the partitions.
+set repeater_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set column [expr { double([[$block getCoreArea] xMin]) / $dbu }]
+foreach partition $::partitions {
+  set name [$partition getName]
+  set load [[[[[$partition findITerm clk] getNet] getFirstOutput] getInst] findITerm A]
+  while { 1 } {
+    set net [$load getNet]
+    set source [$net getFirstOutput]
+    set source_inst [$source getInst]
+    set length [expr { double([distance [pin_centre $source] [pin_centre $load]]) / $dbu }]
+    if { $length > 60.0 } {
+      lassign [pin_centre $source] x0 y0
+      lassign [pin_centre $load] x1 y1
+      set pieces [expr { int(ceil($length / 60.0)) }]
+      for { set piece [expr { $pieces - 1 }] } { $piece > 0 } { incr piece -1 } {
+        set y [expr { ($y0 + ($y1 - $y0) * double($piece) / $pieces) / $dbu }]
+        insert_buffer -buffer_cell [$repeater_master getName] \
+          -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \
+          -location [list $column $y] -buffer_name ${name}_clock_repeater -net_name ${name}_clock_feed
+        set load [[[$load getNet] getFirstOutput] getInst]
+        [[$load findITerm Y] getNet] setSigType CLOCK
+        set load [$load findITerm A]
+      }
+      utl::info FLW 949 [format "%s fed over %.0f um, cut by %d repeaters." $name $length [expr { $pieces - 1 }]]
+      break
+    }
+    if { [$net getITermCount] != 2 || ![regexp {^BUF} [[$source_inst getMaster] getName]] } {
+      break
+    }
+    set load [$source_inst findITerm A]
+  }
+}
+estimate_parasitics -placement
+
+# Gaps
+# The gap is a copy's flops behind the top's registers, in ps. The
+# registers' mean moves with the register tree's root, so it is read in
+# full once and then followed at the root, and each trial below refreshes
+# only the clock arrivals, which takes a few seconds where a full timing
+# update takes 17.
+proc pin_time { name corner } {
+  set pin [get_pins $name]
+  get_property $pin arrival_max_rise
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  expr { [dict get $times clk $corner] * 1e12 }
+}
+
+proc read_register_mean { } {
+  set ::register_offset {}
   foreach corner $::env(CORNERS) {
-    dict set gaps $corner [expr { [partition_arrival $corner] + [view_insertion $corner] - [mean_clock_arrival clk $corner] }]
+    dict set ::register_offset $corner [expr { [mean_clock_arrival clk $corner] - [pin_time $::root_pin $corner] }]
+  }
+}
+
+proc copy_gaps { } {
+  set gaps {}
+  foreach partition $::partitions {
+    foreach corner $::env(CORNERS) {
+      set mean [expr { [pin_time $::root_pin $corner] + [dict get $::register_offset $corner] }]
+      dict set gaps [$partition getName] $corner \
+        [expr { [pin_time [$partition getName]/clk $corner] + [dict get $::view_delay $corner] - $mean }]
+    }
   }
   return $gaps
+}
+
+proc worst_gap { corners } {
+  set worst 0.0
+  dict for {corner gap} $corners {
+    set worst [expr { max($worst, abs($gap)) }]
+  }
+  return $worst
+}
+
+proc latest_copy { gaps } {
+  set latest {}
+  dict for {name corners} $gaps {
+    set late [tcl::mathfunc::max {*}[dict values $corners]]
+    if { $latest == {} || $late > [lindex $latest 1] } {
+      set latest [list $name $late]
+    }
+  }
+  lindex $latest 0
+}
+
+proc format_gaps { corners } {
+  dict map {corner gap} $corners { format %.1f $gap }
+}
+
+proc insert_delay { input master name } {
+  set block [ord::get_db_block]
+  set feed [$input getNet]
+  $input disconnect
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $output
+  $input connect $output
+  $buffer setLocation {*}[[$input getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+  return $buffer
+}
+
+proc remove_delay { input buffer } {
+  set output [$input getNet]
+  $input disconnect
+  $input connect [[$buffer findITerm A] getNet]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  estimate_parasitics -placement
 }
 
 set register_root {}
@@ -153,46 +284,86 @@ if { $register_root == {} } {
   utl::error FLW 957 "No root buffer of the register tree."
 }
 set root_input [$register_root findITerm A]
+set ::root_pin [$register_root getName]/A
 set delay_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+read_register_mean
 
-# The partitions' insertion scales more from SS to FF than the buffers do,
-# so the chain stops at the length that leaves the smaller of the two
-# corners' gaps.
-proc worst_gap { gaps } {
-  set worst 0.0
-  dict for {corner gap} $gaps {
-    set worst [expr { max($worst, abs($gap)) }]
-  }
-  return $worst
-}
-
+# Register chain
+# The chain ends at the length that leaves the latest copy nearest the
+# registers at its worse corner. A copy that is then early is delayed on
+# its own below.
 set count 0
-set gaps [partition_gap]
-utl::info FLW 958 "Partition flops minus top registers after 0 delay buffers: [dict map {corner gap} $gaps { format %.1f $gap }] ps"
+set gaps [copy_gaps]
+set latest [latest_copy $gaps]
+utl::info FLW 958 "Latest copy $latest minus top registers after 0 delay buffers: [format_gaps [dict get $gaps $latest]] ps"
 while { $count < 24 } {
-  set feed [$root_input getNet]
-  $root_input disconnect
-  set buffer [odb::dbInst_create $block $delay_master partition_latency$count]
-  set output [odb::dbNet_create $block partition_latency${count}_net]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $output
-  $root_input connect $output
-  $buffer setLocation {*}[$register_root getLocation]
-  $buffer setPlacementStatus PLACED
-  estimate_parasitics -placement
-  set longer [partition_gap]
-  if { [worst_gap $longer] >= [worst_gap $gaps] } {
-    $root_input disconnect
-    $root_input connect $feed
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-    estimate_parasitics -placement
+  set buffer [insert_delay $root_input $delay_master partition_latency$count]
+  set longer [copy_gaps]
+  if { [worst_gap [dict get $longer [latest_copy $longer]]] >= [worst_gap [dict get $gaps $latest]] } {
+    remove_delay $root_input $buffer
     break
   }
   incr count
   set gaps $longer
-  utl::info FLW 958 "Partition flops minus top registers after $count delay buffers: [dict map {corner gap} $gaps { format %.1f $gap }] ps"
+  set latest [latest_copy $gaps]
+  utl::info FLW 958 "Latest copy $latest minus top registers after $count delay buffers: [format_gaps [dict get $gaps $latest]] ps"
+}
+
+# Copy chains
+# Delay buffers go ahead of each copy's driver for as long as its worse
+# corner's gap shrinks. Each buffer's size and Vt are then tried in turn:
+# an RVT buffer slows down more at SS than at FF, which evens out what
+# the copy's wires leave between the two corners.
+set driver_sizes {BUFx6f BUFx8 BUFx12 BUFx16f}
+set delay_sizes {BUFx2 BUFx4 BUFx8 BUFx12}
+
+# A size that leaves more than 75 ps of slew at SS on the partition's clk
+# pin is refused, which is about 53 ps at TT against the 60 ps of sign-off.
+set slew_limit 75.0
+foreach partition $::partitions {
+  set name [$partition getName]
+  set driver [[[[$partition findITerm clk] getNet] getFirstOutput] getInst]
+  set chain [list $driver]
+  set delays 0
+  while { $delays < 12 } {
+    set input [[lindex $chain 0] findITerm A]
+    set buffer [insert_delay $input $delay_master ${name}_clock_delay$delays]
+    set longer [copy_gaps]
+    if { [worst_gap [dict get $longer $name]] >= [worst_gap [dict get $gaps $name]] } {
+      remove_delay $input $buffer
+      break
+    }
+    set chain [linsert $chain 0 $buffer]
+    set gaps $longer
+    incr delays
+  }
+  foreach buffer $chain {
+    if { [worst_gap [dict get $gaps $name]] < 2.0 } {
+      break
+    }
+    set best [$buffer getMaster]
+    set sizes [expr { $buffer == $driver ? $driver_sizes : $delay_sizes }]
+    foreach size $sizes {
+      foreach vt {L R} {
+        set master [[ord::get_db] findMaster ${size}_ASAP7_75t_$vt]
+        if { $master == "NULL" || $master == $best } {
+          continue
+        }
+        $buffer swapMaster $master
+        estimate_parasitics -placement
+        set trial [copy_gaps]
+        if { [worst_gap [dict get $trial $name]] < [worst_gap [dict get $gaps $name]]
+             && [get_property [get_pins $name/clk] slew_max] <= $slew_limit } {
+          set best $master
+          set gaps $trial
+        }
+      }
+    }
+    $buffer swapMaster $best
+    estimate_parasitics -placement
+  }
+  set gaps [copy_gaps]
+  utl::info FLW 960 "$name behind $delays delay buffers ([join [lmap buffer $chain { [$buffer getMaster] getName }] {, }]): flops minus top registers [format_gaps [dict get $gaps $name]] ps"
 }
 
 # REGISTER CLOCK GATE
@@ -343,6 +514,10 @@ foreach corner $::env(CORNERS) {
   puts [format "Mean clock arrival at the registers, %s: %.1f ps" $corner [mean_clock_arrival clk $corner]]
 }
 utl::info FLW 956 "reg_clk_out: register mean minus port, [dict map {corner gap} [register_clock_gap [$port_buffer getName]/Y] { format %.1f $gap }] ps"
+read_register_mean
+dict for {name corners} [copy_gaps] {
+  utl::info FLW 960 "$name flops minus top registers: [format_gaps $corners] ps"
+}
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
