@@ -48,6 +48,14 @@ def measurement_tcl(flat):
         "  }",
         "  puts \"REGISTER [get_full_name $pin] [get_property [get_cells -of_objects $pin] ref_name] $times\"",
         "}",
+        "foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {",
+        "  puts \"CORE [get_full_name $pin]\"",
+        "}",
+        "foreach clock [get_clocks -quiet reg_clk] {",
+        "  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {",
+        "    puts \"DIVIDED [get_full_name $pin]\"",
+        "  }",
+        "}",
         "",
         "# An input path ends at a register's clock pin. An output path starts at",
         "# a register's output, so its clock pin is looked up.",
@@ -117,9 +125,11 @@ def measure_flat(arguments, corner):
 
 
 def parse(output):
-    """Return {clock pin: arrival in ps} and {group: set of clock pins}."""
+    """Return {clock pin: arrival in ps}, {group: set of clock pins} and the clock pins on clk itself."""
     arrivals = {}
     groups = {}
+    core = set()
+    divided = set()
     for line in output.splitlines():
         fields = line.split()
         if fields[:1] == ["REGISTER"] and len(fields) == 7:
@@ -129,7 +139,11 @@ def parse(output):
             arrivals[fields[1]] = fall if FALLING_EDGE.match(fields[2]) else rise
         elif fields[:1] == ["GROUP"] and len(fields) == 3:
             groups.setdefault(fields[1], set()).update(pin for pin in fields[2:] if pin in arrivals)
-    return arrivals, groups
+        elif fields[:1] == ["CORE"] and len(fields) == 2:
+            core.add(fields[1])
+        elif fields[:1] == ["DIVIDED"] and len(fields) == 2:
+            divided.add(fields[1])
+    return arrivals, groups, core - divided
 
 
 def judge_group(name, pins, arrivals, reference, allowance, corner):
@@ -147,7 +161,7 @@ def judge_partition(output, corner, log):
     if output is None:
         report(False, f"run.{corner}", f"openroad stopped or timed out, see {log}")
         return
-    arrivals, groups = parse(output)
+    arrivals, groups, _ = parse(output)
     if not arrivals:
         report(False, f"run.{corner}", f"no flip-flop arrival read, see {log}")
         return
@@ -162,14 +176,19 @@ def judge_flat(output, corner, log):
     if output is None:
         report(False, f"run.{corner}", f"sta stopped or timed out, see {log}")
         return
-    arrivals, groups = parse(output)
+    arrivals, groups, core = parse(output)
     instances = sorted({name.split("/")[0] for name in groups})
-    own = [time for pin, time in arrivals.items() if pin.split("/")[0] not in instances]
+
+    # The reference is the mean over the registers on clk itself, as in the
+    # port budgets. With the TAP's registers on tck (89 ps at SS) and the
+    # register file's on reg_clk counted too, it read 25 ps early at SS in
+    # run 22.
+    own = [time for pin, time in arrivals.items() if pin.split("/")[0] not in instances and pin in core]
     if not instances or not own:
         report(False, f"run.{corner}", f"{len(instances)} partitions and {len(own)} top flip-flops found, see {log}")
         return
     reference = sum(own) / len(own)
-    print(f"NOTE insertion.top.{corner}: mean clock arrival {reference:.1f} ps over the top's {len(own)} flip-flops")
+    print(f"NOTE insertion.top.{corner}: mean clock arrival {reference:.1f} ps over the top's {len(own)} flip-flops on clk")
 
     # A partition's budgets count from its own mean arrival and the top's
     # from the top's, so the two means may differ by the symbol allowance.
