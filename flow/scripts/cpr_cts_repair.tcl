@@ -155,38 +155,41 @@ foreach partition $::partitions {
   [[$partition findITerm clk] getNet] setSigType CLOCK
 }
 
-# Long feeds
-# A wire's delay does not scale from SS to FF as a buffer's does, so a copy
-# fed over a long wire can be balanced at one corner only. The wire from
-# the macro tree to a copy's driver is cut into pieces of at most 60 um by
+# Long wires
+# A wire's delay changes little from SS to FF, where a buffer's falls by
+# about 40%, so a copy behind more wire than the registers can be balanced
+# at one corner only. Every wire longer than 60 um on the way from the
+# clock port to a copy's driver is cut into pieces of at most 60 um by
 # repeaters in the west side column, where rows run past the partitions.
 set repeater_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set column [expr { double([[$block getCoreArea] xMin]) / $dbu }]
 foreach partition $::partitions {
-  set name [$partition getName]
   set load [[[[[$partition findITerm clk] getNet] getFirstOutput] getInst] findITerm A]
   while { 1 } {
     set net [$load getNet]
     set source [$net getFirstOutput]
-    set source_inst [$source getInst]
-    set length [expr { double([distance [pin_centre $source] [pin_centre $load]]) / $dbu }]
-    if { $length > 60.0 } {
-      lassign [pin_centre $source] x0 y0
-      lassign [pin_centre $load] x1 y1
-      set pieces [expr { int(ceil($length / 60.0)) }]
-      for { set piece [expr { $pieces - 1 }] } { $piece > 0 } { incr piece -1 } {
-        set y [expr { ($y0 + ($y1 - $y0) * double($piece) / $pieces) / $dbu }]
-        insert_buffer -buffer_cell [$repeater_master getName] \
-          -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \
-          -location [list $column $y] -buffer_name ${name}_clock_repeater -net_name ${name}_clock_feed
-        set load [[[$load getNet] getFirstOutput] getInst]
-        [[$load findITerm Y] getNet] setSigType CLOCK
-        set load [$load findITerm A]
-      }
-      utl::info FLW 949 [format "%s fed over %.0f um, cut by %d repeaters." $name $length [expr { $pieces - 1 }]]
+    if { $source == "NULL" } {
       break
     }
-    if { [$net getITermCount] != 2 || ![regexp {^BUF} [[$source_inst getMaster] getName]] } {
+    set source_inst [$source getInst]
+    lassign [pin_centre $source] x0 y0
+    lassign [pin_centre $load] x1 y1
+    set length [expr { double([distance [list $x0 $y0] [list $x1 $y1]]) / $dbu }]
+    set pieces [expr { int(ceil($length / 60.0)) }]
+    for { set piece [expr { $pieces - 1 }] } { $piece > 0 } { incr piece -1 } {
+      set y [expr { ($y0 + ($y1 - $y0) * double($piece) / $pieces) / $dbu }]
+      insert_buffer -buffer_cell [$repeater_master getName] \
+        -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \
+        -location [list $column $y] -buffer_name partition_clock_repeater -net_name partition_clock_wire
+      set repeater [[[$load getNet] getFirstOutput] getInst]
+      [[$repeater findITerm Y] getNet] setSigType CLOCK
+      set load [$repeater findITerm A]
+    }
+    if { $pieces > 1 } {
+      utl::info FLW 949 [format "%s: %.0f um of %s cut by %d repeaters." [$partition getName] $length \
+        [$net getName] [expr { $pieces - 1 }]]
+    }
+    if { ![regexp {^BUF} [[$source_inst getMaster] getName]] } {
       break
     }
     set load [$source_inst findITerm A]
@@ -198,8 +201,8 @@ estimate_parasitics -placement
 # The gap is a copy's flops behind the top's registers, in ps. The
 # registers' mean moves with the register tree's root, so it is read in
 # full once and then followed at the root, and each trial below refreshes
-# only the clock arrivals, which takes a few seconds where a full timing
-# update takes 17.
+# only the clock arrivals, which takes 4 s where a full timing update
+# takes 17 s.
 proc pin_time { name corner } {
   set pin [get_pins $name]
   get_property $pin arrival_max_rise
@@ -309,13 +312,39 @@ while { $count < 24 } {
   utl::info FLW 958 "Latest copy $latest minus top registers after $count delay buffers: [format_gaps [dict get $gaps $latest]] ps"
 }
 
+# The chain moves in steps of about 22 ps at SS and 13 ps at FF, so its
+# last buffer takes the size and Vt that leave the latest copy nearest.
+set delay_sizes {BUFx2 BUFx4 BUFx8 BUFx12}
+if { $count > 0 } {
+  set buffer [$block findInst partition_latency[expr { $count - 1 }]]
+  set best [$buffer getMaster]
+  foreach size $delay_sizes {
+    foreach vt {L R} {
+      set master [[ord::get_db] findMaster ${size}_ASAP7_75t_$vt]
+      if { $master == $best } {
+        continue
+      }
+      $buffer swapMaster $master
+      estimate_parasitics -placement
+      set trial [copy_gaps]
+      if { [worst_gap [dict get $trial [latest_copy $trial]]] < [worst_gap [dict get $gaps $latest]] } {
+        set best $master
+        set gaps $trial
+        set latest [latest_copy $gaps]
+      }
+    }
+  }
+  $buffer swapMaster $best
+  estimate_parasitics -placement
+  utl::info FLW 958 "Latest copy $latest minus top registers with the last delay buffer a [$best getName]: [format_gaps [dict get $gaps $latest]] ps"
+}
+
 # Copy chains
 # Delay buffers go ahead of each copy's driver for as long as its worse
 # corner's gap shrinks. Each buffer's size and Vt are then tried in turn:
 # an RVT buffer slows down more at SS than at FF, which evens out what
 # the copy's wires leave between the two corners.
 set driver_sizes {BUFx6f BUFx8 BUFx12 BUFx16f}
-set delay_sizes {BUFx2 BUFx4 BUFx8 BUFx12}
 
 # A size that leaves more than 75 ps of slew at SS on the partition's clk
 # pin is refused, which is about 53 ps at TT against the 60 ps of sign-off.
