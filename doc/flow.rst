@@ -322,20 +322,63 @@ Clock tree
 ~~~~~~~~~~
 
 The partitions' flops sit behind their ``clk`` pins by the clock tree path
-of their timing views, which is 263 to 347 ps at SS and 159 to 196 ps at
-FF. The top's registers must see the same edge, or every link between the
-strip and a partition loses that much on one side.
+of their timing views, which is 256 to 387 ps at SS and 155 to 230 ps at
+FF (run 19's views). The top's registers must see the same edge, or every
+link between the strip and a partition loses that much on one side. The
+hook takes the midpoint of the view's range as the flops' delay behind
+the pin.
 
 The tree builder puts the four partitions and the divider's clock gate on
 a macro tree and the registers on another, and balances the two with the
 views' insertion delay. It did so in the wrong direction: it inserted 21
 delay buffers ahead of the macro tree, which clocked the partition pins
 about 300 ps after the registers instead of before them. ``cpr_cts_repair.tcl``
-therefore takes those buffers out and puts ``BUFx8`` delay buffers ahead of
-the register tree's root instead, for as long as the worse corner's gap
-between the partitions' flops and the top's registers shrinks. It then
+therefore takes those buffers out and holds the register tree back
+instead. Up to run 22 it balanced the mean of the four copies, but the
+macro tree reaches their pins over very different wires. Tributaries 2
+and 3 shared one net, and tributary 3's pin, 120 um further up with eight
+lockup latches on the way, arrived 122 ps after tributary 2's at SS in the
+tree step's estimate. Flat timing of run 22 then found the copies' flops
+61 ps apart at SS.
+
+Since run 23 the hook balances each copy on its own, in four steps:
+
+* Each partition's ``clk`` pin gets a ``BUFx8`` driver of its own in the
+  row below its keep-out, which also drives its lockup latches.
+* Every wire longer than 60 um between the clock port and a copy's driver
+  is cut into pieces of at most 60 um by ``BUFx12`` repeaters in the west
+  side column. A wire's delay changes little from SS to FF, where a
+  buffer's falls by about 40%, so a copy behind more wire than the
+  registers can only be balanced at one corner.
+* ``BUFx8`` delay buffers go ahead of the register tree's root for as long
+  as the latest copy's worse-corner gap shrinks, and the last of them
+  takes the size and Vt that leave that copy nearest the registers.
+* ``BUFx8`` delay buffers go ahead of each copy's driver for as long as
+  its worse-corner gap shrinks. Each of the copy's buffers, driver
+  included, then takes the size and Vt (LVT or RVT) that leave the
+  smallest worse-corner gap. An RVT buffer slows down more at SS than at
+  FF, which evens out the two corners. A driver that would leave more than
+  75 ps of slew at SS on the partition's pin is refused.
+
+In run 23 this left the copies within -6.0 to +7.6 ps of the registers
+at both corners before timing repair, where run 22's tree had left them
+between -30.1 and +124.0 ps (both in placement parasitics). The hook then
 moves the clock gate's clock pin onto the register tree, at the net whose
 SS arrival brings the register file to the core registers' mean.
+
+The gaps are read in placement parasitics, with clock wires estimated on
+M5. On run 22's routed database the partitions' pins arrived 52 to 136 ps
+earlier than the tree step had estimated, most of it on the long wires,
+which were routed on M4 to M7 and whose lockup latches the ECO
+moves behind buffers of their own. Short wires between repeaters keep
+that difference small, but only flat timing of the routed block shows
+where the copies end up.
+
+Note that the midpoint of a view's clock tree path is not the mean of the
+partition's flops. On run 22 the flops' mean in flat timing stood 18 to
+28 ps (SS) and 13 to 19 ps (FF) behind the pin arrival plus that midpoint,
+so a copy balanced by the views stands that much later in flat timing
+than the tree step reads, against the 20 ps that the symbol ports allow.
 
 The window memories are taken off ``clk`` before the tree is built
 (``cpr_cts.tcl``) and joined to the leaf net of the nearest register

@@ -54,3 +54,5 @@ run,level,commit,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_a
 22,cpr,c5a91ec,ECO and detailed route,-64.4,-0.485,12.4,1372,0,,,,placement parasitics; 758 symbol-input hold buffers out and 969 in; register clocks' hold at FF -63.1 to +12.4 ps with 15 buffers; detailed route 5110 to 0 in 42 passes (1 h 3 min at 8 threads); hold figure is the FF-only session's
 22,cpr,c5a91ec,Vt swap ECO,-129.9,-2.79,,,,,21269,,flow extraction: -142.0 before; 1363 SLVT back to LVT and 531 swapped; 31.5% SLVT
 22,cpr,c5a91ec,sign-off,-129.9,-2.751,-52.1,,0,2779.1,21269,,SIGNOFF FAIL: drc (466 M4.W.3 and 40 M5.AUX.3 markers) and record; open ir (VDD 2.13%) slack clocks electrical (154 slew pins) levels; 23 passed incl. lvs rtl equiv routing gatesim 24/24; 229.0 mW; own checks: flush of 36 chains passes; IR sum 2.52%; flat hold -68.2 ps; partitions' insertion -48.0 to +27.9 ps
+23a,cpr,f6d94f9,clock tree,,,,,,,,,stopped at once: EST-0104 (insert_buffer on parasitics from before the tree builder's delay buffers came out)
+23b,cpr,f6d94f9,clock tree,,,,,,,,,each copy balanced on its own; before repair the copies stood -6.4/+10.2 -1.5/+0.1 -2.9/+3.2 -1.6/+9.8 ps (SS/FF) with 19 register delay buffers; stopped by hand in setup repair
