@@ -360,9 +360,13 @@ Since run 23 the hook balances each copy on its own, in four steps:
   FF, which evens out the two corners. A driver that would leave more than
   75 ps of slew at SS on the partition's pin is refused.
 
-In run 23 this left the copies within -6.0 to +7.6 ps of the registers
-at both corners before timing repair, where run 22's tree had left them
-between -30.1 and +124.0 ps (both in placement parasitics). The hook then
+In run 23 this left the copies within -4.7 to +9.0 ps of the registers
+at both corners at the end of the step, where run 22's tree had left them
+between -30.1 and +124.0 ps (both in placement parasitics). The register
+chain grew from 16 to 21 delay buffers, which the two-corner session
+also reads into the register clock ahead of its gate, so the step's worst
+setup slack (-122.9 ps, at FF on a scan input behind a ``reg_clk`` lockup
+latch) and its hold figures on the register clocks grow with it. The hook then
 moves the clock gate's clock pin onto the register tree, at the net whose
 SS arrival brings the register file to the core registers' mean.
 

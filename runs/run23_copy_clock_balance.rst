@@ -82,12 +82,24 @@ the smaller of the two corners' gaps (Flow, section Top, Clock tree).
     [INFO FLW-0960] u_tributary2 behind 3 delay buffers (BUFx2_ASAP7_75t_R, BUFx2_ASAP7_75t_R, BUFx8_ASAP7_75t_L, BUFx8_ASAP7_75t_L): flops minus top registers slow -1.8 fast 0.6 ps
     [INFO FLW-0960] u_tributary3 behind 0 delay buffers (BUFx6f_ASAP7_75t_L): flops minus top registers slow -6.0 fast 5.4 ps
 
+Run 23c's hook took 60 minutes at 4 threads, 48 of them in timing repair. At
+the end of the step, after repair and legalization, with the registers'
+mean read in full::
+
+    [INFO RSZ-0046] Found 255 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 691 hold buffers.
+    [INFO FLW-0960] u_tributary0 flops minus top registers: slow -4.7 fast 8.2 ps
+    [INFO FLW-0960] u_tributary1 flops minus top registers: slow 4.5 fast 4.9 ps
+    [INFO FLW-0960] u_tributary2 flops minus top registers: slow 5.8 fast 5.3 ps
+    [INFO FLW-0960] u_tributary3 flops minus top registers: slow -0.7 fast 9.0 ps
+
 Results
 -------
 
 Gap of each copy's flops behind the top registers' mean, as the tree step
 reads it (pin arrival plus the view's midpoint, placement parasitics), in
-ps:
+ps. The last column is the final ``4_cts.odb`` of run 23c, read again in
+a session of its own:
 
 .. list-table::
    :header-rows: 1
@@ -96,22 +108,70 @@ ps:
      - run 22, ``4_cts.odb``, SS / FF
      - run 23b, before repair, SS / FF
      - run 23c, before repair, SS / FF
+     - run 23c, ``4_cts.odb``, SS / FF
    * - tributary 0
      - +41.8 / +49.0
      - -6.4 / +10.2
      - -4.0 / +7.6
+     - -4.7 / +8.2
    * - tributary 1
      - -30.1 / -8.5
      - -1.5 / +0.1
      - -1.7 / +0.9
+     - +4.5 / +4.9
    * - tributary 2
      - -14.5 / +4.3
      - -2.9 / +3.2
      - -1.8 / +0.6
+     - +5.8 / +5.3
    * - tributary 3
      - +107.1 / +124.0
      - -1.6 / +9.8
      - -6.0 / +5.4
+     - -0.7 / +9.0
+
+The clock slew at the four ``clk`` pins is 44 to 71 ps at SS. The lockup
+latches clock 265 to 327 ps ahead of the registers' mean at SS, as they
+did before, and the ECO still puts them behind delay buffers of their own.
+
+Timing as the step reports it, and per corner on the two databases (``clk``
+group, placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 22
+     - run 23c
+   * - hold endpoints found, hold buffers inserted
+     - 339, 1,402
+     - 255, 691
+   * - step's worst setup slack, TNS
+     - -66.6 ps, -714.9 ps
+     - -122.9 ps, -559.5 ps
+   * - step's worst hold slack, TNS
+     - -328.3 ps, -52,432.7 ps
+     - -422.2 ps, -70,637.8 ps
+   * - setup at SS, ``clk``
+     - -66.6 ps (CORDIC ``angle[13]``)
+     - -64.9 ps (CORDIC ``angle[13]``)
+   * - hold at FF, ``clk``
+     - +3.9 ps
+     - +6.2 ps
+   * - hold at SS, ``clk``
+     - -172.1 ps (``bist_start_previous``)
+     - -203.8 ps (``bist_start_previous``)
+
+The step's own worst figures come from the register clocks. Its worst
+setup endpoint is the scan input of ``u_ramp.ramp_phase[11]`` behind a
+lockup latch on ``reg_clk``, which meets setup by 66.1 ps at SS and reads
+-122.9 ps at FF, where the register clock takes the slow corner's delay
+up to its gate; and
+its hold figures and the hold miss into ``bist_start_previous`` are paths
+from the register clock, which the repair here leaves to the ECO's session
+with the fast corner alone. Both grow with the register chain (21 delay
+buffers against 16), which lies ahead of that gate. The setup repair
+spent much of its time on the FF endpoint.
 
 The copies that stay furthest from zero at FF are those with the most
 wire ahead of their drivers: even cut into 60 um pieces, the wire to the

@@ -56,3 +56,4 @@ run,level,commit,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_a
 22,cpr,c5a91ec,sign-off,-129.9,-2.751,-52.1,,0,2779.1,21269,,SIGNOFF FAIL: drc (466 M4.W.3 and 40 M5.AUX.3 markers) and record; open ir (VDD 2.13%) slack clocks electrical (154 slew pins) levels; 23 passed incl. lvs rtl equiv routing gatesim 24/24; 229.0 mW; own checks: flush of 36 chains passes; IR sum 2.52%; flat hold -68.2 ps; partitions' insertion -48.0 to +27.9 ps
 23a,cpr,f6d94f9,clock tree,,,,,,,,,stopped at once: EST-0104 (insert_buffer on parasitics from before the tree builder's delay buffers came out)
 23b,cpr,f6d94f9,clock tree,,,,,,,,,each copy balanced on its own; before repair the copies stood -6.4/+10.2 -1.5/+0.1 -2.9/+3.2 -1.6/+9.8 ps (SS/FF) with 19 register delay buffers; stopped by hand in setup repair
+23c,cpr,fcfe4e4,clock tree,-122.9,-0.560,,,,,,,each copy balanced on its own: -4.7/+8.2 +4.5/+4.9 +5.8/+5.3 -0.7/+9.0 ps (SS/FF) after repair (run 22's tree: +41.8/+49.0 to +107.1/+124.0); 21 register delay buffers; 691 hold buffers on 255 endpoints (run 22: 1402 on 339); setup at SS alone -64.9 ps; the step's -122.9 ps is FF on a reg_clk lockup path; repair 48 min at 4 threads
