@@ -59,7 +59,7 @@ tributary = $(BUILD)/cpr_tributary
 tributary_results = $(call results,cpr_tributary)
 tributary_reports = $(BUILD)/cpr_tributary/reports/asap7/cpr_tributary/base
 routed_eco_scripts = flow/scripts/routed_eco.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_parasitics.tcl \
-  flow/scripts/eco_ndr.tcl
+  flow/scripts/eco_ndr.tcl flow/scripts/eco_legalize.tcl
 
 .PHONY: cts-cpr_tributary route-cpr_tributary eco-cpr_tributary finish-cpr_tributary
 .PHONY: report-final-cpr_tributary views-cpr_tributary
@@ -82,7 +82,7 @@ $(tributary)/5_route.odb: $(tributary)/4_cts.odb flow/scripts/tributary_global_r
 
 eco-cpr_tributary: $(tributary)/5_route_eco.odb
 
-$(tributary)/5_route_eco.odb: $(tributary)/5_route.odb flow/scripts/tributary_eco.tcl
+$(tributary)/5_route_eco.odb: $(tributary)/5_route.odb flow/scripts/tributary_eco.tcl flow/scripts/eco_legalize.tcl
 	$(call orfs,cpr_tributary,do-eco)
 	cp $(tributary_results)/5_route_eco.odb $@
 
@@ -116,7 +116,8 @@ $(tributary)/5_6_routed_eco.odb: $(tributary)/5_route_vt.odb $(routed_eco_script
 
 grid-eco-cpr_tributary: $(tributary)/5_7_grid_eco.odb
 
-$(tributary)/5_7_grid_eco.odb: $(tributary)/5_6_routed_eco.odb flow/scripts/grid_via_eco.tcl flow/scripts/pdn_vias.tcl
+$(tributary)/5_7_grid_eco.odb: $(tributary)/5_6_routed_eco.odb flow/scripts/grid_via_eco.tcl flow/scripts/pdn_vias.tcl \
+  flow/scripts/pdn_via_rules.tcl
 	$(call orfs,cpr_tributary,do-eco ECO_TCL=$(CURDIR)/flow/scripts/grid_via_eco.tcl ECO_LOG=5_7_grid_via_eco \
 	  VIA_ECO_SOURCE=5_6_routed_eco.odb VIA_ECO_RESULT=5_7_grid_eco.odb)
 	cp $(tributary_results)/5_7_grid_eco.odb $@
@@ -225,7 +226,7 @@ eco-cpr: $(top)/5_route_eco.odb
 
 $(top)/5_route_eco.odb: $(top)/5_1_grt.odb flow/scripts/cpr_eco.tcl flow/scripts/eco_parasitics.tcl \
   flow/scripts/cpr_eco_constraints.tcl flow/scripts/cpr_eco_register_hold.tcl flow/scripts/cpr_legalize.tcl \
-  flow/scripts/eco_ndr.tcl
+  flow/scripts/eco_ndr.tcl flow/scripts/eco_legalize.tcl
 	$(call orfs,cpr,do-eco)
 	$(call orfs,cpr,do-eco ECO_TCL=$(CURDIR)/flow/scripts/cpr_eco_register_hold.tcl ECO_LOG=5_4_eco_register_hold CORNERS=fast)
 	$(call orfs,cpr,do-5_route.sdc)

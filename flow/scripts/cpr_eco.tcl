@@ -201,23 +201,7 @@ utl::info FLW 975 "Clock leaves sized up: $upsized steps on [dict size $leaf_dri
 report_eco "after repair, before routing"
 
 # LEGALIZATION
-# Cells that repair left alone are locked, so that only new and resized
-# cells move.
-set unchanged {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $masters $name] &&
-       [dict get $masters $name] == [[$inst getMaster] getName] } {
-    $inst setPlacementStatus LOCKED
-    lappend unchanged $inst
-  }
-}
-source $::env(FLOW_SCRIPTS)/cpr_legalize.tcl
-detailed_placement
-foreach inst $unchanged {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
+source $::env(FLOW_SCRIPTS)/eco_legalize.tcl
+legalize_changed $masters
 
 write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb

@@ -47,23 +47,8 @@ report_checks -path_delay min -group_path_count 10 -format end -digits 1
 unset_path_exceptions -hold -from $other_clocks -to $other_clocks
 
 # LEGALIZATION
-# As in the first part: only new and resized cells move.
-set unchanged {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $masters $name] &&
-       [dict get $masters $name] == [[$inst getMaster] getName] } {
-    $inst setPlacementStatus LOCKED
-    lappend unchanged $inst
-  }
-}
-source $::env(FLOW_SCRIPTS)/cpr_legalize.tcl
-detailed_placement
-foreach inst $unchanged {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
+source $::env(FLOW_SCRIPTS)/eco_legalize.tcl
+legalize_changed $masters
 
 # ROUTING
 # The global routes of the tree step's database are left behind: the

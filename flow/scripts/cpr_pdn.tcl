@@ -94,37 +94,13 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells cpr_tributa
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # WINDOW MEMORIES
-# The supply pins are M4 bars across the full width, which the core's M5
-# straps crossed only once or twice. Each memory gets seven pairs of wide M5
-# straps with five cuts to every bar and to every M6 strap above, as the delay
-# lines in the partition do. The pairs lie wholly over the bars, flush with
-# the bar ends away from the pins, and leave about 1 um of the pin edge free
-# for the pin escapes. The west memory's first strap ran 4 nm past its bar
-# ends. pdngen names an array by its cuts alone, so the 308 nm arrays drawn
-# there served every strap of both memories.
-set strap_width 0.312
-set strap_pitch 1.08
-set strap_pairs 7
-set span [expr { (2 * $strap_pairs - 1) * $strap_pitch / 2 + $strap_width }]
+# As for the partition's delay lines, with about 1 um of the pin edge free.
+# The west memory's first strap once ran 4 nm past its bar ends, and since
+# pdngen names an array by its cuts alone, the 308 nm arrays drawn there
+# served every strap of both memories.
+source $::env(FLOW_SCRIPTS)/pdn_macro_straps.tcl
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] != "fakeregfile_128x64" } {
-    continue
+  if { [[$inst getMaster] getName] == "fakeregfile_128x64" } {
+    macro_straps $inst window_memory_[regsub -all {[^A-Za-z0-9]} [$inst getName] _]
   }
-  set macro_west [[$inst getBBox] xMin]
-  set bar_west [[[$inst findITerm VDD] getBBox] xMin]
-  set bar_east [[[$inst findITerm VDD] getBBox] xMax]
-  if { [$inst getOrient] == "R0" } {
-    set offset [expr { double($bar_east - $macro_west) / $dbu - $span + $strap_width / 2 }]
-  } else {
-    set offset [expr { double($bar_west - $macro_west) / $dbu + $strap_width / 2 }]
-  }
-  set offset [format %.3f $offset]
-  set name [$inst getName]
-  set grid window_memory_[regsub -all {[^A-Za-z0-9]} $name _]
-  define_pdn_grid -name $grid -voltage_domains CORE -macro \
-    -instances "^[string map {. \\.} $name]\$" -halo {0.5 0.5 0.5 0.5}
-  add_pdn_stripe -grid $grid -layer M5 -width $strap_width -spacing 0.228 \
-    -pitch $strap_pitch -offset $offset -number_of_straps $strap_pairs
-  add_pdn_connect -grid $grid -layers {M4 M5}
-  add_pdn_connect -grid $grid -layers {M5 M6}
 }

@@ -6,6 +6,7 @@
 # wires and timing stay as they are. VIA_ECO_CHECK_ONLY reads the source
 # and runs the check alone, which must fail on a database from before it.
 read_db $::env(RESULTS_DIR)/$::env(VIA_ECO_SOURCE)
+source $::env(FLOW_SCRIPTS)/pdn_via_rules.tcl
 if { ![info exists ::env(VIA_ECO_CHECK_ONLY)] } {
   source $::env(FLOW_SCRIPTS)/pdn_vias.tcl
 }
@@ -14,21 +15,10 @@ if { ![info exists ::env(VIA_ECO_CHECK_ONLY)] } {
 set block [ord::get_db_block]
 set m4_width [[[ord::get_db_tech] findLayer M4] getWidth]
 set wrong 0
-foreach net [$block getNets] {
-  if { [$net getSigType] ni {POWER GROUND} } {
-    continue
-  }
-  foreach swire [$net getSWires] {
-    foreach sbox [$swire getWires] {
-      if { ![$sbox isVia] || [$sbox getBlockVia] == "NULL" } {
-        continue
-      }
-      foreach box [[$sbox getBlockVia] getBoxes] {
-        set height [$box getDY]
-        if { [[$box getTechLayer] getName] == "M4" && ($height % $m4_width != 0 || $height / $m4_width % 4 != 1) } {
-          incr wrong
-        }
-      }
+foreach via [grid_block_vias $block] {
+  foreach box [[[lindex $via 1] getBlockVia] getBoxes] {
+    if { [[$box getTechLayer] getName] == "M4" && [m4_height_forbidden [$box getDY] $m4_width] } {
+      incr wrong
     }
   }
 }

@@ -19,6 +19,8 @@ set design [$block getName]
 set m4 [[ord::get_db_tech] findLayer M4]
 set m4_width [$m4 getWidth]
 
+source $::env(FLOW_SCRIPTS)/pdn_via_rules.tcl
+
 proc grid_via {block old design m4 m4_width} {
   set name ${design}_[$old getName]
   set new [$block findVia $name]
@@ -35,7 +37,7 @@ proc grid_via {block old design m4 m4_width} {
   set cut_middle 0
   foreach box [$old getBoxes] {
     set height [$box getDY]
-    if { [$box getTechLayer] == $m4 && ($height % $m4_width != 0 || $height / $m4_width % 4 != 1) } {
+    if { [$box getTechLayer] == $m4 && [m4_height_forbidden $height $m4_width] } {
       set low [expr { ([$box yMin] + [$box yMax]) / 2 }]
       set track [list [$box xMin] $low [$box xMax] [expr { $low + $m4_width }]]
     }
@@ -60,24 +62,15 @@ proc grid_via {block old design m4 m4_width} {
 }
 
 set replaced 0
-foreach net [$block getNets] {
-  if { [$net getSigType] ni {POWER GROUND} } {
+foreach via [grid_block_vias $block] {
+  lassign $via swire sbox
+  set old [$sbox getBlockVia]
+  if { [string match "${design}_*" [$old getName]] } {
     continue
   }
-  foreach swire [$net getSWires] {
-    foreach sbox [$swire getWires] {
-      if { ![$sbox isVia] || [$sbox getBlockVia] == "NULL" } {
-        continue
-      }
-      set old [$sbox getBlockVia]
-      if { [string match "${design}_*" [$old getName]] } {
-        continue
-      }
-      lassign [$sbox getViaXY] x y
-      odb::dbSBox_create $swire [grid_via $block $old $design $m4 $m4_width] $x $y [$sbox getWireShapeType]
-      odb::dbSBox_destroy $sbox
-      incr replaced
-    }
-  }
+  lassign [$sbox getViaXY] x y
+  odb::dbSBox_create $swire [grid_via $block $old $design $m4 $m4_width] $x $y [$sbox getWireShapeType]
+  odb::dbSBox_destroy $sbox
+  incr replaced
 }
 utl::info FLW 992 "Grid vias rebuilt under the name of $design: $replaced."

@@ -79,26 +79,8 @@ report_eco "after repair, before routing"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # LEGALIZATION
-# Cells that repair left alone are locked, so that only new and resized
-# cells move and the rest of the routing stays valid.
-set unchanged {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $cells $name] &&
-       [lindex [dict get $cells $name] 0] == [[$inst getMaster] getName] } {
-    $inst setPlacementStatus LOCKED
-    lappend unchanged $inst
-  }
-}
-if { $top_level } {
-  source $::env(FLOW_SCRIPTS)/cpr_legalize.tcl
-}
-detailed_placement
-foreach inst $unchanged {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
+source $::env(FLOW_SCRIPTS)/eco_legalize.tcl
+legalize_changed [dict map {name cell} $cells { lindex $cell 0 }]
 
 # STALE WIRES
 # A changed net keeps its old wire, which the detailed router would take as

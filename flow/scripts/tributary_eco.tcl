@@ -89,23 +89,8 @@ report_worst_slack -min -digits 1
 report_checks -path_delay min -from [get_ports scan_in*] -format end -group_path_count 3
 
 # LEGALIZATION
-# Cells that repair left alone are locked, so that only new and resized
-# cells move and the rest of the routing stays valid.
-set unchanged {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $masters $name] &&
-       [dict get $masters $name] == [[$inst getMaster] getName] } {
-    $inst setPlacementStatus LOCKED
-    lappend unchanged $inst
-  }
-}
-detailed_placement
-foreach inst $unchanged {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
+source $::env(FLOW_SCRIPTS)/eco_legalize.tcl
+legalize_changed $masters
 
 # STALE WIRES
 # A net keeps its old wire after one of its cells is resized, moved or

@@ -22,38 +22,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # DELAY LINES
 # The macros' supply pins are M4 bars across their full width, and the core's
-# M5 straps crossed each bar only once or twice. Each macro gets its own wide
-# M5 straps, a pair every 1.08 um, with five cuts to every bar and to every M6
-# strap above. The seven pairs lie wholly over the bars, flush with the bar
-# ends away from the signal pins, so that every via array fills its strap and
-# the pin edge keeps 0.93 um of M5 free for the pin escapes. A strap that ran
-# past a bar end got a narrower array, or none.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set strap_width 0.312
-set strap_pitch 1.08
-set strap_pairs 7
-set span [expr { (2 * $strap_pairs - 1) * $strap_pitch / 2 + $strap_width }]
-foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] } {
-    continue
+# M5 straps crossed each bar only once or twice. Each macro gets its own M5
+# straps with five cuts to every bar and to every M6 strap above, and the pin
+# edge keeps 0.93 um of M5 free.
+source $::env(FLOW_SCRIPTS)/pdn_macro_straps.tcl
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    macro_straps $inst delay_line_[regsub -all {[^A-Za-z0-9]} [$inst getName] _]
   }
-  set macro_west [[$inst getBBox] xMin]
-  set bar_west [[[$inst findITerm VDD] getBBox] xMin]
-  set bar_east [[[$inst findITerm VDD] getBBox] xMax]
-  if { [$inst getOrient] == "R0" } {
-    set offset [expr { double($bar_east - $macro_west) / $dbu - $span + $strap_width / 2 }]
-  } else {
-    set offset [expr { double($bar_west - $macro_west) / $dbu + $strap_width / 2 }]
-  }
-  set offset [format %.3f $offset]
-  set name [$inst getName]
-  set grid delay_line_[regsub -all {[^A-Za-z0-9]} $name _]
-  define_pdn_grid -name $grid -voltage_domains CORE -macro \
-    -instances "^[string map {. \\.} $name]\$" \
-    -halo {0.5 0.5 0.5 0.5}
-  add_pdn_stripe -grid $grid -layer M5 -width $strap_width -spacing 0.228 \
-    -pitch $strap_pitch -offset $offset -number_of_straps $strap_pairs
-  add_pdn_connect -grid $grid -layers {M4 M5}
-  add_pdn_connect -grid $grid -layers {M5 M6}
 }
