@@ -265,8 +265,10 @@ $(top)/5_6_routed_eco.odb: $(top)/5_route_vt.odb $(routed_eco_scripts) flow/scri
 
 grid-eco-cpr: $(top)/5_7_grid_eco.odb
 
-# TOP_ROUTED_ECO empty leaves the routed ECO out of the top's chain.
-TOP_ROUTED_ECO ?= 1
+# The top's routed ECO is out of the chain too (TOP_ROUTED_ECO empty): on
+# run 22's database its incremental router pass took 43 minutes and left
+# 3,452 violations (doc/flow.rst, section Routed ECO).
+TOP_ROUTED_ECO ?=
 top_grid_eco_source = $(if $(TOP_ROUTED_ECO),5_6_routed_eco.odb,5_route_vt.odb)
 
 $(top)/5_7_grid_eco.odb: $(top)/$(top_grid_eco_source) flow/scripts/cpr_strip_m8_eco.tcl

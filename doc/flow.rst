@@ -274,9 +274,12 @@ swap ECO, needed one buffer for its two slew pins, so two nets were
 routed again. The incremental pass still worked through every tile of
 the block in 43 minutes at 8 threads and 27 GB and left 483 violations,
 most of them M1 and M2 spacing, and the rule-repair passes that followed
-took 20 minutes each and cleared six. It was stopped, and the Makefile
-leaves the stage out of the partition's chain unless
-``TRIBUTARY_ROUTED_ECO`` is set.
+took 20 minutes each and cleared six. It was stopped. On run 22's top,
+where the repair changed 581 cells and 1,279 nets, the incremental pass
+took 43 minutes at 6 threads and left 3,452 violations, and the first
+rule-repair pass reached 10% in 8 minutes. The Makefile leaves the stage
+out of both chains unless ``TRIBUTARY_ROUTED_ECO`` or ``TOP_ROUTED_ECO``
+is set.
 
 Grid via ECO
 ------------
@@ -295,7 +298,7 @@ their narrower width. With ``VIA_ECO_CHECK_ONLY`` set it only checks, and
 on run 19's routed partition the check fails.
 
 ``cpr_strip_m8_eco.tcl`` gives a routed top the strip's power-heavy M8
-periods in the same way, after the top's routed ECO (``make
+periods in the same way, after the top's Vt swap ECO (``make
 grid-eco-cpr``). M8 and M9 carry no signal,
 and each new power strap is a copy of the power strap two places away with
 its vias, whose M7 shapes lie inside the M7 power straps. On a copy of run
@@ -359,9 +362,9 @@ takes the partition's routed GDS in.
      - ``5_route_vt.odb``
    * - ``make routed-eco-cpr``
      - ``5_route_vt.odb``
-     - ``5_6_routed_eco.odb``
+     - ``5_6_routed_eco.odb``, out of the chain (see Routed ECO)
    * - ``make grid-eco-cpr``
-     - ``5_6_routed_eco.odb``
+     - ``5_route_vt.odb``
      - ``5_7_grid_eco.odb``, the strip's M8
    * - ``make finish-cpr``
      - ``5_7_grid_eco.odb``

@@ -197,7 +197,8 @@ export ECO_CLOCK_SLEW = 75
 # The last misses are repaired on the routed database after the Vt swap
 # ECO, timed on its extracted wires, and only the changed nets are routed
 # again (routed_eco.tcl). Setup and hold are repaired to margins in ps,
-# and the router gets at most this many rule-repair passes.
+# and the router gets at most this many rule-repair passes. The Makefile
+# leaves the stage out of the chain unless TOP_ROUTED_ECO is set.
 export ROUTED_ECO_SETUP_MARGIN = 20
 export ROUTED_ECO_HOLD_MARGIN = 10
 export ROUTED_ECO_DR_PASSES = 20
