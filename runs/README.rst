@@ -11,7 +11,7 @@ included. Figures name the commit of the RTL and scripts that made them.
 which the sign-off check ``record`` compares with the next run. It is
 generated: ``python3 scripts/record_figures.py LEVEL
 build/signoff/LEVEL/report.json`` replaces a level's rows with that run's
-figures (runs 19 and 22 at present).
+figures (runs 24 and 25 at present).
 
 RTL freeze
 ----------

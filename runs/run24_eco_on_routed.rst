@@ -84,3 +84,83 @@ The top's strip M8 ECO took four ground straps out and copied two power
 straps in::
 
     [INFO FLW-0995] Strip M8: 152 shapes removed, 72 added.
+
+Sign-off
+--------
+
+Both levels were finished again and signed off in all four modes, the
+partition first, since the top reads its views, GDS and report. The top
+was finished on run 24's partition GDS and views, from the Vt swap ECO's
+database of run 22 with the strip's M8, without the routed ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - partition setup at SS
+     - -11.7 ps, 4 endpoints (run 19)
+     - +10.3 ps (run 24)
+   * - partition hold at FF
+     - +2.3 ps
+     - +2.3 ps
+   * - partition slew
+     - 2 pins, 217.1 ps
+     - 2 pins, 217.1 ps
+   * - top setup at SS
+     - -129.9 ps, 61 endpoints (run 22)
+     - -96.3 ps, 52 endpoints (run 25)
+   * - top hold at SS and FF
+     - -52.1 and -35.7 ps
+     - -52.2 and -35.7 ps
+   * - top slew pins at SS
+     - 154
+     - 141
+   * - top static drop
+     - 2.13% on VDD
+     - 1.90% on VSS, 1.83% on VDD
+   * - top ``drc``
+     - 466 M4.W.3 and 40 M5.AUX.3 markers
+     - pass (188 of 936 windows)
+
+The partition's run read::
+
+    FAIL  slack        72 of 73 items passed, 1320 s
+            fail pending/*: nothing fails under the pending row cpr_tributary:slack: remove the row
+    FAIL  record       16 of 17 items passed, 0 s
+            fail setup_slack_ns: 0.010268, recorded as -0.011739 (within 0.0188)
+    SIGNOFF FAIL cpr_tributary (not signed off): 26 passed; failed: slack, record; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Both failures are the bookkeeping of a miss that is gone: the row left
+``signoff/pending`` and ``runs/signoff.csv`` took run 24's figures
+(``scripts/record_figures.py``). The partition's sign-off was not run
+again afterwards, so its next run is the first to read them. The top's
+``ir`` and ``drc`` failed the same way (``nothing fails under the pending
+row cpr:ir`` and ``cpr:drc``), its ``record`` on run 22's setup figure,
+and its ``levels`` stays open on the partition's verdict; the rows left
+and the record took run 25's figures.
+
+The top's sign-off ran from a second checkout of the same commit, whose
+folder has no locked limits beside it, so its ``lock`` check read N/A
+there; the limits in ``signoff/lock`` are the locked ones unchanged.
+
+Own checks
+----------
+
+The top's flush of all 36 chains passed (12,393 bits) and failed with
+chain 2 cut (498 bits), the chain, physical and reset checks passed, and
+flat timing read -96.3 ps of setup at SS and -68.4 and -41.1 ps of hold
+at SS and FF. The flat clock check, with the top's reference on its
+``clk`` registers alone (commit caf4096), read the four copies at -73.3,
+-61.6, -15.2 and -12.3 ps at SS: the tree is still run 22's. The two levels' drop sums to 2.29% (0.39% and
+1.90%) against 2.4%, so that pending row left too.
+The partition's own checks passed but for utilization (60.5%).
+
+Not run
+-------
+
+Neither routed ECO trial was finished or signed off, and no layout
+picture was taken, since the signal wires of both levels are those of
+runs 19 and 22 (``images/cpr_tributary_routed_run19.png`` and
+``images/cpr_routed_run22.png``).

@@ -6,12 +6,12 @@ cpr,core_area_um2,89943.4
 cpr,die_area_um2,92938.8
 cpr,excepted_endpoints,520
 cpr,exceptions,16
-cpr,hold_slack_ns,-0.052123
+cpr,hold_slack_ns,-0.052179
 cpr,max_delays_ns,14.941
 cpr,multicycles,3
 cpr,period_ns,0.941
-cpr,power_mw,228.996
-cpr,setup_slack_ns,-0.129918
+cpr,power_mw,229.088
+cpr,setup_slack_ns,-0.096271
 cpr,synth_cells,16227
 cpr,throughput_gbaud,17.0032
 cpr,timed_endpoints,17764
