@@ -61,3 +61,5 @@ run,level,commit,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_a
 24,cpr_tributary,8c5159a,Vt swap ECO,10.3,0.0,2.3,,,,79879,,run 19's routed database; scan flops may take their Vt twin: 131 swaps in 7 passes from -12.1 ps; 18.0% SLVT; then the grid via ECO rebuilt 80350 vias with one-track M4 under the partition's own names
 25r,cpr,95a18d3-,routed ECO,-77.0,-0.644,,,3452,,,,trial on run 22's database after the Vt swap ECO (-96.5 ps): 18 slew buffers, 149 setup and 91 hold buffers, 371 resized; 1279 nets to route again; the incremental pass took 43 min at 6 threads and left 3452 violations (3087 and 54 min with guides on every net); the first rule-repair pass reached 10% in 8 min; stopped
 25,cpr,e1c6fc8,Vt swap ECO,-96.5,-2.143,,,,,21269,,run 22's routed database; scan flops may take their Vt twin: -142.0 ps before, 1363 SLVT back to LVT and 531 swapped at the 31.5% cap; then the strip's M8 ECO (152 shapes out, 72 in); routed ECO left out
+24,cpr_tributary,e1c6fc8,sign-off,10.3,0.0,2.3,,0,11099.5,79879,60.5,SIGNOFF FAIL: slack and record on the stale pending row and recorded setup figure (both brought up to date after the run) and open electrical (2 slew pins at 217 and 211 ps); 26 passed incl. drc lvs equiv ir 0.39% gatesim 16/16; 51.3 mW; own checks pass but utilization
+25,cpr,e1c6fc8,sign-off,-96.3,-1.895,-52.2,,0,2779.1,21269,,SIGNOFF FAIL: ir drc record on stale pending rows and the recorded setup figure (brought up to date after the run); open slack clocks electrical (141 slew pins) levels; 22 passed incl. lvs rtl equiv routing gatesim 24/24; drc clean on 188 windows; worst drop 1.90% (VSS); 229.1 mW; own checks: flush of 36 chains passes and fails with chain 2 cut; IR sum 2.29%; flat -96.3/-68.4 ps; clock arrival -73.3 to +11.2 ps
