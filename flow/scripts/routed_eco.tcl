@@ -133,7 +133,7 @@ global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS
 # GUIDES
 # Only the changed nets keep their guides. With guides on every net, track
 # assignment takes every net and the router's first pass costs as much as a
-# whole detailed route (run 23: 25 GB and 40% of the pass in 16 minutes
+# whole detailed route (run 24r: 25 GB and 40% of the pass in 16 minutes
 # before the machine ran out of memory). A net that the router rips up
 # and cannot route again without guides gets its guides back for another
 # round.
