@@ -63,3 +63,5 @@ run,level,commit,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_a
 25,cpr,e1c6fc8,Vt swap ECO,-96.5,-2.143,,,,,21269,,run 22's routed database; scan flops may take their Vt twin: -142.0 ps before, 1363 SLVT back to LVT and 531 swapped at the 31.5% cap; then the strip's M8 ECO (152 shapes out, 72 in); routed ECO left out
 24,cpr_tributary,e1c6fc8,sign-off,10.3,0.0,2.3,,0,11099.5,79879,60.5,SIGNOFF FAIL: slack and record on the stale pending row and recorded setup figure (both brought up to date after the run) and open electrical (2 slew pins at 217 and 211 ps); 26 passed incl. drc lvs equiv ir 0.39% gatesim 16/16; 51.3 mW; own checks pass but utilization
 25,cpr,e1c6fc8,sign-off,-96.3,-1.895,-52.2,,0,2779.1,21269,,SIGNOFF FAIL: ir drc record on stale pending rows and the recorded setup figure (brought up to date after the run); open slack clocks electrical (141 slew pins) levels; 22 passed incl. lvs rtl equiv routing gatesim 24/24; drc clean on 188 windows; worst drop 1.90% (VSS); 229.1 mW; own checks: flush of 36 chains passes and fails with chain 2 cut; IR sum 2.29%; flat -96.3/-68.4 ps; clock arrival -73.3 to +11.2 ps
+24,cpr_tributary,b0bd14b,sign-off,10.3,0.0,2.3,,0,11099.5,79879,60.5,second sign-off of run 24's final database after the pending row and record were brought up to date: SIGNOFF OPEN; 28 passed; open electrical only (2 slew pins at 217.1 and 210.5 ps at SS on one net); a probe swapping the net's BUFx5 driver to SLVT read 210.9 ps (62 ps at the driver: the wire dominates); no record
+26,cpr,b0bd14b,Vt swap ECO,-1414.6,-173.797,-915.2,,0,,,,top from synthesis with the one-micro-rotation CORDIC and per-copy partition clock balancing on run 24's partition views; ECO before routing -59.9 ps; detailed route 0 violations in 74 min; the Vt swap ECO then read -1414.6 ps setup and -915.2 ps hold on the extracted wires (-1298.6 ps after its swaps); not yet diagnosed; finish and views were built and no sign-off was run; no record

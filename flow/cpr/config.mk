@@ -189,6 +189,10 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export ECO_TCL = $(FLOW_SCRIPTS)/cpr_eco.tcl
 export ECO_SETUP_MARGIN = 40
 export ECO_LOCKUP_LEAD = 120
+# Ports and partition pins whose slew reads over this at SS with placement
+# parasitics get their port buffer moved to them or a buffer beside them
+# (cpr_eco_far_pins.tcl).
+export ECO_FAR_PIN_SLEW = 160
 # Clock slew at the pins of registers that the repair sized up, in ps at SS
 # (60 ps at TT reads about 87 ps at SS).
 export ECO_CLOCK_SLEW = 75
