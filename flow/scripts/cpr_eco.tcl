@@ -134,9 +134,11 @@ set register_clocks [get_clocks {reg_clk reg_clk_out}]
 set_false_path -hold -from $register_clocks
 set_false_path -hold -to $register_clocks
 
+# Ports and partition pins that repair_design would leave come first.
+source $::env(FLOW_SCRIPTS)/cpr_eco_far_pins.tcl
+
 # Setup is repaired with a margin, because the CORDIC paths lost 57 ps to
 # the new routes after a repair to -15.8 ps (run 17).
-source $::env(FLOW_SCRIPTS)/cpr_eco_far_pins.tcl
 source $::env(FLOW_SCRIPTS)/eco_ndr.tcl
 ndr_take_off
 repair_design

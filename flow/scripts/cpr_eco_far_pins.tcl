@@ -13,10 +13,6 @@
 # it gets a buffer of its own beside it. The long wire then runs between
 # cells, where repair_design buffers it, and the legalizer takes buffers
 # that stand over a partition to the nearest rows (cpr_legalize.tcl).
-proc far_pin_slew { object } {
-  return [expr { [get_property $object slew_max] }]
-}
-
 proc far_pin_location { box master } {
   # The cell's origin that puts it inside the core as near to the box's
   # centre as the core allows, in DBU.
@@ -41,7 +37,7 @@ foreach bterm [$far_block getBTerms] {
     continue
   }
   set port [get_ports [$bterm getName]]
-  if { [far_pin_slew $port] <= $far_limit } {
+  if { [get_property $port slew_max] <= $far_limit } {
     continue
   }
   set driver [$net getFirstOutput]
@@ -61,7 +57,7 @@ foreach bterm [$far_block getBTerms] {
 estimate_parasitics -placement
 
 foreach partition [$far_block getInsts] {
-  if { ![[$partition getMaster] isBlock] || [[$partition getMaster] getName] != "cpr_tributary" } {
+  if { [[$partition getMaster] getName] != "cpr_tributary" } {
     continue
   }
   foreach iterm [$partition getITerms] {
@@ -72,7 +68,7 @@ foreach partition [$far_block getInsts] {
     set pin_name "[$partition getName]/[[$iterm getMTerm] getName]"
     set loads {}
     if { [$iterm isInputSignal] } {
-      if { [far_pin_slew [get_pins $pin_name]] > $far_limit } {
+      if { [get_property [get_pins $pin_name] slew_max] > $far_limit } {
         set loads [list $pin_name]
       }
     } elseif { [$iterm isOutputSignal] && [llength [$net getBTerms]] == 0 } {
@@ -82,7 +78,7 @@ foreach partition [$far_block getInsts] {
         if { [$load isInputSignal] } {
           set name "[[$load getInst] getName]/[[$load getMTerm] getName]"
           lappend pins $name
-          set worst [expr { max($worst, [far_pin_slew [get_pins $name]]) }]
+          set worst [expr { max($worst, [get_property [get_pins $name] slew_max]) }]
         }
       }
       if { $worst > $far_limit } {
