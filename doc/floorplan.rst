@@ -42,27 +42,39 @@ and grown by what global placement added to it on the previous outline
      - 10,818
      -
 
-At 56% this needs 19,318 um2 of core, 170.2 by 113.5 um at 3:2. Rows are
-0.27 um and sites 0.054 um, and the top places each partition on a 2.16 um
-grid, where rows, sites and the M1 to M5 tracks all meet. The die is
-therefore a whole number of 2.16 um steps, and the core lies 0.54 um inside
-it:
+At 56% this needed 19,318 um2 of core, 170.2 by 113.5 um at 3:2, and the
+first outline was sized on that placed estimate. Rows are 0.27 um and sites
+0.054 um, and the top places each partition on a 2.16 um grid, where rows,
+sites and the M1 to M5 tracks all meet. The die is therefore a whole number
+of 2.16 um steps, and the core lies 0.54 um inside it.
+
+Routed, that outline held more than the estimate: run 19's final database
+holds 11,627.5 um2 of cells and macros, 60.5% of its 19,228 um2 core,
+since the clock tree, 6,426 hold buffers and the repair after placement
+come on top of the placed figure. The outline was therefore sized again on
+the routed area, for 56% after routing:
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
-     - value
+     - first outline (runs 9 to 24)
+     - outline from run 27
    * - die
      - 170.64 by 114.48 um (79 by 53 steps)
+     - 181.44 by 116.64 um (84 by 54 steps), 21,163 um2
    * - core
      - 169.56 by 113.40 um (3,140 sites by 420 rows)
+     - 180.36 by 115.56 um (3,340 sites by 428 rows), 20,842 um2
    * - aspect
      - 1.50
-   * - utilization when placed
-     - 56% (run 9)
+     - 1.56
+   * - utilization
+     - 56% placed (run 9), 60.5% routed (run 19)
+     - 55.8% at run 19's routed area
 
-The clock tree and hold buffers come on top of the placed figure. The
+The signal pins keep the places of run 9's list; those of its east edge
+move to the new east edge at the same height (tributary_pins.tcl). The
 outline is derived again whenever synthesis moves the cell area by more
 than a few percent.
 
@@ -215,17 +227,18 @@ partition 0.
      - eight sites of rows west and east of the partitions for the symbol
        ports' buffers
    * - core
-     - 174.96 by 514.08 um
+     - 185.76 by 522.72 um (174.96 by 514.08 um before run 27)
      - two side columns and a partition wide; strip, four partitions of
-       114.48 um and three channels high
+       116.64 um and three channels high
    * - die
-     - 179.28 by 518.40 um
+     - 190.08 by 527.04 um (179.28 by 518.40 um before run 27)
      -
 
 The strip along the south edge holds the top's logic and the two window
 memories. The top synthesizes to 2,540 um2 of cells (about 2,140 um2 after
-the floorplan's buffer removal, run 10), so the strip of 6,266 um2 less the
-memories and their keep-outs is about 40% used at the floorplan.
+the floorplan's buffer removal, run 10), so the strip of 6,266 um2
+(6,821 um2 from run 27) less the memories and their keep-outs is about 40%
+used at the floorplan.
 Its height is set by the memories, not by the logic. Both memories stand on
 the south wall at the middle of the strip with their pins facing each other
 (``u_window_memory0`` in ``MY``, ``u_window_memory1`` in ``R0``), so the

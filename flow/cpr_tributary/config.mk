@@ -33,15 +33,16 @@ export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth_partition.tcl
 export SYNTH_MEMORY_MAX_BITS = 8192
 
 # FLOORPLAN
-# Outline for 56% at placement. Synthesis gives 9,677 um2 of cells, and the
-# scan swap, the scan enable tree and repair take that to 10,304 um2 when
-# placed (run 7), which with 67 um2 of taps and 468 um2 of macros needs
-# 19,355 um2 of core. At 3:2 the core is 169.56 um (3,140 sites) by
-# 113.40 um (420 rows), 56.4% when placed. The die adds 0.54 um on every
-# side, so it is a whole number of 2.16 um steps, the grid shared by rows,
-# sites and M1 to M5 tracks on which the top places it.
-export DIE_AREA = 0 0 170.64 114.48
-export CORE_AREA = 0.54 0.54 170.10 113.94
+# Outline for 56% after routing. Run 19's final database holds 11,627.5 um2
+# of cells and macros (scripts/check_physical.py), 60.5% of the 19,228 um2
+# core of 169.56 by 113.40 um that was sized on the placed area; hold
+# buffers and repair add about 690 um2 after placement. A core of 180.36 um
+# (3,340 sites) by 115.56 um (428 rows), 20,842 um2, gives 55.8% at that
+# area, and 1.56 to 1. The die adds 0.54 um on every side, so it is a whole
+# number of 2.16 um steps (84 by 54), the grid shared by rows, sites and M1
+# to M5 tracks on which the top places it.
+export DIE_AREA = 0 0 181.44 116.64
+export CORE_AREA = 0.54 0.54 180.90 116.10
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 
 # MACROS
@@ -64,8 +65,10 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_vias.tcl
 # The top is built on run 9's abstract, so every signal pin stays where run
 # 9 placed it. A new netlist gives the pin placer other cell positions and
 # so other pins (178 of 301 moved in a trial). The list is written from run
-# 9's final database by tributary_pin_list.tcl.
-export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/cpr_tributary/pin_placement.tcl
+# 9's final database by tributary_pin_list.tcl; tributary_pins.tcl places
+# it, and carries the pins of that die's east edge to this die's east edge.
+export PIN_LIST = $(PROJECT_ROOT)/flow/cpr_tributary/pin_placement.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/tributary_pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.64
