@@ -116,81 +116,81 @@ workload = "test=workload"
 # Bumps of each rail stand 50 um apart where its M8 and M9 straps cross, and
 # each feeds the M9 strap under its 16 um pad at five points 4 um apart.
 sources.VDD = [
-  ["M9", 39.66, 31.66], ["M9", 39.66, 35.66], ["M9", 39.66, 39.66], ["M9", 39.66, 43.66], ["M9", 39.66, 47.66],
-  ["M9", 39.66, 81.66], ["M9", 39.66, 85.66], ["M9", 39.66, 89.66], ["M9", 39.66, 93.66], ["M9", 39.66, 97.66],
-  ["M9", 39.66, 131.66], ["M9", 39.66, 135.66], ["M9", 39.66, 139.66], ["M9", 39.66, 143.66], ["M9", 39.66, 147.66],
-  ["M9", 39.66, 181.66], ["M9", 39.66, 185.66], ["M9", 39.66, 189.66], ["M9", 39.66, 193.66], ["M9", 39.66, 197.66],
-  ["M9", 39.66, 231.66], ["M9", 39.66, 235.66], ["M9", 39.66, 239.66], ["M9", 39.66, 243.66], ["M9", 39.66, 247.66],
-  ["M9", 39.66, 281.66], ["M9", 39.66, 285.66], ["M9", 39.66, 289.66], ["M9", 39.66, 293.66], ["M9", 39.66, 297.66],
-  ["M9", 39.66, 331.66], ["M9", 39.66, 335.66], ["M9", 39.66, 339.66], ["M9", 39.66, 343.66], ["M9", 39.66, 347.66],
-  ["M9", 39.66, 381.66], ["M9", 39.66, 385.66], ["M9", 39.66, 389.66], ["M9", 39.66, 393.66], ["M9", 39.66, 397.66],
-  ["M9", 39.66, 431.66], ["M9", 39.66, 435.66], ["M9", 39.66, 439.66], ["M9", 39.66, 443.66], ["M9", 39.66, 447.66],
-  ["M9", 39.66, 481.66], ["M9", 39.66, 485.66], ["M9", 39.66, 489.66], ["M9", 39.66, 493.66], ["M9", 39.66, 497.66],
-  ["M9", 89.66, 31.66], ["M9", 89.66, 35.66], ["M9", 89.66, 39.66], ["M9", 89.66, 43.66], ["M9", 89.66, 47.66],
-  ["M9", 89.66, 81.66], ["M9", 89.66, 85.66], ["M9", 89.66, 89.66], ["M9", 89.66, 93.66], ["M9", 89.66, 97.66],
-  ["M9", 89.66, 131.66], ["M9", 89.66, 135.66], ["M9", 89.66, 139.66], ["M9", 89.66, 143.66], ["M9", 89.66, 147.66],
-  ["M9", 89.66, 181.66], ["M9", 89.66, 185.66], ["M9", 89.66, 189.66], ["M9", 89.66, 193.66], ["M9", 89.66, 197.66],
-  ["M9", 89.66, 231.66], ["M9", 89.66, 235.66], ["M9", 89.66, 239.66], ["M9", 89.66, 243.66], ["M9", 89.66, 247.66],
-  ["M9", 89.66, 281.66], ["M9", 89.66, 285.66], ["M9", 89.66, 289.66], ["M9", 89.66, 293.66], ["M9", 89.66, 297.66],
-  ["M9", 89.66, 331.66], ["M9", 89.66, 335.66], ["M9", 89.66, 339.66], ["M9", 89.66, 343.66], ["M9", 89.66, 347.66],
-  ["M9", 89.66, 381.66], ["M9", 89.66, 385.66], ["M9", 89.66, 389.66], ["M9", 89.66, 393.66], ["M9", 89.66, 397.66],
-  ["M9", 89.66, 431.66], ["M9", 89.66, 435.66], ["M9", 89.66, 439.66], ["M9", 89.66, 443.66], ["M9", 89.66, 447.66],
-  ["M9", 89.66, 481.66], ["M9", 89.66, 485.66], ["M9", 89.66, 489.66], ["M9", 89.66, 493.66], ["M9", 89.66, 497.66],
-  ["M9", 139.66, 31.66], ["M9", 139.66, 35.66], ["M9", 139.66, 39.66], ["M9", 139.66, 43.66], ["M9", 139.66, 47.66],
-  ["M9", 139.66, 81.66], ["M9", 139.66, 85.66], ["M9", 139.66, 89.66], ["M9", 139.66, 93.66], ["M9", 139.66, 97.66],
-  ["M9", 139.66, 131.66], ["M9", 139.66, 135.66], ["M9", 139.66, 139.66], ["M9", 139.66, 143.66], ["M9", 139.66, 147.66],
-  ["M9", 139.66, 181.66], ["M9", 139.66, 185.66], ["M9", 139.66, 189.66], ["M9", 139.66, 193.66], ["M9", 139.66, 197.66],
-  ["M9", 139.66, 231.66], ["M9", 139.66, 235.66], ["M9", 139.66, 239.66], ["M9", 139.66, 243.66], ["M9", 139.66, 247.66],
-  ["M9", 139.66, 281.66], ["M9", 139.66, 285.66], ["M9", 139.66, 289.66], ["M9", 139.66, 293.66], ["M9", 139.66, 297.66],
-  ["M9", 139.66, 331.66], ["M9", 139.66, 335.66], ["M9", 139.66, 339.66], ["M9", 139.66, 343.66], ["M9", 139.66, 347.66],
-  ["M9", 139.66, 381.66], ["M9", 139.66, 385.66], ["M9", 139.66, 389.66], ["M9", 139.66, 393.66], ["M9", 139.66, 397.66],
-  ["M9", 139.66, 431.66], ["M9", 139.66, 435.66], ["M9", 139.66, 439.66], ["M9", 139.66, 443.66], ["M9", 139.66, 447.66],
-  ["M9", 139.66, 481.66], ["M9", 139.66, 485.66], ["M9", 139.66, 489.66], ["M9", 139.66, 493.66], ["M9", 139.66, 497.66],
+  ["M9", 45.06, 31.66], ["M9", 45.06, 35.66], ["M9", 45.06, 39.66], ["M9", 45.06, 43.66], ["M9", 45.06, 47.66],
+  ["M9", 45.06, 81.66], ["M9", 45.06, 85.66], ["M9", 45.06, 89.66], ["M9", 45.06, 93.66], ["M9", 45.06, 97.66],
+  ["M9", 45.06, 131.66], ["M9", 45.06, 135.66], ["M9", 45.06, 139.66], ["M9", 45.06, 143.66], ["M9", 45.06, 147.66],
+  ["M9", 45.06, 181.66], ["M9", 45.06, 185.66], ["M9", 45.06, 189.66], ["M9", 45.06, 193.66], ["M9", 45.06, 197.66],
+  ["M9", 45.06, 231.66], ["M9", 45.06, 235.66], ["M9", 45.06, 239.66], ["M9", 45.06, 243.66], ["M9", 45.06, 247.66],
+  ["M9", 45.06, 281.66], ["M9", 45.06, 285.66], ["M9", 45.06, 289.66], ["M9", 45.06, 293.66], ["M9", 45.06, 297.66],
+  ["M9", 45.06, 331.66], ["M9", 45.06, 335.66], ["M9", 45.06, 339.66], ["M9", 45.06, 343.66], ["M9", 45.06, 347.66],
+  ["M9", 45.06, 381.66], ["M9", 45.06, 385.66], ["M9", 45.06, 389.66], ["M9", 45.06, 393.66], ["M9", 45.06, 397.66],
+  ["M9", 45.06, 431.66], ["M9", 45.06, 435.66], ["M9", 45.06, 439.66], ["M9", 45.06, 443.66], ["M9", 45.06, 447.66],
+  ["M9", 45.06, 481.66], ["M9", 45.06, 485.66], ["M9", 45.06, 489.66], ["M9", 45.06, 493.66], ["M9", 45.06, 497.66],
+  ["M9", 95.06, 31.66], ["M9", 95.06, 35.66], ["M9", 95.06, 39.66], ["M9", 95.06, 43.66], ["M9", 95.06, 47.66],
+  ["M9", 95.06, 81.66], ["M9", 95.06, 85.66], ["M9", 95.06, 89.66], ["M9", 95.06, 93.66], ["M9", 95.06, 97.66],
+  ["M9", 95.06, 131.66], ["M9", 95.06, 135.66], ["M9", 95.06, 139.66], ["M9", 95.06, 143.66], ["M9", 95.06, 147.66],
+  ["M9", 95.06, 181.66], ["M9", 95.06, 185.66], ["M9", 95.06, 189.66], ["M9", 95.06, 193.66], ["M9", 95.06, 197.66],
+  ["M9", 95.06, 231.66], ["M9", 95.06, 235.66], ["M9", 95.06, 239.66], ["M9", 95.06, 243.66], ["M9", 95.06, 247.66],
+  ["M9", 95.06, 281.66], ["M9", 95.06, 285.66], ["M9", 95.06, 289.66], ["M9", 95.06, 293.66], ["M9", 95.06, 297.66],
+  ["M9", 95.06, 331.66], ["M9", 95.06, 335.66], ["M9", 95.06, 339.66], ["M9", 95.06, 343.66], ["M9", 95.06, 347.66],
+  ["M9", 95.06, 381.66], ["M9", 95.06, 385.66], ["M9", 95.06, 389.66], ["M9", 95.06, 393.66], ["M9", 95.06, 397.66],
+  ["M9", 95.06, 431.66], ["M9", 95.06, 435.66], ["M9", 95.06, 439.66], ["M9", 95.06, 443.66], ["M9", 95.06, 447.66],
+  ["M9", 95.06, 481.66], ["M9", 95.06, 485.66], ["M9", 95.06, 489.66], ["M9", 95.06, 493.66], ["M9", 95.06, 497.66],
+  ["M9", 145.06, 31.66], ["M9", 145.06, 35.66], ["M9", 145.06, 39.66], ["M9", 145.06, 43.66], ["M9", 145.06, 47.66],
+  ["M9", 145.06, 81.66], ["M9", 145.06, 85.66], ["M9", 145.06, 89.66], ["M9", 145.06, 93.66], ["M9", 145.06, 97.66],
+  ["M9", 145.06, 131.66], ["M9", 145.06, 135.66], ["M9", 145.06, 139.66], ["M9", 145.06, 143.66], ["M9", 145.06, 147.66],
+  ["M9", 145.06, 181.66], ["M9", 145.06, 185.66], ["M9", 145.06, 189.66], ["M9", 145.06, 193.66], ["M9", 145.06, 197.66],
+  ["M9", 145.06, 231.66], ["M9", 145.06, 235.66], ["M9", 145.06, 239.66], ["M9", 145.06, 243.66], ["M9", 145.06, 247.66],
+  ["M9", 145.06, 281.66], ["M9", 145.06, 285.66], ["M9", 145.06, 289.66], ["M9", 145.06, 293.66], ["M9", 145.06, 297.66],
+  ["M9", 145.06, 331.66], ["M9", 145.06, 335.66], ["M9", 145.06, 339.66], ["M9", 145.06, 343.66], ["M9", 145.06, 347.66],
+  ["M9", 145.06, 381.66], ["M9", 145.06, 385.66], ["M9", 145.06, 389.66], ["M9", 145.06, 393.66], ["M9", 145.06, 397.66],
+  ["M9", 145.06, 431.66], ["M9", 145.06, 435.66], ["M9", 145.06, 439.66], ["M9", 145.06, 443.66], ["M9", 145.06, 447.66],
+  ["M9", 145.06, 481.66], ["M9", 145.06, 485.66], ["M9", 145.06, 489.66], ["M9", 145.06, 493.66], ["M9", 145.06, 497.66],
 ]
 sources.VSS = [
-  ["M9", 14.66, 6.66], ["M9", 14.66, 10.66], ["M9", 14.66, 14.66], ["M9", 14.66, 18.66], ["M9", 14.66, 22.66],
-  ["M9", 14.66, 56.66], ["M9", 14.66, 60.66], ["M9", 14.66, 64.66], ["M9", 14.66, 68.66], ["M9", 14.66, 72.66],
-  ["M9", 14.66, 106.66], ["M9", 14.66, 110.66], ["M9", 14.66, 114.66], ["M9", 14.66, 118.66], ["M9", 14.66, 122.66],
-  ["M9", 14.66, 156.66], ["M9", 14.66, 160.66], ["M9", 14.66, 164.66], ["M9", 14.66, 168.66], ["M9", 14.66, 172.66],
-  ["M9", 14.66, 206.66], ["M9", 14.66, 210.66], ["M9", 14.66, 214.66], ["M9", 14.66, 218.66], ["M9", 14.66, 222.66],
-  ["M9", 14.66, 256.66], ["M9", 14.66, 260.66], ["M9", 14.66, 264.66], ["M9", 14.66, 268.66], ["M9", 14.66, 272.66],
-  ["M9", 14.66, 306.66], ["M9", 14.66, 310.66], ["M9", 14.66, 314.66], ["M9", 14.66, 318.66], ["M9", 14.66, 322.66],
-  ["M9", 14.66, 356.66], ["M9", 14.66, 360.66], ["M9", 14.66, 364.66], ["M9", 14.66, 368.66], ["M9", 14.66, 372.66],
-  ["M9", 14.66, 406.66], ["M9", 14.66, 410.66], ["M9", 14.66, 414.66], ["M9", 14.66, 418.66], ["M9", 14.66, 422.66],
-  ["M9", 14.66, 456.66], ["M9", 14.66, 460.66], ["M9", 14.66, 464.66], ["M9", 14.66, 468.66], ["M9", 14.66, 472.66],
-  ["M9", 14.66, 506.66], ["M9", 14.66, 510.66], ["M9", 14.66, 514.66],
-  ["M9", 64.66, 6.66], ["M9", 64.66, 10.66], ["M9", 64.66, 14.66], ["M9", 64.66, 18.66], ["M9", 64.66, 22.66],
-  ["M9", 64.66, 56.66], ["M9", 64.66, 60.66], ["M9", 64.66, 64.66], ["M9", 64.66, 68.66], ["M9", 64.66, 72.66],
-  ["M9", 64.66, 106.66], ["M9", 64.66, 110.66], ["M9", 64.66, 114.66], ["M9", 64.66, 118.66], ["M9", 64.66, 122.66],
-  ["M9", 64.66, 156.66], ["M9", 64.66, 160.66], ["M9", 64.66, 164.66], ["M9", 64.66, 168.66], ["M9", 64.66, 172.66],
-  ["M9", 64.66, 206.66], ["M9", 64.66, 210.66], ["M9", 64.66, 214.66], ["M9", 64.66, 218.66], ["M9", 64.66, 222.66],
-  ["M9", 64.66, 256.66], ["M9", 64.66, 260.66], ["M9", 64.66, 264.66], ["M9", 64.66, 268.66], ["M9", 64.66, 272.66],
-  ["M9", 64.66, 306.66], ["M9", 64.66, 310.66], ["M9", 64.66, 314.66], ["M9", 64.66, 318.66], ["M9", 64.66, 322.66],
-  ["M9", 64.66, 356.66], ["M9", 64.66, 360.66], ["M9", 64.66, 364.66], ["M9", 64.66, 368.66], ["M9", 64.66, 372.66],
-  ["M9", 64.66, 406.66], ["M9", 64.66, 410.66], ["M9", 64.66, 414.66], ["M9", 64.66, 418.66], ["M9", 64.66, 422.66],
-  ["M9", 64.66, 456.66], ["M9", 64.66, 460.66], ["M9", 64.66, 464.66], ["M9", 64.66, 468.66], ["M9", 64.66, 472.66],
-  ["M9", 64.66, 506.66], ["M9", 64.66, 510.66], ["M9", 64.66, 514.66],
-  ["M9", 114.66, 6.66], ["M9", 114.66, 10.66], ["M9", 114.66, 14.66], ["M9", 114.66, 18.66], ["M9", 114.66, 22.66],
-  ["M9", 114.66, 56.66], ["M9", 114.66, 60.66], ["M9", 114.66, 64.66], ["M9", 114.66, 68.66], ["M9", 114.66, 72.66],
-  ["M9", 114.66, 106.66], ["M9", 114.66, 110.66], ["M9", 114.66, 114.66], ["M9", 114.66, 118.66], ["M9", 114.66, 122.66],
-  ["M9", 114.66, 156.66], ["M9", 114.66, 160.66], ["M9", 114.66, 164.66], ["M9", 114.66, 168.66], ["M9", 114.66, 172.66],
-  ["M9", 114.66, 206.66], ["M9", 114.66, 210.66], ["M9", 114.66, 214.66], ["M9", 114.66, 218.66], ["M9", 114.66, 222.66],
-  ["M9", 114.66, 256.66], ["M9", 114.66, 260.66], ["M9", 114.66, 264.66], ["M9", 114.66, 268.66], ["M9", 114.66, 272.66],
-  ["M9", 114.66, 306.66], ["M9", 114.66, 310.66], ["M9", 114.66, 314.66], ["M9", 114.66, 318.66], ["M9", 114.66, 322.66],
-  ["M9", 114.66, 356.66], ["M9", 114.66, 360.66], ["M9", 114.66, 364.66], ["M9", 114.66, 368.66], ["M9", 114.66, 372.66],
-  ["M9", 114.66, 406.66], ["M9", 114.66, 410.66], ["M9", 114.66, 414.66], ["M9", 114.66, 418.66], ["M9", 114.66, 422.66],
-  ["M9", 114.66, 456.66], ["M9", 114.66, 460.66], ["M9", 114.66, 464.66], ["M9", 114.66, 468.66], ["M9", 114.66, 472.66],
-  ["M9", 114.66, 506.66], ["M9", 114.66, 510.66], ["M9", 114.66, 514.66],
-  ["M9", 164.66, 6.66], ["M9", 164.66, 10.66], ["M9", 164.66, 14.66], ["M9", 164.66, 18.66], ["M9", 164.66, 22.66],
-  ["M9", 164.66, 56.66], ["M9", 164.66, 60.66], ["M9", 164.66, 64.66], ["M9", 164.66, 68.66], ["M9", 164.66, 72.66],
-  ["M9", 164.66, 106.66], ["M9", 164.66, 110.66], ["M9", 164.66, 114.66], ["M9", 164.66, 118.66], ["M9", 164.66, 122.66],
-  ["M9", 164.66, 156.66], ["M9", 164.66, 160.66], ["M9", 164.66, 164.66], ["M9", 164.66, 168.66], ["M9", 164.66, 172.66],
-  ["M9", 164.66, 206.66], ["M9", 164.66, 210.66], ["M9", 164.66, 214.66], ["M9", 164.66, 218.66], ["M9", 164.66, 222.66],
-  ["M9", 164.66, 256.66], ["M9", 164.66, 260.66], ["M9", 164.66, 264.66], ["M9", 164.66, 268.66], ["M9", 164.66, 272.66],
-  ["M9", 164.66, 306.66], ["M9", 164.66, 310.66], ["M9", 164.66, 314.66], ["M9", 164.66, 318.66], ["M9", 164.66, 322.66],
-  ["M9", 164.66, 356.66], ["M9", 164.66, 360.66], ["M9", 164.66, 364.66], ["M9", 164.66, 368.66], ["M9", 164.66, 372.66],
-  ["M9", 164.66, 406.66], ["M9", 164.66, 410.66], ["M9", 164.66, 414.66], ["M9", 164.66, 418.66], ["M9", 164.66, 422.66],
-  ["M9", 164.66, 456.66], ["M9", 164.66, 460.66], ["M9", 164.66, 464.66], ["M9", 164.66, 468.66], ["M9", 164.66, 472.66],
-  ["M9", 164.66, 506.66], ["M9", 164.66, 510.66], ["M9", 164.66, 514.66],
+  ["M9", 20.06, 6.66], ["M9", 20.06, 10.66], ["M9", 20.06, 14.66], ["M9", 20.06, 18.66], ["M9", 20.06, 22.66],
+  ["M9", 20.06, 56.66], ["M9", 20.06, 60.66], ["M9", 20.06, 64.66], ["M9", 20.06, 68.66], ["M9", 20.06, 72.66],
+  ["M9", 20.06, 106.66], ["M9", 20.06, 110.66], ["M9", 20.06, 114.66], ["M9", 20.06, 118.66], ["M9", 20.06, 122.66],
+  ["M9", 20.06, 156.66], ["M9", 20.06, 160.66], ["M9", 20.06, 164.66], ["M9", 20.06, 168.66], ["M9", 20.06, 172.66],
+  ["M9", 20.06, 206.66], ["M9", 20.06, 210.66], ["M9", 20.06, 214.66], ["M9", 20.06, 218.66], ["M9", 20.06, 222.66],
+  ["M9", 20.06, 256.66], ["M9", 20.06, 260.66], ["M9", 20.06, 264.66], ["M9", 20.06, 268.66], ["M9", 20.06, 272.66],
+  ["M9", 20.06, 306.66], ["M9", 20.06, 310.66], ["M9", 20.06, 314.66], ["M9", 20.06, 318.66], ["M9", 20.06, 322.66],
+  ["M9", 20.06, 356.66], ["M9", 20.06, 360.66], ["M9", 20.06, 364.66], ["M9", 20.06, 368.66], ["M9", 20.06, 372.66],
+  ["M9", 20.06, 406.66], ["M9", 20.06, 410.66], ["M9", 20.06, 414.66], ["M9", 20.06, 418.66], ["M9", 20.06, 422.66],
+  ["M9", 20.06, 456.66], ["M9", 20.06, 460.66], ["M9", 20.06, 464.66], ["M9", 20.06, 468.66], ["M9", 20.06, 472.66],
+  ["M9", 20.06, 506.66], ["M9", 20.06, 510.66], ["M9", 20.06, 514.66], ["M9", 20.06, 518.66], ["M9", 20.06, 522.66],
+  ["M9", 70.06, 6.66], ["M9", 70.06, 10.66], ["M9", 70.06, 14.66], ["M9", 70.06, 18.66], ["M9", 70.06, 22.66],
+  ["M9", 70.06, 56.66], ["M9", 70.06, 60.66], ["M9", 70.06, 64.66], ["M9", 70.06, 68.66], ["M9", 70.06, 72.66],
+  ["M9", 70.06, 106.66], ["M9", 70.06, 110.66], ["M9", 70.06, 114.66], ["M9", 70.06, 118.66], ["M9", 70.06, 122.66],
+  ["M9", 70.06, 156.66], ["M9", 70.06, 160.66], ["M9", 70.06, 164.66], ["M9", 70.06, 168.66], ["M9", 70.06, 172.66],
+  ["M9", 70.06, 206.66], ["M9", 70.06, 210.66], ["M9", 70.06, 214.66], ["M9", 70.06, 218.66], ["M9", 70.06, 222.66],
+  ["M9", 70.06, 256.66], ["M9", 70.06, 260.66], ["M9", 70.06, 264.66], ["M9", 70.06, 268.66], ["M9", 70.06, 272.66],
+  ["M9", 70.06, 306.66], ["M9", 70.06, 310.66], ["M9", 70.06, 314.66], ["M9", 70.06, 318.66], ["M9", 70.06, 322.66],
+  ["M9", 70.06, 356.66], ["M9", 70.06, 360.66], ["M9", 70.06, 364.66], ["M9", 70.06, 368.66], ["M9", 70.06, 372.66],
+  ["M9", 70.06, 406.66], ["M9", 70.06, 410.66], ["M9", 70.06, 414.66], ["M9", 70.06, 418.66], ["M9", 70.06, 422.66],
+  ["M9", 70.06, 456.66], ["M9", 70.06, 460.66], ["M9", 70.06, 464.66], ["M9", 70.06, 468.66], ["M9", 70.06, 472.66],
+  ["M9", 70.06, 506.66], ["M9", 70.06, 510.66], ["M9", 70.06, 514.66], ["M9", 70.06, 518.66], ["M9", 70.06, 522.66],
+  ["M9", 120.06, 6.66], ["M9", 120.06, 10.66], ["M9", 120.06, 14.66], ["M9", 120.06, 18.66], ["M9", 120.06, 22.66],
+  ["M9", 120.06, 56.66], ["M9", 120.06, 60.66], ["M9", 120.06, 64.66], ["M9", 120.06, 68.66], ["M9", 120.06, 72.66],
+  ["M9", 120.06, 106.66], ["M9", 120.06, 110.66], ["M9", 120.06, 114.66], ["M9", 120.06, 118.66], ["M9", 120.06, 122.66],
+  ["M9", 120.06, 156.66], ["M9", 120.06, 160.66], ["M9", 120.06, 164.66], ["M9", 120.06, 168.66], ["M9", 120.06, 172.66],
+  ["M9", 120.06, 206.66], ["M9", 120.06, 210.66], ["M9", 120.06, 214.66], ["M9", 120.06, 218.66], ["M9", 120.06, 222.66],
+  ["M9", 120.06, 256.66], ["M9", 120.06, 260.66], ["M9", 120.06, 264.66], ["M9", 120.06, 268.66], ["M9", 120.06, 272.66],
+  ["M9", 120.06, 306.66], ["M9", 120.06, 310.66], ["M9", 120.06, 314.66], ["M9", 120.06, 318.66], ["M9", 120.06, 322.66],
+  ["M9", 120.06, 356.66], ["M9", 120.06, 360.66], ["M9", 120.06, 364.66], ["M9", 120.06, 368.66], ["M9", 120.06, 372.66],
+  ["M9", 120.06, 406.66], ["M9", 120.06, 410.66], ["M9", 120.06, 414.66], ["M9", 120.06, 418.66], ["M9", 120.06, 422.66],
+  ["M9", 120.06, 456.66], ["M9", 120.06, 460.66], ["M9", 120.06, 464.66], ["M9", 120.06, 468.66], ["M9", 120.06, 472.66],
+  ["M9", 120.06, 506.66], ["M9", 120.06, 510.66], ["M9", 120.06, 514.66], ["M9", 120.06, 518.66], ["M9", 120.06, 522.66],
+  ["M9", 170.06, 6.66], ["M9", 170.06, 10.66], ["M9", 170.06, 14.66], ["M9", 170.06, 18.66], ["M9", 170.06, 22.66],
+  ["M9", 170.06, 56.66], ["M9", 170.06, 60.66], ["M9", 170.06, 64.66], ["M9", 170.06, 68.66], ["M9", 170.06, 72.66],
+  ["M9", 170.06, 106.66], ["M9", 170.06, 110.66], ["M9", 170.06, 114.66], ["M9", 170.06, 118.66], ["M9", 170.06, 122.66],
+  ["M9", 170.06, 156.66], ["M9", 170.06, 160.66], ["M9", 170.06, 164.66], ["M9", 170.06, 168.66], ["M9", 170.06, 172.66],
+  ["M9", 170.06, 206.66], ["M9", 170.06, 210.66], ["M9", 170.06, 214.66], ["M9", 170.06, 218.66], ["M9", 170.06, 222.66],
+  ["M9", 170.06, 256.66], ["M9", 170.06, 260.66], ["M9", 170.06, 264.66], ["M9", 170.06, 268.66], ["M9", 170.06, 272.66],
+  ["M9", 170.06, 306.66], ["M9", 170.06, 310.66], ["M9", 170.06, 314.66], ["M9", 170.06, 318.66], ["M9", 170.06, 322.66],
+  ["M9", 170.06, 356.66], ["M9", 170.06, 360.66], ["M9", 170.06, 364.66], ["M9", 170.06, 368.66], ["M9", 170.06, 372.66],
+  ["M9", 170.06, 406.66], ["M9", 170.06, 410.66], ["M9", 170.06, 414.66], ["M9", 170.06, 418.66], ["M9", 170.06, 422.66],
+  ["M9", 170.06, 456.66], ["M9", 170.06, 460.66], ["M9", 170.06, 464.66], ["M9", 170.06, 468.66], ["M9", 170.06, 472.66],
+  ["M9", 170.06, 506.66], ["M9", 170.06, 510.66], ["M9", 170.06, 514.66], ["M9", 170.06, 518.66], ["M9", 170.06, 522.66],
 ]
 

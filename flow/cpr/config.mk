@@ -40,15 +40,15 @@ export ADDER_MAP_FILE :=
 export SYNTH_MEMORY_MAX_BITS = 8192
 
 # FLOORPLAN
-# The core is one partition wide (170.64 um) plus a column of rows 2.16 um
+# The core is one partition wide (181.44 um) plus a column of rows 2.16 um
 # wide on the west and east sides, where the buffers of the symbol ports
 # stand between each port and its partition pin. Its height is the south
-# strip (36.72 um), four partitions of 114.48 um and three channels of
-# 6.48 um, 514.08 um in all. The die adds 2.16 um on every side, so every
+# strip (36.72 um), four partitions of 116.64 um and three channels of
+# 6.48 um, 522.72 um in all. The die adds 2.16 um on every side, so every
 # partition corner lands on the 2.16 um grid of rows, sites and M1 to M5
 # tracks.
-export DIE_AREA = 0 0 179.28 518.40
-export CORE_AREA = 2.16 2.16 177.12 516.24
+export DIE_AREA = 0 0 190.08 527.04
+export CORE_AREA = 2.16 2.16 187.92 524.88
 export SIDE_COLUMN = 2.16
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/cpr_floorplan.tcl
 

@@ -119,6 +119,10 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 15
 
 # GLOBAL ROUTE
+# The repair after global routing works to 15% under the 200 ps slew limit,
+# since the extracted wires read up to 8.6% over it where that estimate had
+# met it (runs 19 and 24: 217.1 ps on one net of seven loads).
+export SLEW_MARGIN = 15
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/tributary_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 

@@ -13,6 +13,13 @@
 # it gets a buffer of its own beside it. The long wire then runs between
 # cells, where repair_design buffers it, and the legalizer takes buffers
 # that stand over a partition to the nearest rows (cpr_legalize.tcl).
+#
+# The resizer does not buffer a net that a tie cell drives, so a far
+# partition pin on a constant gets a tie cell beside it instead: the tie
+# cell itself moves there when the pin is its only load, and otherwise a
+# new tie cell of the same kind drives the pin alone. A port buffer that
+# is dont_touch (reg_clk_out's, which the tree step balances) stays where
+# it is and is listed as left.
 proc far_pin_location { box master } {
   # The cell's origin that puts it inside the core as near to the box's
   # centre as the core allows, in DBU.
@@ -29,6 +36,7 @@ set far_block [ord::get_db_block]
 set far_dbu [$far_block getDbUnitsPerMicron]
 set far_moved 0
 set far_buffers 0
+set far_ties 0
 set far_left {}
 
 foreach bterm [$far_block getBTerms] {
@@ -47,6 +55,10 @@ foreach bterm [$far_block getBTerms] {
     continue
   }
   set inst [$driver getInst]
+  if { [$inst isDoNotTouch] || [$net isDoNotTouch] } {
+    lappend far_left [$bterm getName]
+    continue
+  }
   lassign [far_pin_location [$bterm getBBox] [$inst getMaster]] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
@@ -89,6 +101,30 @@ foreach partition [$far_block getInsts] {
       continue
     }
     set box [$iterm getBBox]
+    set driver [$net getFirstOutput]
+    if { [$iterm isInputSignal] && $driver != "NULL" &&
+         [string match TIE* [[[$driver getInst] getMaster] getName]] } {
+      set tie [$driver getInst]
+      if { [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0 } {
+        # The tie cell serves other loads too: a new one drives this pin.
+        set name far_pin_tie_$far_ties
+        while { [$far_block findInst $name] != "NULL" || [$far_block findNet ${name}_net] != "NULL" } {
+          append name _
+        }
+        set new_tie [odb::dbInst_create $far_block [$tie getMaster] $name]
+        set tie_net [odb::dbNet_create $far_block ${name}_net]
+        $iterm disconnect
+        $iterm connect $tie_net
+        [$new_tie findITerm [[$driver getMTerm] getName]] connect $tie_net
+        set tie $new_tie
+      }
+      lassign [far_pin_location $box [$tie getMaster]] x y
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      dict unset masters [$tie getName]
+      incr far_ties
+      continue
+    }
     set location [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $far_dbu }] \
       [expr { ([$box yMin] + [$box yMax]) / 2.0 / $far_dbu }]]
     if { [catch { insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $loads] -location $location \
@@ -100,5 +136,9 @@ foreach partition [$far_block getInsts] {
     incr far_buffers
   }
 }
+if { $far_ties > 0 } {
+  # New tie cells take their supplies from the block's connection rules.
+  global_connect
+}
 estimate_parasitics -placement
-utl::info FLW 976 "Far pins over $far_limit ps: $far_moved port buffers moved to their ports, $far_buffers buffers put beside partition pins, [llength $far_left] left ([join $far_left { }])."
+utl::info FLW 976 "Far pins over $far_limit ps: $far_moved port buffers moved to their ports, $far_buffers buffers put beside partition pins, $far_ties tie cells put beside partition pins, [llength $far_left] left ([join $far_left { }])."

@@ -50,8 +50,9 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.136 -number_of_strap
   -offset [expr { double($partition_middle - $core_west) / $dbu }] \
   -pitch [expr { double($memory_middle - $partition_middle) / $dbu }]
 
-# The bumps sit on the M9 straps at x = 14.66 + 50k um (VSS) and
-# 39.66 + 50k um (VDD), so M9 keeps those centres at a 10 um pitch. M8 has
+# The bumps sit on the M9 straps at x = 20.06 + 50k um (VSS) and
+# 45.06 + 50k um (VDD), so M9 keeps those centres at a 10 um pitch, and a
+# power bump column runs on the partitions' centre line (x = 95.04 um). M8 has
 # two ground straps to every power strap, because the partitions' ground
 # current must travel 25 um sideways to the nearest ground bump column, while
 # the power bumps stand on the partitions' centre line. The 1.0 um gaps are
@@ -76,7 +77,7 @@ add_pdn_stripe -grid core -layer M8 -nets {VDD VDD VSS} -width 1.5 -spacing 1.0 
   -pitch $m8_pitch -offset $upper_offset -number_of_straps 2
 add_pdn_stripe -grid core -layer M8 -nets {VDD VSS VSS} -width 1.5 -spacing 1.0 \
   -pitch $m8_pitch -offset [expr { $upper_offset + 2 * $m8_pitch + $m8_place }]
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.0 -pitch 10 -offset 2.5
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.0 -pitch 10 -offset 7.9
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
