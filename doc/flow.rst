@@ -634,6 +634,12 @@ two rails are offset by 25 um. A bump's pad covers 16 um of the M9 strap
 under it. ``signoff/cpr.toml`` therefore feeds each bump at five
 points 4 um apart along that strap, which models the pad's whole footprint
 rather than one point. The straps' centres are the grid's own (VDD at
-x = 39.66, 89.66 and 139.66 um and y = 39.66 + 50k um, VSS at
-x = 14.66 + 50k um and y = 14.66 + 50k um), giving 30 VDD and 44 VSS bumps.
-Points beyond the strap's end at the north edge are left out.
+x = 45.06, 95.06 and 145.06 um and y = 39.66 + 50k um, VSS at
+x = 20.06 + 50k um and y = 14.66 + 50k um), giving 30 VDD and 44 VSS bumps.
+A VDD column stands on the partitions' centre line (x = 95.04 um). Up to
+the partition outline of run 27 the die was 179.28 um wide, the columns
+stood 5.4 um further west (VDD at x = 39.66 + 50k um, VSS at 14.66 + 50k
+um), and the last ground row lost the two points beyond the strap's end
+at the north edge; since then every pad lies inside the core. A probe on
+the early top at that outline found all 370 points on an M9 strap of
+their own rail.
