@@ -214,7 +214,7 @@ partition 0.
      - 2.16 um
      - keeps every partition corner on the 2.16 um grid
    * - south strip
-     - 36.72 um
+     - 45.36 um (36.72 um before run 28)
      - window memories (33.6 um) and their keep-out, rounded up to the grid
    * - channel
      - 6.48 um
@@ -227,11 +227,11 @@ partition 0.
      - eight sites of rows west and east of the partitions for the symbol
        ports' buffers
    * - core
-     - 185.76 by 522.72 um (174.96 by 514.08 um before run 27)
+     - 185.76 by 531.36 um (174.96 by 514.08 um before run 27)
      - two side columns and a partition wide; strip, four partitions of
        116.64 um and three channels high
    * - die
-     - 190.08 by 527.04 um (179.28 by 518.40 um before run 27)
+     - 190.08 by 535.68 um (179.28 by 518.40 um before run 27)
      -
 
 The strip along the south edge holds the top's logic and the two window
@@ -264,8 +264,10 @@ line and on the east window memory's. Each window memory has seven pairs of
 wide M5 straps over its M4 supply bars, as the delay lines do, and they too
 lie wholly over the bars. M8 and M9 carry only power: M8 straps of 1.5 um,
 two ground to each power strap, every 7.5 um, and M9 straps of 2.0 um every
-10 um, which keep the bumps' centres. The strip has no power bump, so in its
-upper two M8 periods (y = 28.9 to 42.9 um) two straps of three carry power.
+10 um, which keep the bumps' centres. The strip's lower part has no power
+bump, so in its upper two M8 periods (y = 28.9 to 42.9 um, and 36.4 to
+51.4 um since the strip is 45.36 um tall), around the power bump row at
+y = 39.66 um, two straps of three carry power.
 The M9 straps are the block's supply pins. Signals route on M2 to M7.
 
 Run 16's sign-off counted the partitions at no power and read 8.30% of drop

@@ -43,19 +43,24 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 # The core is one partition wide (181.44 um) plus a column of rows 2.16 um
 # wide on the west and east sides, where the buffers of the symbol ports
 # stand between each port and its partition pin. Its height is the south
-# strip (36.72 um), four partitions of 116.64 um and three channels of
-# 6.48 um, 522.72 um in all. The die adds 2.16 um on every side, so every
+# strip (45.36 um), four partitions of 116.64 um and three channels of
+# 6.48 um, 531.36 um in all. The die adds 2.16 um on every side, so every
 # partition corner lands on the 2.16 um grid of rows, sites and M1 to M5
 # tracks.
-export DIE_AREA = 0 0 190.08 527.04
-export CORE_AREA = 2.16 2.16 187.92 524.88
+export DIE_AREA = 0 0 190.08 535.68
+export CORE_AREA = 2.16 2.16 187.92 533.52
 export SIDE_COLUMN = 2.16
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/cpr_floorplan.tcl
 
 # MACROS
-# The strip is set by the window memories, 33.6 um tall with a 2.16 um
-# keep-out, rounded up to the grid. That leaves about 47% of the strip used
-# by the top's 2,174 um2 of logic once scan and placement growth are added.
+# The strip was set by the window memories, 33.6 um tall with a 2.16 um
+# keep-out, rounded up to the grid (36.72 um). With the CORDIC at one
+# micro-rotation a stage, an early top at that height overflowed 2,169 nets
+# at global route and detoured short strip nets, clock nets among them, up
+# to 650 um through the die margin and the first channel (-2,591.6 ps).
+# Four more grid steps (45.36 um) give the strip's horizontal layers 24%
+# more tracks and free M4 above the memories: 1,245 nets overflowed, none of
+# them a clock net, and -369.6 ps before the ECO (runs 28a and 28b).
 # A channel is two 2.16 um keep-outs and eight rows (2.16 um) between them,
 # which is room for the repeaters and lockup latches of one partition's
 # south pins. The window gap gives 17 um of rows between the memories' pin
@@ -68,7 +73,7 @@ export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
 # columns keep their rows. The window memories get their side keep-outs as
 # placement blockages instead (cpr_macros.tcl).
 export MACRO_ROWS_HALO_X = 0
-export SOUTH_STRIP = 36.72
+export SOUTH_STRIP = 45.36
 export PARTITION_CHANNEL = 6.48
 export WINDOW_GAP = 21.60
 

@@ -58,10 +58,12 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.136 -number_of_strap
 # the power bumps stand on the partitions' centre line. The 1.0 um gaps are
 # the deck's least spacing for straps this wide, and 2.0 um is its widest M9.
 #
-# The strip has no power bump. Its power current climbs to the bump row at
-# y = 39.66 um, while a ground bump row runs through it at y = 14.66 um. So
-# in the strip's upper two M8 periods (y = 28.9 to 42.9 um) two places of
-# three carry power, where the rest of the core gives power one. In the
+# The strip's lower part has no power bump. Its power current climbs to the
+# bump row at y = 39.66 um, while a ground bump row runs through it at
+# y = 14.66 um. So in the strip's upper two M8 periods (y = 28.9 to 42.9 um
+# at a 36.72 um strip, 36.4 to 51.4 um at 45.36 um, which hold that power
+# row) two places of three carry power, where the rest of the core gives
+# power one. In the
 # flow's drop analysis of run 22's placed top this cut the power drop at the
 # window memories by 18%, for 2 to 6% more ground drop at tributary 0 and
 # window memory 0. pdngen drops a strap that a separate stripe command puts
