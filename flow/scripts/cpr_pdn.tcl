@@ -61,7 +61,7 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.136 -number_of_strap
 # The strip's lower part has no power bump. Its power current climbs to the
 # bump row at y = 39.66 um, while a ground bump row runs through it at
 # y = 14.66 um. So in the strip's upper two M8 periods (y = 28.9 to 42.9 um
-# at a 36.72 um strip, 36.4 to 51.4 um at 45.36 um, which hold that power
+# at a 36.72 um strip, 36.4 to 50.4 um at 45.36 um, which hold that power
 # row) two places of three carry power, where the rest of the core gives
 # power one. In the
 # flow's drop analysis of run 22's placed top this cut the power drop at the
