@@ -266,7 +266,7 @@ lie wholly over the bars. M8 and M9 carry only power: M8 straps of 1.5 um,
 two ground to each power strap, every 7.5 um, and M9 straps of 2.0 um every
 10 um, which keep the bumps' centres. The strip's lower part has no power
 bump, so in its upper two M8 periods (y = 28.9 to 42.9 um, and 36.4 to
-51.4 um since the strip is 45.36 um tall), around the power bump row at
+50.4 um since the strip is 45.36 um tall), around the power bump row at
 y = 39.66 um, two straps of three carry power.
 The M9 straps are the block's supply pins. Signals route on M2 to M7.
 
