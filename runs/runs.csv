@@ -65,3 +65,6 @@ run,level,commit,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_a
 25,cpr,e1c6fc8,sign-off,-96.3,-1.895,-52.2,,0,2779.1,21269,,SIGNOFF FAIL: ir drc record on stale pending rows and the recorded setup figure (brought up to date after the run); open slack clocks electrical (141 slew pins) levels; 22 passed incl. lvs rtl equiv routing gatesim 24/24; drc clean on 188 windows; worst drop 1.90% (VSS); 229.1 mW; own checks: flush of 36 chains passes and fails with chain 2 cut; IR sum 2.29%; flat -96.3/-68.4 ps; clock arrival -73.3 to +11.2 ps
 24,cpr_tributary,b0bd14b,sign-off,10.3,0.0,2.3,,0,11099.5,79879,60.5,second sign-off of run 24's final database after the pending row and record were brought up to date: SIGNOFF OPEN; 28 passed; open electrical only (2 slew pins at 217.1 and 210.5 ps at SS on one net); a probe swapping the net's BUFx5 driver to SLVT read 210.9 ps (62 ps at the driver: the wire dominates); no record
 26,cpr,b0bd14b,Vt swap ECO,-1414.6,-173.797,-915.2,,0,,,,top from synthesis with the one-micro-rotation CORDIC and per-copy partition clock balancing on run 24's partition views; ECO before routing -59.9 ps; detailed route 0 violations in 74 min; the Vt swap ECO then read -1414.6 ps setup and -915.2 ps hold on the extracted wires (-1298.6 ps after its swaps); not yet diagnosed; finish and views were built and no sign-off was run; no record
+27,cpr_tributary,b7812e1,global route,-29.8,,15.0,0,,11594,,56,configuration of 50c7fcb to the clock tree and SLEW_MARGIN of b7812e1 from global route; 56% outline (core 180.36 by 115.56 um); placement 53% (10955 um2); repair after global routing with SLEW_MARGIN 15 found no slew violation to repair; 98 buffers and 119 hold buffers; CTS -16.4 ps; detailed route follows
+28,cpr,b7812e1,global route,-2591.6,-882.966,-1159.3,2169,,,,,run 28a: early top on run 27's clock-tree views, strip 36.72 um, die 190.08 by 527.04 um; 3756 wire overflow; 99 detoured nets (5 clock) up to 650 um through the die margins and channels; 897 slew violations; record run28_top_strip.rst
+28,cpr,b7812e1,global route,-369.6,-12.838,-432.1,1245,,,,,run 28b: as 28a with the strip at 45.36 um (die 190.08 by 535.68 um, then commit 676e9f3); 1058 wire overflow; 24 detoured nets (no clock); 267 slew violations; worst path the combiner's averaging logic; record run28_top_strip.rst
