@@ -6,6 +6,13 @@ import odb
 
 UTILIZATION_TARGET = 56.0
 UTILIZATION_TOLERANCE = 3.0
+# The specification's 56% is the routed partition's, which
+# scripts/check_physical.py reads on the final database. Global placement
+# comes before the scan enable tree, the repair, the clock tree and the hold
+# buffers, which took run 27 from 10,759.5 um2 of cells, taps and macros at
+# global placement to 11,594.2 um2 routed, 7.76% more. So the placed figure
+# is projected to the routed one by that growth before it is held to 56%.
+ROUTED_GROWTH = 0.0776
 ASPECT_LOW = 1.4
 ASPECT_HIGH = 1.6
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
@@ -131,10 +138,12 @@ def check_utilization(block):
             continue
         used += master.getWidth() * master.getHeight()
     utilization = 100.0 * used / core_area
-    ok = abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE
+    projected = utilization * (1.0 + ROUTED_GROWTH)
+    ok = abs(projected - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE
     report(ok, "utilization",
-           f"{utilization:.1f}% of the core (cells, taps and macros), target {UTILIZATION_TARGET:.0f}%"
-           f" within {UTILIZATION_TOLERANCE:.0f} points")
+           f"{utilization:.1f}% of the core (cells, taps and macros) as placed, {projected:.1f}% routed at run 27's"
+           f" growth of {100 * ROUTED_GROWTH:.2f}%, target {UTILIZATION_TARGET:.0f}% within"
+           f" {UTILIZATION_TOLERANCE:.0f} points")
 
 
 def signal_pin_side(inst):

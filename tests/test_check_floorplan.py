@@ -60,3 +60,29 @@ def test_turned_macro_fails(tmp_path):
     assert result.returncode == 1
     assert "FAIL macro.u_stage1_delay.pins" in result.stdout
     assert "FAIL macro.u_stage2_delay" not in result.stdout
+
+
+def test_sparse_core_fails(tmp_path):
+    # A quarter of the standard cells taken out stands for a core sized far
+    # too large: the projected routed utilization falls well under 53%.
+    sparse = tmp_path / "sparse.odb"
+    script = tmp_path / "thin.py"
+    script.write_text(
+        "import odb, sys\n"
+        "database = odb.read_db(odb.dbDatabase.create(), sys.argv[1])\n"
+        "block = database.getChip().getBlock()\n"
+        "cells = [inst for inst in block.getInsts() if inst.getMaster().getType() == 'CORE']\n"
+        "for inst in cells[::4]:\n"
+        "    odb.dbInst.destroy(inst)\n"
+        "odb.write_db(database, sys.argv[2])\n"
+    )
+    subprocess.run(
+        ["openroad", "-no_init", "-no_splash", "-exit", "-python", str(script), str(PLACED), str(sparse)],
+        check=True, capture_output=True, timeout=300,
+    )
+
+    result = run_check(CONFIG, sparse)
+
+    assert "NOTE database:" in result.stdout, result.stdout + result.stderr
+    assert result.returncode == 1
+    assert "FAIL utilization" in result.stdout
