@@ -13,8 +13,9 @@ Partition
 Outline
 ~~~~~~~
 
-The core is sized so that the placed partition sits at 56%, counting cells,
-taps and macros over the core. The cell area is taken from synthesis at
+The core is sized so that the routed partition sits at 56%, counting cells,
+taps and macros over the core (up to run 24 it was sized for 56% when
+placed). The cell area is taken from synthesis at
 ``ESTIMATOR_LANES = 1``, with every flop counted as the scan flop it becomes,
 and grown by what global placement added to it on the previous outline
 (upsizing and buffers for timing, net of the synthesis buffers it removed).
@@ -297,10 +298,12 @@ Checks
   not fixed, leaves the core, overlaps another or stands on a row, and on a
   supply pin that is not joined to the grid.
 * ``scripts/check_floorplan.py`` holds the placed design and the flow's
-  settings to this plan: utilization within 3 points of 56%, an aspect
+  settings to this plan: utilization, projected from global placement to
+  the routed partition by run 27's growth of 7.76%, within 3 points of
+  56% (51.6% placed reads 55.6%; run 27 routed read 55.6%), an aspect
   between 1.4 and 1.6, the keep-outs, the macro walls and the side their pins
   face, the pin edges and layers, supply pins on M6, signal layers up to M6
   and no flop left without scan.
 * ``tests/test_check_floorplan.py`` shows that the check fails on a wrong
-  settings file and on a database with ``u_stage1_delay`` turned back to
-  ``R0``.
+  settings file, on a database with ``u_stage1_delay`` turned back to
+  ``R0``, and on one with a quarter of its cells taken out.
