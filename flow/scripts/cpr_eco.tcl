@@ -194,7 +194,7 @@ foreach driver [dict keys $leaf_drivers] {
   set before [leaf_slew $inst]
   while { [leaf_slew $inst] > $::env(ECO_CLOCK_SLEW) && $size < [llength $leaf_sizes] - 1 } {
     incr size
-    replace_cell $inst [lindex $leaf_sizes $size]
+    replace_cell [sta::find_instance $driver] [lindex [get_lib_cells */[lindex $leaf_sizes $size]] 0]
     incr upsized
   }
   utl::info FLW 974 [format "Clock leaf %s (%s): %.1f ps before, %.1f ps after (SS)." \
