@@ -68,3 +68,5 @@ run,level,commit,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_a
 27,cpr_tributary,b7812e1,global route,-29.8,,15.0,0,,11594,,56,configuration of 50c7fcb to the clock tree and SLEW_MARGIN of b7812e1 from global route; 56% outline (core 180.36 by 115.56 um); placement 53% (10955 um2); repair after global routing with SLEW_MARGIN 15 found no slew violation to repair; 98 buffers and 119 hold buffers; CTS -16.4 ps; detailed route follows
 28,cpr,b7812e1,global route,-2591.6,-882.966,-1159.3,2169,,,,,run 28a: early top on run 27's clock-tree views, strip 36.72 um, die 190.08 by 527.04 um; 3756 wire overflow; 99 detoured nets (5 clock) up to 650 um through the die margins and channels; 897 slew violations; record run28_top_strip.rst
 28,cpr,b7812e1,global route,-369.6,-12.838,-432.1,1245,,,,,run 28b: as 28a with the strip at 45.36 um (die 190.08 by 535.68 um, then commit 676e9f3); 1058 wire overflow; 24 detoured nets (no clock); 267 slew violations; worst path the combiner's averaging logic; record run28_top_strip.rst
+27,cpr_tributary,f0266b1,Vt swap ECO,10.2,0.0,5.0,0,0,11058.8,79332,55.6,detailed route 0 violations in 1 h 32 min (30.1 GB); -5.6 ps before the swaps; 111 cells swapped; SLVT 18.3%; synthesis to views 2 h 57 min at 12 threads; record run27_partition_outline.rst
+27,cpr_tributary,f0266b1,sign-off,10.2,0.0,5.0,,0,11058.8,79332,55.6,SIGNOFF FAIL only on the stale pending row for electrical (now clean) and on record (new outline's areas); 27 passed incl. drc lvs equiv ir 0.35% gatesim 16/16 mutants; 51.3 mW; own checks all pass (utilization 55.6%)

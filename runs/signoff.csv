@@ -18,16 +18,16 @@ cpr,timed_endpoints,17764
 cpr,wire_length_um,211952
 cpr_tributary,bench_cycles,2115
 cpr_tributary,bench_symbols_per_cycle,4
-cpr_tributary,cell_area_um2,11099.5
-cpr_tributary,core_area_um2,19228.1
-cpr_tributary,die_area_um2,19534.9
+cpr_tributary,cell_area_um2,11058.8
+cpr_tributary,core_area_um2,20842.4
+cpr_tributary,die_area_um2,21163.2
 cpr_tributary,excepted_endpoints,32
 cpr_tributary,exceptions,6
-cpr_tributary,hold_slack_ns,0.002303
+cpr_tributary,hold_slack_ns,0.005003
 cpr_tributary,period_ns,0.941
-cpr_tributary,power_mw,51.3309
-cpr_tributary,setup_slack_ns,0.010268
+cpr_tributary,power_mw,51.261
+cpr_tributary,setup_slack_ns,0.010225
 cpr_tributary,synth_cells,66955
 cpr_tributary,throughput_gbaud,4.2508
 cpr_tributary,timed_endpoints,75988
-cpr_tributary,wire_length_um,259009
+cpr_tributary,wire_length_um,260536
