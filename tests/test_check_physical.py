@@ -21,10 +21,13 @@ def make_case(*arguments):
     assert result.returncode == 0, result.stdout + result.stderr
 
 
-def test_placed_partition_passes():
+def test_placed_partition_passes(tmp_path):
+    # The check reads a routed partition. CI has only the global placement,
+    # so the area that run 27 added after it (7.76%) is added as buffers.
     assert PLACED.is_file(), f"{PLACED} is missing: run make place-cpr_tributary first"
+    make_case("grown", "--odb", PLACED, "--growth", "0.0776", "--out", tmp_path / "grown.odb")
 
-    result = run_check("partition", PLACED)
+    result = run_check("partition", tmp_path / "grown.odb")
 
     assert "NOTE database:" in result.stdout, result.stdout + result.stderr
     assert result.returncode == 0, result.stdout

@@ -33,6 +33,25 @@ def spoil_partition(arguments):
     odb.write_db(database, arguments.out)
 
 
+def grow_partition(arguments):
+    """Add to the placed partition the area that the flow adds after global
+    placement, so that it stands for a routed partition: run 27 grew by 7.76%
+    from global placement to routing (scan enable tree, repair, clock tree
+    and hold buffers). The added cells are unplaced RVT buffers."""
+    database = odb.read_db(odb.dbDatabase.create(), arguments.odb)
+    block = database.getChip().getBlock()
+    used = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if not master.isFiller() and master.getType() != "CORE_SPACER":
+            used += master.getWidth() * master.getHeight()
+    buffer = database.findMaster("BUFx2_ASAP7_75t_R")
+    count = int(round(used * arguments.growth / (buffer.getWidth() * buffer.getHeight())))
+    for number in range(count):
+        odb.dbInst.create(block, buffer, f"growth{number}")
+    odb.write_db(database, arguments.out)
+
+
 def make_top(arguments):
     """Place four partition outlines in one column with the given channels, and a few top cells."""
     database = odb.dbDatabase.create()
@@ -78,12 +97,18 @@ def main():
     partition = commands.add_parser("partition")
     partition.add_argument("--odb", required=True)
     partition.add_argument("--out", required=True)
+    grown = commands.add_parser("grown")
+    grown.add_argument("--odb", required=True)
+    grown.add_argument("--growth", type=float, required=True)
+    grown.add_argument("--out", required=True)
     top = commands.add_parser("top")
     top.add_argument("--channels", type=float, nargs=3, required=True)
     top.add_argument("--out", required=True)
     arguments = parser.parse_args()
     if arguments.command == "partition":
         spoil_partition(arguments)
+    elif arguments.command == "grown":
+        grow_partition(arguments)
     else:
         make_top(arguments)
 
