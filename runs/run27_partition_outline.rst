@@ -84,3 +84,47 @@ and 24, now stale::
             fail pending/*: nothing fails under the pending row cpr_tributary:electrical: remove the row
 
 The row and the utilization row were taken out of ``signoff/pending``.
+``scripts/record_figures.py`` then gave ``runs/signoff.csv`` run 27's
+figures, and the second sign-off (same command, at commit 2ab13ca) read
+SIGNOFF PASS, the partition's first::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 77 s
+    PASS  design       14 of 14 items passed, 79 s
+    PASS  placement    4 of 4 items passed, 81 s
+    PASS  structure    6 of 6 items passed, 87 s
+    PASS  grid         7 of 7 items passed, 135 s
+    PASS  equiv        6 of 6 items passed, 204 s
+    PASS  lvs          7 of 7 items passed, 410 s
+    PASS  macros       7 of 7 items passed, 589 s
+    PASS  coverage     3 of 3 items passed, 613 s
+    PASS  crossings    6 of 6 items passed, 680 s
+    PASS  electrical   25 of 25 items passed, 820 s
+    PASS  parasitics   3 of 3 items passed, 824 s
+    PASS  slack        72 of 72 items passed, 834 s
+    PASS  corners      17 of 17 items passed, 835 s
+    PASS  bench        11 of 11 items passed, 948 s
+    PASS  power        3 of 3 items passed, 1068 s
+    PASS  ir           2 of 2 items passed, 1470 s
+    PASS  routing      6 of 6 items passed, 1695 s
+    PASS  gatesim      16 of 16 items passed, 1813 s
+    PASS  rtl          7 of 7 items passed, 1906 s
+    PASS  drc          3 of 3 items passed, 2006 s
+    PASS  exceptions   3 of 3 items passed, 2113 s
+    PASS  constrained  33 of 33 items passed, 2114 s
+    PASS  clocks       20 of 20 items passed, 2114 s
+    PASS  sdc          38 of 38 items passed, 2115 s
+    PASS  mutants      2 of 2 items passed, 2142 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cpr_tributary: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures: setup +10.2 ps at SS and hold +5.0 ps at FF in every mode,
+static drop 0.35% (2.19 mV), 51.3 mW on the 64-QAM workload, 79,332
+cells, 11,058.8 um2 of cells, 260,536 um of wire, 0 DRC violations,
+clock slew 50.9 ps, mutants 93.3% of all and 75% of control.

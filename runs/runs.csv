@@ -70,3 +70,4 @@ run,level,commit,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_a
 28,cpr,b7812e1,global route,-369.6,-12.838,-432.1,1245,,,,,run 28b: as 28a with the strip at 45.36 um (die 190.08 by 535.68 um, then commit 676e9f3); 1058 wire overflow; 24 detoured nets (no clock); 267 slew violations; worst path the combiner's averaging logic; record run28_top_strip.rst
 27,cpr_tributary,f0266b1,Vt swap ECO,10.2,0.0,5.0,0,0,11058.8,79332,55.6,detailed route 0 violations in 1 h 32 min (30.1 GB); -5.6 ps before the swaps; 111 cells swapped; SLVT 18.3%; synthesis to views 2 h 57 min at 12 threads; record run27_partition_outline.rst
 27,cpr_tributary,f0266b1,sign-off,10.2,0.0,5.0,,0,11058.8,79332,55.6,SIGNOFF FAIL only on the stale pending row for electrical (now clean) and on record (new outline's areas); 27 passed incl. drc lvs equiv ir 0.35% gatesim 16/16 mutants; 51.3 mW; own checks all pass (utilization 55.6%)
+27,cpr_tributary,2ab13ca,sign-off,10.2,0.0,5.0,,0,11058.8,79332,55.6,SIGNOFF PASS: 29 passed (second sign-off after the stale rows left pending and signoff.csv took run 27's figures); drop 0.35%; 51.3 mW; mutants 93.3% and 75% of control
