@@ -71,3 +71,5 @@ run,level,commit,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_a
 27,cpr_tributary,f0266b1,Vt swap ECO,10.2,0.0,5.0,0,0,11058.8,79332,55.6,detailed route 0 violations in 1 h 32 min (30.1 GB); -5.6 ps before the swaps; 111 cells swapped; SLVT 18.3%; synthesis to views 2 h 57 min at 12 threads; record run27_partition_outline.rst
 27,cpr_tributary,f0266b1,sign-off,10.2,0.0,5.0,,0,11058.8,79332,55.6,SIGNOFF FAIL only on the stale pending row for electrical (now clean) and on record (new outline's areas); 27 passed incl. drc lvs equiv ir 0.35% gatesim 16/16 mutants; 51.3 mW; own checks all pass (utilization 55.6%)
 27,cpr_tributary,2ab13ca,sign-off,10.2,0.0,5.0,,0,11058.8,79332,55.6,SIGNOFF PASS: 29 passed (second sign-off after the stale rows left pending and signoff.csv took run 27's figures); drop 0.35%; 51.3 mW; mutants 93.3% and 75% of control
+29,cpr,f0266b1,global route,-402.7,-9.683,-423.6,1365,,,,,top from synthesis on run 27's routed partition views; die 190.08 by 535.68 um with the 45.36 um strip; 912 wire overflow; 342 slew violations; per-copy partition balance at the tree -4.3 to +4.9 ps at SS
+29,cpr,f0266b1,ECO before routing,-26.0,,10.3,,,,,,placement parasitics; -99.0 ps before repair; far-pin step: 24 port buffers moved, 35 pin buffers and 4 tie cells; 10 symbol-input hold buffers out; lockup latches 607 to 624 ps against a mean of 721 ps at SS; register clocks' hold at FF -115.0 to +10.3 ps
