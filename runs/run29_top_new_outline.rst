@@ -67,10 +67,20 @@ close it and the RTL must: the loop's add and shift need a carry-save or
 split form. The ECO's reading at placement parasitics (-26.0 ps, worst
 path not printed) was 175 ps better than the extracted wires'.
 
-The worst hold path at SS runs from the register clock's
+In that session the worst hold path at SS runs from the register clock's
 ``u_register_file.bist_start`` to ``bist_start_previous`` on ``clk``
 (-130.8 ps): the register hold part repairs these paths at FF alone, and
 at SS the register clock's gate adds its delay to the launch. The -316.0 ps
 that the Vt swap ECO reads with both corners loaded includes the register
 clocks' paths, which that session times with the slow corner's delay up to
 the gate, as ``cpr_eco.tcl`` notes; sign-off will tell which stand.
+
+The sign-off of run 29 (``make signoff-run-cpr``, ``-j 8``, at commit
+4f783aa, read before it ended) times each corner on its own and finds no
+hold miss on the register clocks' paths: hold misses by 5.7 ps at SS,
+16.6 ps at TT and 23.6 ps at FF on the averaging loop's scan inputs.
+Setup reads -201.0 ps as above, 231 pins exceed the slew limit at SS, 33
+clock pins exceed 60 ps of clock slew at TT (116.3 ps), and the static
+drop reads 2.193% on VDD at window memory 0 against 2%, the strip's M8 ECO
+being sized for the 36.72 um strip; ``lvs``, ``equiv``, ``rtl``,
+``routing``, ``gatesim`` (24 of 24), ``crossings`` and ``mutants`` pass.
