@@ -35,23 +35,33 @@ def test_wrong_settings_fail(tmp_path):
     assert "FAIL settings.halo" in result.stdout
 
 
-def test_turned_macro_fails(tmp_path):
-    turned = tmp_path / "turned.odb"
-    script = tmp_path / "turn.py"
+def edited_database(tmp_path, name, edit):
+    """Writes the placed database again after the lines of edit, which see
+    the database as ``database`` and its block as ``block``."""
+    edited = tmp_path / f"{name}.odb"
+    script = tmp_path / f"{name}.py"
     script.write_text(
         "import odb, sys\n"
         "database = odb.read_db(odb.dbDatabase.create(), sys.argv[1])\n"
         "block = database.getChip().getBlock()\n"
+        + edit
+        + "odb.write_db(database, sys.argv[2])\n"
+    )
+    subprocess.run(
+        ["openroad", "-no_init", "-no_splash", "-exit", "-python", str(script), str(PLACED), str(edited)],
+        check=True, capture_output=True, timeout=300,
+    )
+    return edited
+
+
+def test_turned_macro_fails(tmp_path):
+    turned = edited_database(
+        tmp_path, "turned",
         "for inst in block.getInsts():\n"
         "    if inst.getMaster().isBlock() and 'u_stage1_delay' in inst.getName():\n"
         "        inst.setPlacementStatus('PLACED')\n"
         "        inst.setOrient('R0')\n"
-        "        inst.setPlacementStatus('LOCKED')\n"
-        "odb.write_db(database, sys.argv[2])\n"
-    )
-    subprocess.run(
-        ["openroad", "-no_init", "-no_splash", "-exit", "-python", str(script), str(PLACED), str(turned)],
-        check=True, capture_output=True, timeout=300,
+        "        inst.setPlacementStatus('LOCKED')\n",
     )
 
     result = run_check(CONFIG, turned)
@@ -65,20 +75,11 @@ def test_turned_macro_fails(tmp_path):
 def test_sparse_core_fails(tmp_path):
     # A quarter of the standard cells taken out stands for a core sized far
     # too large: the projected routed utilization falls well under 53%.
-    sparse = tmp_path / "sparse.odb"
-    script = tmp_path / "thin.py"
-    script.write_text(
-        "import odb, sys\n"
-        "database = odb.read_db(odb.dbDatabase.create(), sys.argv[1])\n"
-        "block = database.getChip().getBlock()\n"
+    sparse = edited_database(
+        tmp_path, "sparse",
         "cells = [inst for inst in block.getInsts() if inst.getMaster().getType() == 'CORE']\n"
         "for inst in cells[::4]:\n"
-        "    odb.dbInst.destroy(inst)\n"
-        "odb.write_db(database, sys.argv[2])\n"
-    )
-    subprocess.run(
-        ["openroad", "-no_init", "-no_splash", "-exit", "-python", str(script), str(PLACED), str(sparse)],
-        check=True, capture_output=True, timeout=300,
+        "    odb.dbInst.destroy(inst)\n",
     )
 
     result = run_check(CONFIG, sparse)
