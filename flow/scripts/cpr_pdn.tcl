@@ -63,10 +63,9 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.136 -number_of_strap
 # y = 14.66 um. So in the strip's upper two M8 periods (y = 28.9 to 42.9 um
 # at a 36.72 um strip, 36.4 to 50.4 um at 45.36 um, which hold that power
 # row) two places of three carry power, where the rest of the core gives
-# power one. In the
-# flow's drop analysis of run 22's placed top this cut the power drop at the
-# window memories by 18%, for 2 to 6% more ground drop at tributary 0 and
-# window memory 0. pdngen drops a strap that a separate stripe command puts
+# power one. In the flow's drop analysis of run 22's placed top this cut the
+# power drop at the window memories by 18%, for 2 to 6% more ground drop at
+# tributary 0 and window memory 0. pdngen drops a strap that a separate stripe command puts
 # 1.0 um from another, so one place stays empty where two sets meet.
 set m8_pitch 7.5
 set m8_place [expr { $m8_pitch / 3 }]

@@ -1,8 +1,9 @@
 # DETOUR DUMP
 # Reads a global-routed database (DETOUR_ODB) and writes to DETOUR_OUT the
 # die, the macros and the route guides of every signal or clock net whose
-# guides run, gcell centre to gcell centre, more than twice its pin bounding box's half perimeter plus
-# 50 um, one line each, in um. scripts/plot_detours.py draws the file.
+# guides run, gcell centre to gcell centre, more than twice its pin bounding
+# box's half perimeter plus 50 um, one line each, in um.
+# scripts/plot_detours.py draws the file.
 read_db $::env(DETOUR_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
