@@ -74,3 +74,4 @@ run,level,commit,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_a
 29,cpr,f0266b1,global route,-402.7,-9.683,-423.6,1365,,,,,top from synthesis on run 27's routed partition views; die 190.08 by 535.68 um with the 45.36 um strip; 912 wire overflow; 342 slew violations; per-copy partition balance at the tree -4.3 to +4.9 ps at SS
 29,cpr,f0266b1,ECO before routing,-26.0,,10.3,,,,,,placement parasitics; -99.0 ps before repair; far-pin step: 24 port buffers moved, 35 pin buffers and 4 tie cells; 10 symbol-input hold buffers out; lockup latches 607 to 624 ps against a mean of 721 ps at SS; register clocks' hold at FF -115.0 to +10.3 ps
 29,cpr,f0266b1,Vt swap ECO,-201.0,,-316.0,,0,,18464,,detailed route 0 violations in 53 min (14.6 GB); extracted wires -277.8 ps before 276 swaps; worst setup in the combiner's averaging loop (average_q[20] to average_q[35], logic depth, cells nearly all SLVT); worst hold at SS bist_start (reg_clk) to bist_start_previous -130.8 ps; chain 1 h 27 min; finish and views built, no sign-off; record run29_top_new_outline.rst
+29,cpr,4f783aa,sign-off,-201.0,-4.99,-23.6,,,,,,read before it ended (drc, record and levels not yet read): open slack (-201.0 ps setup on the averaging loop; hold -5.7 ps SS to -23.6 ps FF on its scan inputs) electrical (231 slew pins at SS) clocks (116.3 ps clock slew at TT); FAIL ir (VDD 2.193% at window memory 0; new pending row cpr:ir); lvs equiv rtl routing gatesim 24/24 crossings mutants pass
