@@ -67,7 +67,6 @@ module cpr (
 
   logic              cfg_format;
   logic              cfg_hold;
-  logic [3:0]        cfg_average_exponent;
   logic [3:0]        cfg_freq_exponent;
   logic [2:0]        cfg_lane_exponent;
   logic [5:0]        cfg_block_cycles;
@@ -170,7 +169,6 @@ module cpr (
   always_ff @(posedge clk) begin
     cfg_format <= format;
     cfg_hold <= hold;
-    cfg_average_exponent <= average_exponent;
     cfg_freq_exponent <= freq_exponent;
     cfg_lane_exponent <= lane_exponent;
     cfg_block_cycles <= block_cycles;
@@ -220,7 +218,7 @@ module cpr (
     .freq_valid       (freq_valid),
     .freq_i           (freq_i),
     .freq_q           (freq_q),
-    .average_exponent (cfg_average_exponent),
+    .average_exponent (average_exponent),
     .write_enable     (window_write_enable),
     .write_address    (window_write_address),
     .write_data       (window_write_data),

@@ -5,7 +5,7 @@ module cpr_frequency_combiner (
   input  logic              freq_valid,       // from u_tributary0
   input  logic [3:0][17:0]  freq_i,           // one product per partition
   input  logic [3:0][17:0]  freq_q,
-  input  logic [3:0]        average_exponent,
+  input  logic [3:0]        average_exponent, // registered here
   output logic [1:0]        write_enable,     // one per window memory
   output logic [6:0]        write_address,
   output logic [63:0]       write_data,
@@ -52,16 +52,39 @@ module cpr_frequency_combiner (
   logic signed [20:0] change_q;
   logic signed [27:0] window_i;
   logic signed [27:0] window_q;
-  logic               window_updated;
+  logic               window_update;
   logic signed [43:0] scaled_i;
   logic signed [43:0] scaled_q;
   logic signed [43:0] average_i;
   logic signed [43:0] average_q;
-  logic signed [44:0] difference_i;
-  logic signed [44:0] difference_q;
-  logic signed [43:0] correction_i;
-  logic signed [43:0] correction_q;
+  logic [15:0]        shift_select;     // one-hot average exponent, zero to hold
+  logic [15:0]        dropped_mask;     // average bits that the shift drops
+  logic [15:0]        exponent_select;
+  logic [15:0]        exponent_mask;
+  logic signed [43:0] shifted_scaled_i;
+  logic signed [43:0] shifted_scaled_q;
+  logic signed [43:0] shifted_average_i;
+  logic signed [43:0] shifted_average_q;
+  logic               exact_i;
+  logic               exact_q;
+  logic [43:0]        partial_sum_i;
+  logic [43:0]        partial_sum_q;
+  logic [42:0]        carries_i;
+  logic [42:0]        carries_q;
+  logic [43:0]        partial_carry_i;
+  logic [43:0]        partial_carry_q;
   logic [CORDIC_LATENCY+1:0] started;
+
+  function automatic logic [43:0] shift_right(input logic [43:0] value, input logic [15:0] select);
+    shift_right = '0;
+    for (int amount = 0; amount < 16; amount++)
+      if (select[amount])
+        shift_right = shift_right | 44'($signed(value) >>> amount);
+  endfunction
+
+  function automatic logic [43:0] majority(input logic [43:0] a, input logic [43:0] b, input logic [43:0] c);
+    majority = (a & b) | (a & c) | (b & c);
+  endfunction
 
   // PARTITION SUMS
   // The products come from all four partitions, up to 400 um away, so they
@@ -167,32 +190,59 @@ module cpr_frequency_combiner (
     end
   end
 
+  // EXPONENT STAGE
+  // The exponent takes its one clk register stage here, decoded, with the
+  // window update and the first average folded in, so that the averaging
+  // loop holds no decoder and no enable. A zero select holds the average,
+  // and the select of a zero shift with an empty mask loads the window sum.
+  assign window_update = rst_n && delayed_valid[READ_LATENCY-2];
+  assign exponent_select = 16'd1 << average_exponent;
+  assign exponent_mask = ~(16'hffff << average_exponent);
+
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      window_updated <= 1'b0;
-    else
-      window_updated <= delayed_valid[READ_LATENCY-2];
+    if (!window_update) begin
+      shift_select <= '0;
+      dropped_mask <= '0;
+    end else if (!started[0]) begin
+      shift_select <= 16'd1;
+      dropped_mask <= '0;
+    end else begin
+      shift_select <= exponent_select;
+      dropped_mask <= exponent_mask;
+    end
   end
 
   // AVERAGE
   // The first window sum after a reset is taken whole, so the step has full
   // precision from the start. This update is a loop of one cycle.
+  // average + ((scaled - average) >>> exponent) is formed as
+  // average - (average >>> exponent) + (scaled >>> exponent), less one where
+  // the shift drops a set bit of the average (scaled has none below bit 16).
+  // That is the same value modulo 2**44 with a single carry chain in the
+  // loop: the three terms pass a carry-save stage, and the rounding bit
+  // enters in the free low bit of its carry word.
   assign scaled_i = {window_i, 16'd0};
   assign scaled_q = {window_q, 16'd0};
-  assign difference_i = 45'(scaled_i) - 45'(average_i);
-  assign difference_q = 45'(scaled_q) - 45'(average_q);
-  assign correction_i = 44'(difference_i >>> average_exponent);
-  assign correction_q = 44'(difference_q >>> average_exponent);
+  assign shifted_scaled_i = shift_right(scaled_i, shift_select);
+  assign shifted_scaled_q = shift_right(scaled_q, shift_select);
+  assign shifted_average_i = shift_right(average_i, shift_select);
+  assign shifted_average_q = shift_right(average_q, shift_select);
+  assign exact_i = (average_i[15:0] & dropped_mask) == '0;
+  assign exact_q = (average_q[15:0] & dropped_mask) == '0;
+  assign partial_sum_i = average_i ^ ~shifted_average_i ^ shifted_scaled_i;
+  assign partial_sum_q = average_q ^ ~shifted_average_q ^ shifted_scaled_q;
+  assign carries_i = 43'(majority(average_i, ~shifted_average_i, shifted_scaled_i));
+  assign carries_q = 43'(majority(average_q, ~shifted_average_q, shifted_scaled_q));
+  assign partial_carry_i = {carries_i, exact_i};
+  assign partial_carry_q = {carries_q, exact_q};
 
   always_ff @(posedge clk) begin
-    if (window_updated) begin
-      if (started[1]) begin
-        average_i <= average_i + correction_i;
-        average_q <= average_q + correction_q;
-      end else begin
-        average_i <= scaled_i;
-        average_q <= scaled_q;
-      end
+    if (!rst_n) begin
+      average_i <= '0;
+      average_q <= '0;
+    end else begin
+      average_i <= partial_sum_i + partial_carry_i;
+      average_q <= partial_sum_q + partial_carry_q;
     end
   end
 
