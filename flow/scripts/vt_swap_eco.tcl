@@ -160,6 +160,80 @@ for { set pass 1 } { $pass <= 20 } { incr pass } {
   }
 }
 
+# SLEW
+# Strip nets that the detailed router detoured reached up to 345 ps of slew
+# at SS against 200 ps, behind drivers of RVT and LVT (run 29). Each pin
+# over the limit gives its net's driver the next faster Vt, SLVT only under
+# the cap, for as long as the misses keep falling. Cells that the hold
+# swaps below slowed are left alone.
+proc faster_master { master } {
+  foreach {from to} {R L L SL} {
+    if { [regsub "_ASAP7_75t_${from}\$" $master "_ASAP7_75t_${to}" fast] && [usable $fast] } {
+      return $fast
+    }
+  }
+  return ""
+}
+
+proc slew_violators { } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { [string match "*(VIOLATED)*" $line] } {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc slew_pass { exclude } {
+  global slvt_cap slvt_cells
+  set block [ord::get_db_block]
+  for { set pass 1 } { $pass <= 3 } { incr pass } {
+    set pins [slew_violators]
+    set drivers [dict create]
+    foreach name $pins {
+      set pin [get_pins -quiet $name]
+      if { $pin == {} } {
+        continue
+      }
+      set db_pin [sta::sta_to_db_pin $pin]
+      if { $db_pin == "NULL" || [$db_pin getNet] == "NULL" || [[$db_pin getNet] getSigType] == "CLOCK" } {
+        continue
+      }
+      set driver [[$db_pin getNet] getFirstOutput]
+      if { $driver != "NULL" } {
+        dict set drivers [[$driver getInst] getName] 1
+      }
+    }
+    set changed 0
+    foreach name [dict keys $drivers] {
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      if { [[$inst getMaster] isBlock] || [dict exists $exclude $name] } {
+        continue
+      }
+      set fast [faster_master $master]
+      if { $fast == "" || ([string match *_SL $fast] && $slvt_cells >= $slvt_cap) } {
+        continue
+      }
+      replace_cell [sta::find_instance $name] [lindex [get_lib_cells */$fast] 0]
+      if { [string match *_SL $fast] } {
+        incr slvt_cells
+      }
+      incr changed
+    }
+    utl::info FLW 987 "Slew pass $pass: [llength $pins] pins over the limit, $changed drivers made faster."
+    if { $changed == 0 } {
+      break
+    }
+  }
+}
+
+slew_pass [dict create]
+
 # HOLD
 # A swap that makes a hold path fail is taken back, since a hold repair
 # would need new cells and new routing. With both corners loaded the
@@ -197,6 +271,7 @@ proc slower_master { master } {
 }
 
 set spare $::env(VT_ECO_SETUP_SPARE)
+set slowed [dict create]
 for { set pass 1 } { $pass <= 5 } { incr pass } {
   set hold_ends [find_timing_paths -path_delay min -slack_max 0 -slack_min -$hold_window \
     -group_path_count 5000 -endpoint_path_count 1]
@@ -217,6 +292,7 @@ for { set pass 1 } { $pass <= 5 } { incr pass } {
       set slow [slower_master [[$db_inst getMaster] getName]]
       if { $slow != "" && [get_property $pin slack_max] > $spare } {
         replace_cell [$pin instance] [lindex [get_lib_cells */$slow] 0]
+        dict set slowed [$db_inst getName] 1
         incr changed
         break
       }
@@ -230,6 +306,9 @@ for { set pass 1 } { $pass <= 5 } { incr pass } {
     break
   }
 }
+
+slew_pass $slowed
+utl::info FLW 988 "Pins over the slew limit after the swaps: [llength [slew_violators]]."
 
 # Any change but a Vt swap in place stops the stage.
 proc cell_family { master } {
