@@ -198,6 +198,9 @@ export ECO_LOCKUP_LEAD = 120
 # parasitics get their port buffer moved to them or a buffer beside them
 # (cpr_eco_far_pins.tcl).
 export ECO_FAR_PIN_SLEW = 160
+# Margins of the ECO's slew and capacitance repair, in percent of the limits
+export ECO_SLEW_MARGIN = 20
+export ECO_CAP_MARGIN = 20
 # Clock slew at the pins of registers that the repair sized up, in ps at SS
 # (60 ps at TT reads about 87 ps at SS).
 export ECO_CLOCK_SLEW = 75

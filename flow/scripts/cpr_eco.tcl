@@ -139,9 +139,13 @@ source $::env(FLOW_SCRIPTS)/cpr_eco_far_pins.tcl
 
 # Setup is repaired with a margin, because the CORDIC paths lost 57 ps to
 # the new routes after a repair to -15.8 ps (run 17).
+# Slew and capacitance are repaired with margins, because the detailed
+# router detours strip nets around the window memories: run 29 read 231
+# pins over the slew limit at SS on its routed wires, where the placement
+# parasitics had read none.
 source $::env(FLOW_SCRIPTS)/eco_ndr.tcl
 ndr_take_off
-repair_design
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 
@@ -149,18 +153,17 @@ unset_path_exceptions -hold -from $register_clocks
 unset_path_exceptions -hold -to $register_clocks
 ndr_put_back
 
-# CLOCK PINS OF RESIZED REGISTERS
+# CLOCK LEAVES
 # The setup repair sizes registers up, whose larger clock pins load the
 # leaf clock nets: 55 CORDIC registers reached 95.8 ps of clock slew at TT
-# against 60 ps (run 18). The leaf buffer of each such register is sized up
-# until its clock pins stay under ECO_CLOCK_SLEW at SS, where slews run
-# about 1.45 times those at TT.
+# against 60 ps (run 18). Routing adds more: a strip leaf of 22 registers
+# that no repair had touched reached 116.3 ps at TT (run 29). The leaf
+# buffer of every register is sized up until its clock pins stay under
+# ECO_CLOCK_SLEW at SS, where slews run about 1.45 times those at TT.
 set leaf_drivers [dict create]
 foreach inst [$block getInsts] {
-  set name [$inst getName]
   set master [$inst getMaster]
-  if { ![dict exists $masters $name] || ![$master isSequential] ||
-       [dict get $masters $name] == [$master getName] } {
+  if { ![$master isSequential] } {
     continue
   }
   set clock_pin [$inst findITerm CLK]
@@ -172,7 +175,7 @@ foreach inst [$block getInsts] {
     dict set leaf_drivers [[$driver getInst] getName] 1
   }
 }
-set leaf_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set leaf_sizes {BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}
 proc leaf_slew { inst } {
   set worst 0
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
@@ -186,21 +189,27 @@ proc leaf_slew { inst } {
 set upsized 0
 foreach driver [dict keys $leaf_drivers] {
   set inst [$block findInst $driver]
-  set size [lsearch $leaf_sizes [[$inst getMaster] getName]]
+  set size -1
+  if { [regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(.*)$} [[$inst getMaster] getName] -> family vt] } {
+    set size [lsearch $leaf_sizes $family]
+  }
+  set before [leaf_slew $inst]
+  if { $before <= $::env(ECO_CLOCK_SLEW) } {
+    continue
+  }
   if { $size < 0 } {
     utl::warn FLW 973 "Clock leaf $driver is a [[$inst getMaster] getName], not one of the tree's buffers; left alone."
     continue
   }
-  set before [leaf_slew $inst]
   while { [leaf_slew $inst] > $::env(ECO_CLOCK_SLEW) && $size < [llength $leaf_sizes] - 1 } {
     incr size
-    replace_cell [sta::find_instance $driver] [lindex [get_lib_cells */[lindex $leaf_sizes $size]] 0]
+    replace_cell [sta::find_instance $driver] [lindex [get_lib_cells */[lindex $leaf_sizes $size]_ASAP7_75t_$vt] 0]
     incr upsized
   }
   utl::info FLW 974 [format "Clock leaf %s (%s): %.1f ps before, %.1f ps after (SS)." \
     $driver [[$inst getMaster] getName] $before [leaf_slew $inst]]
 }
-utl::info FLW 975 "Clock leaves sized up: $upsized steps on [dict size $leaf_drivers] leaves of resized registers."
+utl::info FLW 975 "Clock leaves sized up: $upsized steps on [dict size $leaf_drivers] leaves."
 report_eco "after repair, before routing"
 
 # LEGALIZATION
