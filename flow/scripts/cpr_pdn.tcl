@@ -45,10 +45,20 @@ foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] == "fakeregfile_128x64" && [$inst getOrient] == "R0" } {
     set memory_middle $middle
   }
+  if { [[$inst getMaster] getName] == "fakeregfile_128x64" && [$inst getOrient] == "MY" } {
+    set west_memory_middle $middle
+  }
 }
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.136 -number_of_straps 2 \
   -offset [expr { double($partition_middle - $core_west) / $dbu }] \
   -pitch [expr { double($memory_middle - $partition_middle) / $dbu }]
+
+# The strap near the west memory's line is a ground strap, and its nearest
+# power straps stand 5 um away, so the memory's power read 13.8 mV of drop
+# against 9 mV around it (run 29). One power strap goes 0.68 um west of the
+# line, as far from it as the east memory's.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -nets VDD -number_of_straps 1 -pitch 10.8 \
+  -offset [expr { double($west_memory_middle - $core_west) / $dbu - 0.68 }]
 
 # The bumps sit on the M9 straps at x = 20.06 + 50k um (VSS) and
 # 45.06 + 50k um (VDD), so M9 keeps those centres at a 10 um pitch, and a
