@@ -221,6 +221,7 @@ export ROUTED_ECO_DR_PASSES = 20
 # setup slack (all in ps). The SLVT share stays under the 32% limit: SLVT
 # cells with 50 ps to spare go back to LVT down to 29% before the swaps.
 export VT_ECO_SETUP_MARGIN = 10
+export VT_ECO_SKIP_REGISTERS = 1
 export VT_ECO_HOLD_WINDOW = 20
 export VT_ECO_SETUP_SPARE = 50
 export VT_ECO_SLVT_MAX = 31.5

@@ -140,13 +140,23 @@ report_worst_slack -max -digits 1
 # stale. Swaps go through the timer's replace_cell, which keeps its graph up
 # to date.
 set margin $::env(VT_ECO_SETUP_MARGIN)
+
+# The top's functional SDC holds scan_en at 0, so shift paths go untimed
+# here. Swaps of the averaging loop's registers left the scan inputs that
+# they drive 5.7 to 23.6 ps short of hold in every test mode (run 29), so
+# the top keeps its registers' Vt.
+set skip_registers [expr { [info exists ::env(VT_ECO_SKIP_REGISTERS)] && $::env(VT_ECO_SKIP_REGISTERS) }]
 for { set pass 1 } { $pass <= 20 } { incr pass } {
   set path_ends [find_timing_paths -path_delay max -slack_max $margin -group_path_count 5000 \
     -endpoint_path_count 1 -sort_by_slack]
   set candidates [data_path_instances $path_ends]
   set changed 0
   foreach inst [dict values $candidates] {
-    set fast [slvt_master [[[sta::sta_to_db_inst $inst] getMaster] getName]]
+    set master [[sta::sta_to_db_inst $inst] getMaster]
+    if { $skip_registers && [$master isSequential] } {
+      continue
+    }
+    set fast [slvt_master [$master getName]]
     if { $fast != "" && $slvt_cells < $slvt_cap } {
       replace_cell $inst [lindex [get_lib_cells */$fast] 0]
       incr slvt_cells
@@ -189,7 +199,7 @@ proc slew_violators { } {
 }
 
 proc slew_pass { exclude } {
-  global slvt_cap slvt_cells
+  global slvt_cap slvt_cells skip_registers
   set block [ord::get_db_block]
   for { set pass 1 } { $pass <= 3 } { incr pass } {
     set pins [slew_violators]
@@ -212,7 +222,8 @@ proc slew_pass { exclude } {
     foreach name [dict keys $drivers] {
       set inst [$block findInst $name]
       set master [[$inst getMaster] getName]
-      if { [[$inst getMaster] isBlock] || [dict exists $exclude $name] } {
+      if { [[$inst getMaster] isBlock] || [dict exists $exclude $name] ||
+           ($skip_registers && [[$inst getMaster] isSequential]) } {
         continue
       }
       set fast [faster_master $master]
