@@ -64,7 +64,17 @@ routed_eco_scripts = flow/scripts/routed_eco.tcl flow/scripts/eco_extract.tcl fl
 .PHONY: cts-cpr_tributary route-cpr_tributary eco-cpr_tributary finish-cpr_tributary
 .PHONY: report-final-cpr_tributary views-cpr_tributary
 
-$(tributary)/3_place.odb:
+# A level's placement is redone when the RTL, its constraints, its settings
+# or a script of the stages up to placement changes. The top's is redone
+# for new partition views as well.
+place_scripts = synth_coarse.tcl abc_single_round.tcl abc_single_round.script connect_supplies.tcl \
+  pdn_macro_straps.tcl pdn_vias.tcl pdn_via_rules.tcl scan_enable_tree.tcl scan_swap.tcl
+tributary_place_inputs = $(wildcard rtl/*.sv) $(wildcard constraints/cpr_tributary/*.sdc) \
+  flow/cpr_tributary/config.mk flow/cpr_tributary/pin_placement.tcl flow/orfs.mk \
+  $(addprefix flow/scripts/,$(place_scripts) synth_partition.tcl tributary_macros.tcl tributary_pdn.tcl \
+  tributary_pins.tcl tributary_detail_place.tcl scan_stitch.tcl scan_port_buffers.tcl)
+
+$(tributary)/3_place.odb: $(tributary_place_inputs)
 	$(MAKE) --no-print-directory place-cpr_tributary
 
 cts-cpr_tributary: $(tributary)/4_cts.odb
@@ -205,7 +215,12 @@ top_results = $(call results,cpr)
 
 .PHONY: cts-cpr route-cpr finish-cpr report-final-cpr views-cpr
 
-$(top)/3_place.odb:
+top_place_inputs = $(wildcard rtl/*.sv) $(wildcard constraints/cpr/*.sdc) flow/cpr/config.mk flow/orfs.mk \
+  $(addprefix flow/scripts/,$(place_scripts) synth_top.tcl cpr_floorplan.tcl cpr_macros.tcl cpr_pdn.tcl \
+  cpr_pins.tcl cpr_strip_region.tcl cpr_resize.tcl cpr_legalize.tcl cpr_scan_stitch.tcl) \
+  $(tributary)/$(PARTITION_ABSTRACT)/cpr_tributary.lef
+
+$(top)/3_place.odb: $(top_place_inputs)
 	$(MAKE) --no-print-directory place-cpr
 
 cts-cpr: $(top)/4_cts.odb
