@@ -215,6 +215,15 @@ the GDS is written again by the finish stage.
   slack to spare. Larger misses need buffers. In a session with both
   corners loaded, the top's register clock reads up to 250 ps of hold miss
   that sign-off does not see, and the window keeps the stage off those.
+* Every pin over the slew limit on the extracted wires gives its net's
+  driver the next faster Vt (RVT to LVT, LVT to SLVT under the cap), for up
+  to three passes after the setup swaps and again after the hold swaps,
+  which leaves alone the cells that the hold swaps slowed. On run 29's
+  routed top it took the 231 slew pins that sign-off had read to 123.
+* The top keeps its registers' Vt (``VT_ECO_SKIP_REGISTERS``). Its ECO
+  timing reads the functional SDC, where shift paths go untimed, and in
+  run 29 the swapped registers of the averaging loop left the scan inputs
+  that they drive 5.7 to 23.6 ps short of hold in every test mode.
 
 The stage stops with an error if any cell was added, removed or moved, or
 changed to anything but its own Vt twin. The resizer has a ``vt_swap``
@@ -603,10 +612,15 @@ and gives the hop into the latch its hold; no run has used it yet.
 The setup repair sizes registers up, and their larger clock pins load the
 leaf clock nets: 55 CORDIC registers reached 95.8 ps of clock slew at TT
 against 60 ps in run 18. After the repair the stage sizes up the leaf
-buffer of every register whose cell changed, through BUFx4, x8, x12, x16f
-and x24, until the leaf's pins stay under ``ECO_CLOCK_SLEW`` (75 ps at SS,
-where slews run about 1.45 times those at TT in the cells' tables). Neither
-this nor the lockup lead had been run before run 22.
+buffer of every register, through BUFx4, x8, x12, x16f and x24 of the
+buffer's own Vt, until the leaf's pins stay under ``ECO_CLOCK_SLEW`` (75 ps
+at SS, where slews run about 1.45 times those at TT in the cells' tables).
+Up to run 29 it took only the leaves of registers whose cell changed, and
+run 29 missed clock slew at a strip leaf of 22 registers (116.3 ps at TT)
+that the placement parasitics had already read at 129 ps at SS. The repair
+itself works to 20% below the slew and capacitance limits
+(``ECO_SLEW_MARGIN``, ``ECO_CAP_MARGIN``), since run 29 read 231 slew pins
+at SS on its routed wires where the placement parasitics had read none.
 
 In run 22 the first part reached -64.4 ps of setup at SS in placement
 parasitics, and the routed top read -142.0 ps on the flow's extraction
