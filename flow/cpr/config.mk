@@ -194,6 +194,8 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export ECO_TCL = $(FLOW_SCRIPTS)/cpr_eco.tcl
 export ECO_SETUP_MARGIN = 40
 export ECO_LOCKUP_LEAD = 120
+# Registers clocked one buffer ahead of their leaf (cpr_eco.tcl)
+export ECO_EARLY_REGISTERS = u_reset_control.core_reset_n
 # Ports and partition pins whose slew reads over this at SS with placement
 # parasitics get their port buffer moved to them or a buffer beside them
 # (cpr_eco_far_pins.tcl).

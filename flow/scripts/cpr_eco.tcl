@@ -121,6 +121,27 @@ foreach partition [$block getInsts] {
     $name [llength $pins] $delays [slow_arrival [lindex $pins 0]] $mean_arrival]
 }
 
+# USEFUL SKEW
+# The reset register that feeds the partitions launches at the top
+# registers' arrival, and its path to tributary 3's rst_n, 400 um north,
+# missed setup by 29.4 ps after routing (run 30). The clock pin of each
+# register in ECO_EARLY_REGISTERS moves from its leaf net to the net ahead
+# of the leaf buffer, so that it launches one buffer earlier; the hold
+# repair below covers its other paths.
+foreach prefix $::env(ECO_EARLY_REGISTERS) {
+  foreach inst [$block getInsts] {
+    if { ![string match "${prefix}*" [$inst getName]] || ![[$inst getMaster] isSequential] } {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set leaf_buffer [[[$clock_pin getNet] getFirstOutput] getInst]
+    set trunk [[$leaf_buffer findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $trunk
+    utl::info FLW 977 "[$inst getName] clocked ahead of [$leaf_buffer getName], from [$trunk getName]."
+  }
+}
+
 # TEST SIGNALS
 source $::env(FLOW_SCRIPTS)/cpr_eco_constraints.tcl
 
