@@ -24,11 +24,19 @@ matches the last row. A later change adds a row with its commit and the
 report, review finding or failing test that calls for it, and the commit
 message names the same reason.
 
-One change has been recorded since. At commit c4c65e8 the frequency
+Two changes have been recorded since. At commit c4c65e8 the frequency
 combiner's arctangent takes one micro-rotation a stage instead of two,
 because run 22's sign-off missed setup by 129.9 ps at SS on its fourth stage
 and the ECO on the routed top reached only about -77 ps. The arctangent is
 7 cycles longer, so ``LOOP_LATENCY`` is 32 and the cases were made again.
 The partition's logic is unchanged, but ``rtl/cpr_pkg.sv``, which both
-levels read, carries the new ``LOOP_LATENCY``. No flow run has taken this
-RTL yet.
+levels read, carries the new ``LOOP_LATENCY``. Runs 29 onwards took it.
+
+At commit 52bb77a the combiner's averaging loop takes one carry chain
+instead of two, because run 29's sign-off missed setup by 201.0 ps at SS on
+it with its cells nearly all SLVT. The update forms average - (average >>>
+a) + (scaled >>> a) with a rounding bit in a carry-save stage, which is
+the same value modulo 2**44, and the exponent's register stage moved into
+the combiner with the shift select decoded. Latency and outputs are
+unchanged, so the cases stand. Runs 30 and 31 took it
+(``run30_average_loop.rst``).
