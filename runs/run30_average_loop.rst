@@ -98,3 +98,35 @@ The side columns hold the symbol ports' buffers and are open from M1 to M6,
 so the router found its way round the partition there. Keeping long
 vertical links out of the side columns, so that they cross on M7, is the
 next step; no run has tried it.
+
+Run 31
+------
+
+Run 31 took the top from synthesis again at 8 threads, with the M7 power
+strap beside the west window memory's line (commit e9e8bc4), the leaf
+sizing of every Vt and the kept register Vt. Its ECO was started again from
+its global-routed database with the reset register clocked one buffer early
+(commit 3b54913); the earlier attempt was stopped in detailed routing. From
+the ECO to the views took 1 h 15 min, 59 min of it the register hold part
+with the detailed route (0 violations).
+
+.. image:: images/cpr_routed_run31.png
+   :width: 120
+
+The picture is M2 to M7 of run 31's merged final GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - run 31
+   * - global route: setup WNS at SS, nets with overflow
+     - -98.3 ps, 387
+   * - ECO after repair, before routing (placement parasitics)
+     - -44.4 ps
+   * - register hold part, after repair (fast corner)
+     - +10.3 ps
+   * - Vt swap ECO, after 44 swaps (extracted wires)
+     - +14.1 ps, 7 slew pins
+   * - SLVT cells, hold buffers (own check)
+     - 25.1%, 2.23% of cell area
