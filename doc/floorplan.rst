@@ -261,7 +261,10 @@ The top grid repeats the partition's rails and both sets of M5 straps in the
 strip and the channels, with one set of M6 straps. M7 straps
 (0.544 um, a pair every 10.8 um) run over the whole block and join the
 partitions' M6 pins, and one more M7 pair stands on the partitions' centre
-line and on the east window memory's. Each window memory has seven pairs of
+line and on the east window memory's. The west memory's line has a ground
+strap 0.4 um away, so a single M7 power strap stands 0.68 um west of it,
+which took the memory's drop from 2.19% to 1.75% (runs 29 and 31). Each
+window memory has seven pairs of
 wide M5 straps over its M4 supply bars, as the delay lines do, and they too
 lie wholly over the bars. M8 and M9 carry only power: M8 straps of 1.5 um,
 two ground to each power strap, every 7.5 um, and M9 straps of 2.0 um every

@@ -609,6 +609,14 @@ of hold on their D pins at SS. The buffers now stop ``ECO_LOCKUP_LEAD``
 (120 ps) short of the mean, which keeps the skew within the 0.2 ns allowed
 and gives the hop into the latch its hold; no run has used it yet.
 
+The registers in ``ECO_EARLY_REGISTERS`` launch one clock buffer early:
+their clock pin moves from the leaf net to the net ahead of the leaf
+buffer before the repair, whose hold repair then covers their other
+paths. The partitions' reset register (``u_reset_control.core_reset_n``)
+is the only one. Its path to tributary 3's ``rst_n``, 400 um north, missed
+setup by 29.4 ps in run 30 and met it in run 31, but the trunk net's
+branch to it read 83.8 ps of clock slew at TT against 60 ps.
+
 The setup repair sizes registers up, and their larger clock pins load the
 leaf clock nets: 55 CORDIC registers reached 95.8 ps of clock slew at TT
 against 60 ps in run 18. After the repair the stage sizes up the leaf

@@ -130,3 +130,46 @@ The picture is M2 to M7 of run 31's merged final GDS.
      - +14.1 ps, 7 slew pins
    * - SLVT cells, hold buffers (own check)
      - 25.1%, 2.23% of cell area
+
+Run 31's sign-off (``make signoff-run-cpr``, ``-j 8``, 65 min, of which
+``drc`` 3,907 s) read SIGNOFF FAIL with 24 checks passed:
+
+* slack open: setup met in every mode and corner (+16.0 ps), hold -5.9 ps
+  at FF in every mode on two scan inputs of the arctangent
+  (``u_cordic.stage_i[1][18]`` to ``stage_q[1][18]/SI``). The only cell on
+  that path is its launching register, which the Vt swap ECO keeps and
+  whose setup slack leaves no room for a slower Vt.
+* electrical open: 7 pins over the slew limit at every corner, worst
+  392.7 ps at ``wire1119/A``, the side-column detours above.
+* clocks failed: 83.8 ps of clock slew at TT at the reset register that the
+  ECO moved onto the trunk net, the one clock pin over 60 ps.
+* ir passed its limits, VDD 1.75% (11.0 mV) and VSS 1.86% (11.7 mV), and
+  failed only on the row ``cpr:ir``, which the strap had made stale. Levels
+  failed only on the stale row ``cpr:levels``, and record on the figures of
+  run 25 (die, slack, endpoints, wire length). The rows were removed and
+  ``runs/signoff.csv`` regenerated with ``scripts/record_figures.py``.
+* drc (0 findings in 216 windows), lvs, equiv, rtl, routing, gatesim (24 of
+  24), crossings, bench, mutants (28 of 30, 16 of 20) and the rest passed.
+
+The own checks on run 31: the chain check and the flush of all 36 chains
+pass (11,943 bits), and the flush with chain 2 cut fails with 441 bits
+differing; physical (SLVT 25.1%, hold buffers 2.23% of cell area, channels
+6.48 um) and the reset simulation pass; the drop of both levels sums to
+2.21% against 2.4%. Flat timing reads setup -11.0 ps at SS on the reset
+path into tributary 3's ``u_front_end.boundary_accepted``, which the top
+alone reads as met through the partition's timing view, and the same hold
+miss as the top alone. The partitions' flops arrive +52.5 to +72.4 ps after
+the top's registers at SS against 20 ps (run 29: +30.9 to +43.2 ps): the
+ECO's leaf sizing speeds the top's leaves after the tree has balanced the
+copies.
+
+Next
+----
+
+* Balance the partitions' clock against the top's leaves after the ECO's
+  leaf sizing, not before it, and check that the reset register's early
+  clock then still holds its setup; give that register a leaf buffer of
+  its own instead of the trunk net.
+* Keep vertical links out of the side columns, so that the ``cfg_taps``
+  links cross on M7.
+* Add a hold buffer ahead of the arctangent's two scan inputs in the ECO.

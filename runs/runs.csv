@@ -75,3 +75,9 @@ run,level,commit,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_a
 29,cpr,f0266b1,ECO before routing,-26.0,,10.3,,,,,,placement parasitics; -99.0 ps before repair; far-pin step: 24 port buffers moved, 35 pin buffers and 4 tie cells; 10 symbol-input hold buffers out; lockup latches 607 to 624 ps against a mean of 721 ps at SS; register clocks' hold at FF -115.0 to +10.3 ps
 29,cpr,f0266b1,Vt swap ECO,-201.0,,-316.0,,0,,18464,,detailed route 0 violations in 53 min (14.6 GB); extracted wires -277.8 ps before 276 swaps; worst setup in the combiner's averaging loop (average_q[20] to average_q[35], logic depth, cells nearly all SLVT); worst hold at SS bist_start (reg_clk) to bist_start_previous -130.8 ps; chain 1 h 27 min; finish and views built, no sign-off; record run29_top_new_outline.rst
 29,cpr,4f783aa,sign-off,-201.0,-4.99,-23.6,,,,,,read before it ended (drc, record and levels not yet read): open slack (-201.0 ps setup on the averaging loop; hold -5.7 ps SS to -23.6 ps FF on its scan inputs) electrical (231 slew pins at SS) clocks (116.3 ps clock slew at TT); FAIL ir (VDD 2.193% at window memory 0; new pending row cpr:ir); lvs equiv rtl routing gatesim 24/24 crossings mutants pass
+29,cpr,f0266b1,own checks,-201.0,,-23.6,,,,,,own checks on run 29 with run 27's partition: chains and both flushes (36 chains; 11969 bits; cut chain 2 fails) and physical pass; flat timing the same misses as the top alone; partitions' flops +30.9 to +43.2 ps after the top's at SS against 20; IR sum not run (no top sign-off report)
+30,cpr,275fa22,global route,-98.3,-0.30,-409.6,387,,,,,new averaging loop (RTL 52bb77a); overflow 387 nets and 4 wire overflow against run 29's 1365 and 912; chain from synthesis at 8 threads 1 h 33 min to views
+30,cpr,275fa22,Vt swap ECO,-29.4,,-311.2,,0,,19632,,ECO before routing -52.0 ps; detailed route 0 violations in 55 min (14.5 GB); 41 swaps; 11 slew pins left after the slew passes (21 before); worst setup u_reset_control.core_reset_n to u_tributary3/rst_n; ECO leaf sizing not yet across Vt
+30,cpr,275fa22,sign-off trial,-29.4,-0.03,,,,,,,from a copy of the checkout (lock had nothing to compare; partition power from its Liberty view only): slack open on the reset path alone; hold met in every mode; electrical 11 pins at SS; clocks met (row cpr:clocks stale); ir VDD 2.155%; lvs equiv rtl routing gatesim mutants pass; drc not finished (stopped)
+31,cpr,3b54913,Vt swap ECO,14.1,,-298.2,387,0,,19620,,M7 strap beside the west window memory; reset register clocked one buffer early; ECO before routing -44.4 ps; register hold +10.3 ps; detailed route 0 violations in 59 min; 44 swaps; 7 slew pins; SLVT 25.1%; hold buffers 2.23% of cell area
+31,cpr,3b54913,sign-off,16.0,,-5.9,,0,2776.9,,,make signoff-run-cpr -j 8 (65 min; drc 3907 s on 216 of 1080 windows): SIGNOFF FAIL with 24 passed; open slack (hold -5.9 ps at FF on two arctangent scan inputs) and electrical (7 slew pins; worst 392.7 ps at wire1119/A); fail clocks (83.8 ps at TT at the early-clocked reset register); ir (VDD 1.75% and VSS 1.86%) levels and record failed only on stale pending rows and recorded figures; own checks: chains and flushes pass; flat timing -11.0 ps setup into tributary 3; partitions +52.5 to +72.4 ps at SS; IR sum 2.21%
