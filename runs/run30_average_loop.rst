@@ -148,6 +148,10 @@ Run 31's sign-off (``make signoff-run-cpr``, ``-j 8``, 65 min, of which
   failed only on the stale row ``cpr:levels``, and record on the figures of
   run 25 (die, slack, endpoints, wire length). The rows were removed and
   ``runs/signoff.csv`` regenerated with ``scripts/record_figures.py``.
+  A second run of every check but drc and mutants (``--only``, ``-j 8``,
+  17 min, commit 904633a) then read SIGNOFF PARTIAL with 25 passed: ir,
+  levels and record pass, and slack, clocks and electrical stay open
+  under their rows.
 * drc (0 findings in 216 windows), lvs, equiv, rtl, routing, gatesim (24 of
   24), crossings, bench, mutants (28 of 30, 16 of 20) and the rest passed.
 

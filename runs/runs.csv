@@ -81,3 +81,4 @@ run,level,commit,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_a
 30,cpr,275fa22,sign-off trial,-29.4,-0.03,,,,,,,from a copy of the checkout (lock had nothing to compare; partition power from its Liberty view only): slack open on the reset path alone; hold met in every mode; electrical 11 pins at SS; clocks met (row cpr:clocks stale); ir VDD 2.155%; lvs equiv rtl routing gatesim mutants pass; drc not finished (stopped)
 31,cpr,3b54913,Vt swap ECO,14.1,,-298.2,387,0,,19620,,M7 strap beside the west window memory; reset register clocked one buffer early; ECO before routing -44.4 ps; register hold +10.3 ps; detailed route 0 violations in 59 min; 44 swaps; 7 slew pins; SLVT 25.1%; hold buffers 2.23% of cell area
 31,cpr,3b54913,sign-off,16.0,,-5.9,,0,2776.9,,,make signoff-run-cpr -j 8 (65 min; drc 3907 s on 216 of 1080 windows): SIGNOFF FAIL with 24 passed; open slack (hold -5.9 ps at FF on two arctangent scan inputs) and electrical (7 slew pins; worst 392.7 ps at wire1119/A); fail clocks (83.8 ps at TT at the early-clocked reset register); ir (VDD 1.75% and VSS 1.86%) levels and record failed only on stale pending rows and recorded figures; own checks: chains and flushes pass; flat timing -11.0 ps setup into tributary 3; partitions +52.5 to +72.4 ps at SS; IR sum 2.21%
+31,cpr,904633a,sign-off second run,16.0,,-5.9,,,,,,every check but drc and mutants with the stale rows removed and runs/signoff.csv regenerated: SIGNOFF PARTIAL with 25 passed; ir levels record pass; slack clocks electrical open under their rows
