@@ -38,6 +38,16 @@ proc slvt_master { master } {
   return ""
 }
 
+# The master one Vt step along STEPS, pairs of from and to flavours
+proc vt_step { master steps } {
+  foreach {from to} $steps {
+    if { [regsub "_ASAP7_75t_${from}\$" $master "_ASAP7_75t_${to}" other] && [usable $other] } {
+      return $other
+    }
+  }
+  return ""
+}
+
 # The pins of each path are taken before any other query, which can make
 # the path objects stale. A path's cells are its capturing register and the
 # data path back to the launching register, macro or port.
@@ -176,15 +186,6 @@ for { set pass 1 } { $pass <= 20 } { incr pass } {
 # over the limit gives its net's driver the next faster Vt, SLVT only under
 # the cap, for as long as the misses keep falling. Cells that the hold
 # swaps below slowed are left alone.
-proc faster_master { master } {
-  foreach {from to} {R L L SL} {
-    if { [regsub "_ASAP7_75t_${from}\$" $master "_ASAP7_75t_${to}" fast] && [usable $fast] } {
-      return $fast
-    }
-  }
-  return ""
-}
-
 proc slew_violators { } {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -226,7 +227,7 @@ proc slew_pass { exclude } {
            ($skip_registers && [[$inst getMaster] isSequential]) } {
         continue
       }
-      set fast [faster_master $master]
+      set fast [vt_step $master {R L L SL}]
       if { $fast == "" || ([string match *_SL $fast] && $slvt_cells >= $slvt_cap) } {
         continue
       }
@@ -272,15 +273,6 @@ utl::info FLW 982 "Swaps taken back for hold: [dict size $reverted]."
 # A path that misses hold within the window takes a slower Vt on the cell
 # nearest its endpoint whose own setup slack can spare the delay. A real
 # miss beyond the window needs buffers.
-proc slower_master { master } {
-  foreach {from to} {SL L L R} {
-    if { [regsub "_ASAP7_75t_${from}\$" $master "_ASAP7_75t_${to}" slow] && [usable $slow] } {
-      return $slow
-    }
-  }
-  return ""
-}
-
 set spare $::env(VT_ECO_SETUP_SPARE)
 set slowed [dict create]
 for { set pass 1 } { $pass <= 5 } { incr pass } {
@@ -300,7 +292,7 @@ for { set pass 1 } { $pass <= 5 } { incr pass } {
         continue
       }
       set db_inst [sta::sta_to_db_inst [$pin instance]]
-      set slow [slower_master [[$db_inst getMaster] getName]]
+      set slow [vt_step [[$db_inst getMaster] getName] {SL L L R}]
       if { $slow != "" && [get_property $pin slack_max] > $spare } {
         replace_cell [$pin instance] [lindex [get_lib_cells */$slow] 0]
         dict set slowed [$db_inst getName] 1
