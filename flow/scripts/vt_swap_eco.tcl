@@ -264,8 +264,10 @@ dict for {name inst} [data_path_instances $hold_ends] {
 }
 dict for {name change} $reverted {
   lassign $change inst master
+  if { [string match *_SL [[[sta::sta_to_db_inst $inst] getMaster] getName]] && ![string match *_SL $master] } {
+    incr slvt_cells -1
+  }
   replace_cell $inst [lindex [get_lib_cells */$master] 0]
-  incr slvt_cells -1
 }
 utl::info FLW 982 "Swaps taken back for hold: [dict size $reverted]."
 
