@@ -203,8 +203,8 @@ export ECO_FAR_PIN_SLEW = 160
 # Margins of the ECO's slew and capacitance repair, in percent of the limits
 export ECO_SLEW_MARGIN = 20
 export ECO_CAP_MARGIN = 20
-# Clock slew at the pins of registers that the repair sized up, in ps at SS
-# (60 ps at TT reads about 87 ps at SS).
+# Clock slew at every register's clock pin that the leaf sizing aims for,
+# in ps at SS (60 ps at TT reads about 87 ps at SS).
 export ECO_CLOCK_SLEW = 75
 
 # ROUTED ECO
