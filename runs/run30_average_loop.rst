@@ -85,6 +85,19 @@ leaf net to the net ahead of the leaf buffer (commit 3b54913). On run 31's
 global-routed database with placement parasitics this took the path from
 -119.2 to -74.1 ps before repair.
 
+The drop at the west window memory
+----------------------------------
+
+In run 29's drop map the west window memory's power read 13.8 mV against
+9.1 mV for the cells around it, while the east memory read 10.6 mV. A
+trial of ``power`` and ``ir`` alone on run 29's routed top with every bump
+4 um lower read 2.2005% against 2.193%, so bump distance was not the
+cause. The M7 straps show it: the strap 0.4 um from the west memory's line
+is a ground strap, and its power straps stand 5 um away, where the east
+memory has a power strap 0.68 um from its line. Run 31 has a power strap
+0.68 um west of the west memory's line (commit e9e8bc4), and its drop is
+1.75% on VDD.
+
 The last slew pins
 ------------------
 

@@ -82,3 +82,6 @@ run,level,commit,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_a
 31,cpr,3b54913,Vt swap ECO,14.1,,-298.2,387,0,,19620,,M7 strap beside the west window memory; reset register clocked one buffer early; ECO before routing -44.4 ps; register hold +10.3 ps; detailed route 0 violations in 59 min; 44 swaps; 7 slew pins; SLVT 25.1%; hold buffers 2.23% of cell area
 31,cpr,3b54913,sign-off,16.0,,-5.9,,0,2776.9,,,make signoff-run-cpr -j 8 (65 min; drc 3907 s on 216 of 1080 windows): SIGNOFF FAIL with 24 passed; open slack (hold -5.9 ps at FF on two arctangent scan inputs) and electrical (7 slew pins; worst 392.7 ps at wire1119/A); fail clocks (83.8 ps at TT at the early-clocked reset register); ir (VDD 1.75% and VSS 1.86%) levels and record failed only on stale pending rows and recorded figures; own checks: chains and flushes pass; flat timing -11.0 ps setup into tributary 3; partitions +52.5 to +72.4 ps at SS; IR sum 2.21%
 31,cpr,904633a,sign-off second run,16.0,,-5.9,,,,,,every check but drc and mutants with the stale rows removed and runs/signoff.csv regenerated: SIGNOFF PARTIAL with 25 passed; ir levels record pass; slack clocks electrical open under their rows
+31,cpr,e9e8bc4,ECO (stopped),,,,,,,,,first ECO of run 31 from its global route without the early reset clock; stopped in detailed routing to restart the ECO with it (commit 3b54913)
+29,cpr,f0266b1,drop trial,,,,,,,,,power and ir only on run 29's routed top with every bump 4 um lower: VDD 2.2005% against 2.193%, so the bumps stay and the drop was traced to the west window memory's missing M7 power strap
+31,cpr,e9e8bc4,floorplan probe,,,,,,,,,top floorplan alone in a scratch folder to check the new M7 power strap: present full height with 100 vias to M6 and 72 to M8
