@@ -247,7 +247,8 @@ eco-cpr: $(top)/5_route_eco.odb
 
 $(top)/5_route_eco.odb: $(top)/5_1_grt.odb flow/scripts/cpr_eco.tcl flow/scripts/eco_parasitics.tcl \
   flow/scripts/cpr_eco_constraints.tcl flow/scripts/cpr_eco_register_hold.tcl flow/scripts/cpr_legalize.tcl \
-  flow/scripts/eco_ndr.tcl flow/scripts/eco_legalize.tcl flow/scripts/cpr_eco_far_pins.tcl
+  flow/scripts/eco_ndr.tcl flow/scripts/eco_legalize.tcl flow/scripts/cpr_eco_far_pins.tcl \
+  flow/scripts/copy_balance.tcl flow/cpr/config.mk
 	$(call orfs,cpr,do-eco)
 	$(call orfs,cpr,do-eco ECO_TCL=$(CURDIR)/flow/scripts/cpr_eco_register_hold.tcl ECO_LOG=5_4_eco_register_hold CORNERS=fast)
 	$(call orfs,cpr,do-5_route.sdc)
@@ -260,7 +261,7 @@ $(top)/5_route_eco.odb: $(top)/5_1_grt.odb flow/scripts/cpr_eco.tcl flow/scripts
 vt-eco-cpr: $(top)/5_route_vt.odb
 
 $(top)/5_route_vt.odb: $(top)/5_route_eco.odb flow/scripts/vt_swap_eco.tcl flow/scripts/eco_parasitics.tcl \
-  flow/scripts/eco_extract.tcl
+  flow/scripts/eco_extract.tcl flow/scripts/copy_balance.tcl
 	$(call orfs,cpr,do-vt-eco VT_ECO_SOURCE=5_route_eco.odb VT_ECO_SDC=5_route.sdc)
 	cp $(top_results)/5_route_vt.odb $@
 

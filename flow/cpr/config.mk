@@ -194,8 +194,16 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export ECO_TCL = $(FLOW_SCRIPTS)/cpr_eco.tcl
 export ECO_SETUP_MARGIN = 40
 export ECO_LOCKUP_LEAD = 120
-# Registers clocked one buffer ahead of their leaf (cpr_eco.tcl)
+# Registers clocked early by a leaf buffer of their own, off the net this
+# many tree buffers above their leaf net (cpr_eco.tcl)
 export ECO_EARLY_REGISTERS = u_reset_control.core_reset_n
+export ECO_EARLY_LEVELS = 3
+# Copy balance (copy_balance.tcl): the ECO's reading of each copy's gap
+# plus this offset is the flat check's reading (run 31), in ps per corner.
+export ECO_COPY_GAP_OFFSET = slow -29.8 fast -16.2
+# Channel placement blockages under groups of M7 power straps (um)
+export ECO_STRAP_GAP = 0.5
+export ECO_STRAP_GROUP = 1.5
 # Ports and partition pins whose slew reads over this at SS with placement
 # parasitics get their port buffer moved to them or a buffer beside them
 # (cpr_eco_far_pins.tcl).
@@ -229,6 +237,11 @@ export VT_ECO_SETUP_SPARE = 50
 export VT_ECO_SLVT_MAX = 31.5
 export VT_ECO_SLVT_RECOVER = 29.0
 export VT_ECO_RECOVER_SLACK = 50
+# Copy balance on the extracted wires, by Vt alone (copy_balance.tcl): the
+# flops' mean in the flat check stood this far behind the clk pin plus the
+# view's midpoint on run 31, in ps per corner.
+export VT_ECO_COPY_BALANCE = 1
+export VT_ECO_COPY_GAP_OFFSET = slow 6.6 fast 3.1
 
 # FILL
 # Filler only, of each Vt, since the filler placer wants one for every Vt

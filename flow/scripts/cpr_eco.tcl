@@ -87,6 +87,7 @@ proc pin_driver { iterm } {
 }
 
 set dbu [$block getDbUnitsPerMicron]
+set lockup_clocks {}
 foreach partition [$block getInsts] {
   if { [[$partition getMaster] getName] != "cpr_tributary" } {
     continue
@@ -109,36 +110,74 @@ foreach partition [$block getInsts] {
   set location [list [expr { double($x) / [llength $pins] / $dbu }] [expr { double($y) / [llength $pins] / $dbu }]]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pins] -location $location \
     -buffer_name ${name}_buffer -net_name $name
-  set first [pin_driver [[$block findInst [file dirname [lindex $pins 0]]] findITerm CLK]]
-  set delays 0
-  while { [slow_arrival [lindex $pins 0]] < $mean_arrival - $::env(ECO_LOCKUP_LEAD) && $delays < 30 } {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$first getName]/A] -location $location \
-      -buffer_name ${name}_delay -net_name ${name}_delay_net
-    set first [pin_driver [$first findITerm A]]
-    incr delays
-  }
-  utl::info FLW 971 [format "%s drives %d lockup latches behind %d delay buffers, at %.1f ps against a mean of %.1f ps (SS)." \
-    $name [llength $pins] $delays [slow_arrival [lindex $pins 0]] $mean_arrival]
+  lappend lockup_clocks [list $name $location $pins]
 }
+
+# Delay buffers go ahead of each latch buffer until its latches are within
+# ECO_LOCKUP_LEAD of the mean; the copy balance below moves the mean, and
+# this runs again after it.
+proc lockup_delays { lockup_clocks mean_arrival } {
+  set block [ord::get_db_block]
+  foreach entry $lockup_clocks {
+    lassign $entry name location pins
+    set first [pin_driver [[$block findInst [file dirname [lindex $pins 0]]] findITerm CLK]]
+    while { [string match ${name}_* [$first getName]] } {
+      set upper [pin_driver [$first findITerm A]]
+      if { ![string match ${name}_* [$upper getName]] } {
+        break
+      }
+      set first $upper
+    }
+    set delays 0
+    while { [slow_arrival [lindex $pins 0]] < $mean_arrival - $::env(ECO_LOCKUP_LEAD) && $delays < 30 } {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$first getName]/A] -location $location \
+        -buffer_name ${name}_delay -net_name ${name}_delay_net
+      set first [pin_driver [$first findITerm A]]
+      incr delays
+    }
+    utl::info FLW 971 [format "%s drives %d lockup latches, %d delay buffers added, at %.1f ps against a mean of %.1f ps (SS)." \
+      $name [llength $pins] $delays [slow_arrival [lindex $pins 0]] $mean_arrival]
+  }
+}
+lockup_delays $lockup_clocks $mean_arrival
 
 # USEFUL SKEW
 # The reset register that feeds the partitions launches at the top
 # registers' arrival, and its path to tributary 3's rst_n, 400 um north,
-# missed setup by 29.4 ps after routing (run 30). The clock pin of each
-# register in ECO_EARLY_REGISTERS moves from its leaf net to the net ahead
-# of the leaf buffer, so that it launches one buffer earlier; the hold
-# repair below covers its other paths.
+# missed setup by 29.4 ps after routing (run 30). Run 31 moved its clock
+# pin onto the net ahead of its leaf buffer, which met setup by 16.0 ps but
+# left the pin on a trunk net of 18 loads with 83.8 ps of clock slew at TT
+# against 60 ps, and the copy balance below delays the top's registers by
+# about 55 ps at SS. Each register in ECO_EARLY_REGISTERS now takes a leaf
+# buffer of its own off the net ECO_EARLY_LEVELS tree buffers above its
+# leaf net (on run 31's tree, 3 levels reach the register tree's root net,
+# 76 ps ahead of the trunk net at SS); the hold repair below covers its
+# other paths.
 foreach prefix $::env(ECO_EARLY_REGISTERS) {
   foreach inst [$block getInsts] {
     if { ![string match "${prefix}*" [$inst getName]] || ![[$inst getMaster] isSequential] } {
       continue
     }
     set clock_pin [$inst findITerm CLK]
-    set leaf_buffer [[[$clock_pin getNet] getFirstOutput] getInst]
-    set trunk [[$leaf_buffer findITerm A] getNet]
+    set net [$clock_pin getNet]
+    set path {}
+    for { set level 0 } { $level < $::env(ECO_EARLY_LEVELS) } { incr level } {
+      set driver [$net getFirstOutput]
+      if { $driver == "NULL" || [[$driver getInst] findITerm A] == "NULL" } {
+        utl::error FLW 1004 "[$inst getName]: the clock tree ends [llength $path] buffers above the register."
+      }
+      lappend path [[$driver getInst] getName]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
     $clock_pin disconnect
-    $clock_pin connect $trunk
-    utl::info FLW 977 "[$inst getName] clocked ahead of [$leaf_buffer getName], from [$trunk getName]."
+    $clock_pin connect $net
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$inst getName]/CLK] \
+      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+      -buffer_name early_clock -net_name early_clock
+    set leaf [[[$inst findITerm CLK] getNet] getFirstOutput]
+    [[$inst findITerm CLK] getNet] setSigType CLOCK
+    utl::info FLW 1008 "[$inst getName] clocked by [[$leaf getInst] getName] from [$net getName], ahead of [join $path {, }]."
   }
 }
 
@@ -181,22 +220,6 @@ ndr_put_back
 # that no repair had touched reached 116.3 ps at TT (run 29). The leaf
 # buffer of every register is sized up until its clock pins stay under
 # ECO_CLOCK_SLEW at SS, where slews run about 1.45 times those at TT.
-set leaf_drivers [dict create]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { ![$master isSequential] } {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  if { $clock_pin == "NULL" || [$clock_pin getNet] == "NULL" } {
-    continue
-  }
-  set driver [[$clock_pin getNet] getFirstOutput]
-  if { $driver != "NULL" } {
-    dict set leaf_drivers [[$driver getInst] getName] 1
-  }
-}
-set leaf_sizes {BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}
 proc leaf_slew { inst } {
   set worst 0
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
@@ -207,30 +230,156 @@ proc leaf_slew { inst } {
   }
   return $worst
 }
-set upsized 0
-foreach driver [dict keys $leaf_drivers] {
-  set inst [$block findInst $driver]
-  set size -1
-  if { [regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(.*)$} [[$inst getMaster] getName] -> family vt] } {
-    set size [lsearch $leaf_sizes $family]
+
+proc size_clock_leaves { } {
+  set block [ord::get_db_block]
+  set leaf_sizes {BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}
+  set leaf_drivers [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { ![$master isSequential] } {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if { $clock_pin == "NULL" || [$clock_pin getNet] == "NULL" } {
+      continue
+    }
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if { $driver != "NULL" } {
+      dict set leaf_drivers [[$driver getInst] getName] 1
+    }
   }
-  set before [leaf_slew $inst]
-  if { $before <= $::env(ECO_CLOCK_SLEW) } {
-    continue
+  set upsized 0
+  foreach driver [dict keys $leaf_drivers] {
+    set inst [$block findInst $driver]
+    set size -1
+    if { [regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(.*)$} [[$inst getMaster] getName] -> family vt] } {
+      set size [lsearch $leaf_sizes $family]
+    }
+    set before [leaf_slew $inst]
+    if { $before <= $::env(ECO_CLOCK_SLEW) } {
+      continue
+    }
+    if { $size < 0 } {
+      utl::warn FLW 973 "Clock leaf $driver is a [[$inst getMaster] getName], not one of the tree's buffers; left alone."
+      continue
+    }
+    while { [leaf_slew $inst] > $::env(ECO_CLOCK_SLEW) && $size < [llength $leaf_sizes] - 1 } {
+      incr size
+      replace_cell [sta::find_instance $driver] [lindex [get_lib_cells */[lindex $leaf_sizes $size]_ASAP7_75t_$vt] 0]
+      incr upsized
+    }
+    utl::info FLW 974 [format "Clock leaf %s (%s): %.1f ps before, %.1f ps after (SS)." \
+      $driver [[$inst getMaster] getName] $before [leaf_slew $inst]]
   }
-  if { $size < 0 } {
-    utl::warn FLW 973 "Clock leaf $driver is a [[$inst getMaster] getName], not one of the tree's buffers; left alone."
-    continue
-  }
-  while { [leaf_slew $inst] > $::env(ECO_CLOCK_SLEW) && $size < [llength $leaf_sizes] - 1 } {
-    incr size
-    replace_cell [sta::find_instance $driver] [lindex [get_lib_cells */[lindex $leaf_sizes $size]_ASAP7_75t_$vt] 0]
-    incr upsized
-  }
-  utl::info FLW 974 [format "Clock leaf %s (%s): %.1f ps before, %.1f ps after (SS)." \
-    $driver [[$inst getMaster] getName] $before [leaf_slew $inst]]
+  utl::info FLW 975 "Clock leaves sized up: $upsized steps on [dict size $leaf_drivers] leaves."
 }
-utl::info FLW 975 "Clock leaves sized up: $upsized steps on [dict size $leaf_drivers] leaves."
+size_clock_leaves
+
+# COPY BALANCE
+# The leaf sizing speeds the top's leaves up after the tree step balanced
+# the copies against them (copy_balance.tcl). The gaps are read with the
+# tree step's clock wire estimate (M5), and ECO_COPY_GAP_OFFSET takes them
+# to the flat check's reading: on run 31, this reading of the repaired
+# database put the copies 24.9 to 39.9 ps (SS) and 12.3 to 22.5 ps (FF)
+# later than the flat check on the routed top. The Vt swap ECO sets the
+# chain again on the extracted wires.
+source $::env(FLOW_SCRIPTS)/copy_balance.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+copy_balance "ECO" [copy_balance_copies] [copy_balance_chain] $::env(ECO_COPY_GAP_OFFSET)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+lockup_delays $lockup_clocks [mean_clock_arrival clk slow]
+
+# SECOND REPAIR
+# The leaf sizing and the copy balance move clock arrivals after the
+# repair above. The balance delays the top's registers, which takes setup
+# from the links into the partitions, and run 31 missed hold by 5.9 ps at
+# FF on two of the arctangent's scan inputs, whose leaves the sizing had
+# changed after the hold repair. Setup and then hold are repaired again on
+# the final tree, and leaves that the repair loaded are sized again.
+set_false_path -hold -from $register_clocks
+set_false_path -hold -to $register_clocks
+ndr_take_off
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
+ndr_put_back
+unset_path_exceptions -hold -from $register_clocks
+unset_path_exceptions -hold -to $register_clocks
+size_clock_leaves
+
+# CHANNEL CELLS UNDER THE CENTRE STRAPS
+# Over the partitions only M7 carries the top's vertical links, and on the
+# partitions' centre line three M7 power straps stand within 2.2 um. The
+# cfg_taps links whose channel repeaters stood under them found no M7 track
+# above and went round the partition through a side column on M3 (310 um
+# for 124, run 31's 7 slew pins). A global route of run 31's repaired top
+# with those repeaters moved 3.24 um west took each link straight over on
+# M7 (120 um). Each channel gets a placement blockage under every group of
+# M7 power straps with gaps under ECO_STRAP_GAP um that is wider than
+# ECO_STRAP_GROUP um, and the cells in it are legalized out of it.
+set strap_edges {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if { [$wire isVia] || [[$wire getTechLayer] getName] != "M7" } {
+        continue
+      }
+      if { [$wire yMax] - [$wire yMin] > [[$block getDieArea] dy] / 2 } {
+        lappend strap_edges [list [$wire xMin] [$wire xMax]]
+      }
+    }
+  }
+}
+set groups {}
+foreach edge [lsort -integer -index 0 [lsort -unique $strap_edges]] {
+  lassign $edge x0 x1
+  if { $groups != {} && $x0 - [lindex $groups end 1] < $::env(ECO_STRAP_GAP) * $dbu } {
+    lset groups end 1 [expr { max([lindex $groups end 1], $x1) }]
+  } else {
+    lappend groups [list $x0 $x1]
+  }
+}
+set wide_groups {}
+foreach group $groups {
+  if { [lindex $group 1] - [lindex $group 0] > $::env(ECO_STRAP_GROUP) * $dbu } {
+    lappend wide_groups $group
+  }
+}
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "cpr_tributary" } {
+    set box [$inst getBBox]
+    lappend partition_boxes [list [$box yMin] [$box yMax]]
+  }
+}
+set partition_boxes [lsort -integer -index 0 $partition_boxes]
+set channels {}
+foreach lower [lrange $partition_boxes 0 end-1] upper [lrange $partition_boxes 1 end] {
+  lappend channels [list [lindex $lower 1] [lindex $upper 0]]
+}
+set moved_out 0
+foreach group $wide_groups {
+  lassign $group x0 x1
+  foreach channel $channels {
+    lassign $channel y0 y1
+    odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if { [$inst getPlacementStatus] != "PLACED" || [[$inst getMaster] isBlock] ||
+           [$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1 } {
+        continue
+      }
+      dict unset masters [$inst getName]
+      incr moved_out
+    }
+  }
+}
+utl::info FLW 1003 [format "M7 strap groups wider than %.2f um: %s; %d channel cells legalized out from under them." \
+  $::env(ECO_STRAP_GROUP) [join [lmap group $wide_groups { format "%.3f-%.3f" \
+  [expr { double([lindex $group 0]) / $dbu }] [expr { double([lindex $group 1]) / $dbu }] }] {, }] $moved_out]
+
 report_eco "after repair, before routing"
 
 # LEGALIZATION

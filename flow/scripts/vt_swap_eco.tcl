@@ -14,6 +14,20 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# COPY BALANCE
+# The copies' gaps behind the top's registers are read here on the
+# extracted wires, and the chain ahead of the register tree takes the Vt
+# that brings them nearest zero (copy_balance.tcl). Its buffers keep their
+# place, so only the Vt changes. The offsets take the reading to the flat
+# check's.
+if { [info exists ::env(VT_ECO_COPY_BALANCE)] && $::env(VT_ECO_COPY_BALANCE) } {
+  set ::clock_tree_built 1
+  source /opt/signoff/sdc.tcl
+  source $::env(FLOW_SCRIPTS)/copy_balance.tcl
+  copy_balance "Vt ECO" [copy_balance_copies] [copy_balance_chain] $::env(VT_ECO_COPY_GAP_OFFSET)
+  report_eco "after the copy balance"
+}
+
 # SWAPS
 # A cell of another Vt has the same layout but for its implant, so a swap
 # needs no legalization and no new routing. The resizer's own Vt move stops
