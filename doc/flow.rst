@@ -224,6 +224,10 @@ the GDS is written again by the finish stage.
   timing reads the functional SDC, where shift paths go untimed, and in
   run 29 the swapped registers of the averaging loop left the scan inputs
   that they drive 5.7 to 23.6 ps short of hold in every test mode.
+* At the top it first sets the Vt of the delay chain ahead of the
+  register tree (``VT_ECO_COPY_BALANCE``, ``copy_balance.tcl``; see the
+  top's ECO below), so that the copies' flops and the top's registers see
+  one edge on the extracted wires. Only the chain buffers' Vt changes.
 
 The stage stops with an error if any cell was added, removed or moved, or
 changed to anything but its own Vt twin. The resizer has a ``vt_swap``
@@ -609,13 +613,18 @@ of hold on their D pins at SS. The buffers now stop ``ECO_LOCKUP_LEAD``
 (120 ps) short of the mean, which keeps the skew within the 0.2 ns allowed
 and gives the hop into the latch its hold; no run has used it yet.
 
-The registers in ``ECO_EARLY_REGISTERS`` launch one clock buffer early:
-their clock pin moves from the leaf net to the net ahead of the leaf
-buffer before the repair, whose hold repair then covers their other
-paths. The partitions' reset register (``u_reset_control.core_reset_n``)
-is the only one. Its path to tributary 3's ``rst_n``, 400 um north, missed
-setup by 29.4 ps in run 30 and met it in run 31, but the trunk net's
-branch to it read 83.8 ps of clock slew at TT against 60 ps.
+The registers in ``ECO_EARLY_REGISTERS`` launch early. The partitions'
+reset register (``u_reset_control.core_reset_n``) is the only one. Its path
+to tributary 3's ``rst_n``, 400 um north, missed setup by 29.4 ps in run
+30. Run 31 moved its clock pin onto the net ahead of its leaf buffer, which
+met setup by 16.0 ps, but that trunk net has 18 loads and read 83.8 ps of
+clock slew at TT against 60 ps at the register. Since commit 6109d91 the
+register takes a ``BUFx4`` leaf buffer of its own, whose input is the net
+``ECO_EARLY_LEVELS`` (3) tree buffers above its old leaf net: on run 31's
+tree that is the register tree's root net, 76 ps ahead of the trunk net at
+SS. The copy balance below delays every top register, the reset register
+with them, by about 55 ps at SS, which the earlier tap more than makes up.
+The hold repair covers the register's other paths.
 
 The setup repair sizes registers up, and their larger clock pins load the
 leaf clock nets: 55 CORDIC registers reached 95.8 ps of clock slew at TT
@@ -629,6 +638,55 @@ that the placement parasitics had already read at 129 ps at SS. The repair
 itself works to 20% below the slew and capacitance limits
 (``ECO_SLEW_MARGIN``, ``ECO_CAP_MARGIN``), since run 29 read 231 slew pins
 at SS on its routed wires where the placement parasitics had read none.
+
+The tree step balances the copies against the top's registers with the
+chain of delay buffers ahead of the register tree, on placement parasitics
+(see Clock tree). The leaf sizing then speeds up the top's leaves, and
+routing changes the wires: run 31's flat check read the copies' flops
++52.5 to +72.4 ps behind the top's registers at SS and +7.0 to +14.1 ps at
+FF, against 20 ps (run 29: +30.9 to +43.2 ps at SS). Since commit 6109d91
+the ECO balances them again after the leaf sizing, and the Vt swap ECO
+once more on the extracted wires (``copy_balance.tcl``). Both set the
+first buffers of the chain to RVT and the rest to SLVT. In the chain an
+RVT buffer among RVT neighbours adds far more delay at SS than at FF: on
+run 31's repaired top, 17 of 19 at RVT moved the gaps by -138 ps at SS
+and -30 ps at FF, where one such buffer among SLVT neighbours read +2.9 ps
+and -0.2 ps. The count is therefore found by reading the gaps: a first
+reading and one trial give the slope of the SS gaps' centre against the
+count, the count at its zero is read, and single steps follow the worst
+gap down. A gap is the copy's ``clk`` pin arrival plus the midpoint of its
+view's clock tree path, minus the top registers' mean, plus an offset per
+corner that takes the session's reading to the flat check's. On run 31's
+data the offsets are -29.8 ps (SS) and -16.2 ps (FF) before routing, with
+the clock wires estimated on M5 (``ECO_COPY_GAP_OFFSET``), and +6.6 and
++3.1 ps on the extracted wires (``VT_ECO_COPY_GAP_OFFSET``). Both are
+means over the four copies of the same run, so they are fitted, not
+tested: with them the reading of run 31's routed top stands within 2.1 ps
+of the flat check for every copy and corner, and before routing within
+10.1 ps. On that routed top the Vt swap ECO's balance left the gaps within
+11.6 ps with 6 of 19 chain buffers at RVT. The lockup latches' delay
+buffers are topped up after the balance, since the mean moves.
+
+After the balance the ECO repairs setup and then hold again, and sizes
+any leaf again that the repair loaded. The balance takes setup from the
+links into the partitions, and in run 31 two of the arctangent's scan
+inputs missed hold by 5.9 ps at FF behind leaves that the sizing had
+changed after the only hold repair.
+
+Run 31's seven slew misses were ``cfg_taps`` links over tributary 1. Each
+joins a repeater in the channel below the partition to one in the channel
+above, 124 um apart, with the partition's pin beside it, and was routed
+over 310 um round the partition through a side column on M3. Their
+repeaters stood under the group of three M7 power straps on the
+partitions' centre line (x = 94.768 to 96.932 um), so no M7 track lay above
+them. A global route of run 31's repaired top with those 12 repeaters moved
+3.24 um west took each link straight over on M7 (120 um of M7 each); a
+region adjustment of 1.0 on M3 and M5 over the side columns left CUGR's
+guides unchanged. The ECO therefore puts a placement blockage in every
+channel under each group of M7 power straps wider than ``ECO_STRAP_GROUP``
+(1.5 um) whose gaps are under ``ECO_STRAP_GAP`` (0.5 um), and legalizes
+the cells under it out: on run 31's repaired top, the one group on the
+centre line and 54 cells.
 
 In run 22 the first part reached -64.4 ps of setup at SS in placement
 parasitics, and the routed top read -142.0 ps on the flow's extraction
