@@ -181,6 +181,15 @@ foreach prefix $::env(ECO_EARLY_REGISTERS) {
   }
 }
 
+set early_registers {}
+foreach prefix $::env(ECO_EARLY_REGISTERS) {
+  foreach inst [$block getInsts] {
+    if { [string match "${prefix}*" [$inst getName]] && [[$inst getMaster] isSequential] } {
+      lappend early_registers $inst
+    }
+  }
+}
+
 # TEST SIGNALS
 source $::env(FLOW_SCRIPTS)/cpr_eco_constraints.tcl
 
@@ -204,10 +213,17 @@ source $::env(FLOW_SCRIPTS)/cpr_eco_far_pins.tcl
 # pins over the slew limit at SS on its routed wires, where the placement
 # parasitics had read none.
 source $::env(FLOW_SCRIPTS)/eco_ndr.tcl
+source $::env(FLOW_SCRIPTS)/eco_protect.tcl
+protect_partition_links $early_registers
+release_partition_links
 ndr_take_off
+protect_clock_nets
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+protect_partition_links $early_registers
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
+release_partition_links
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+release_clock_nets
 
 unset_path_exceptions -hold -from $register_clocks
 unset_path_exceptions -hold -to $register_clocks
@@ -302,8 +318,12 @@ lockup_delays $lockup_clocks [mean_clock_arrival clk slow]
 set_false_path -hold -from $register_clocks
 set_false_path -hold -to $register_clocks
 ndr_take_off
+protect_clock_nets
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+protect_partition_links $early_registers
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
+release_partition_links
+release_clock_nets
 ndr_put_back
 unset_path_exceptions -hold -from $register_clocks
 unset_path_exceptions -hold -to $register_clocks

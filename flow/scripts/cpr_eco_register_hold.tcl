@@ -39,7 +39,10 @@ report_worst_slack -min -digits 1
 report_checks -path_delay min -group_path_count 10 -format end -digits 1
 source $::env(FLOW_SCRIPTS)/eco_ndr.tcl
 ndr_take_off
+source $::env(FLOW_SCRIPTS)/eco_protect.tcl
+protect_clock_nets
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0
+release_clock_nets
 ndr_put_back
 puts "ECO register clocks at FF, after repair"
 report_worst_slack -min -digits 1

@@ -97,6 +97,18 @@ proc data_path_instances { path_ends } {
   return $instances
 }
 
+# A cell that drives a clock net keeps its Vt in the swap passes below,
+# since a swap would move the tree's arrivals; only the copy balance above
+# changes the clock tree.
+proc drives_clock { db_inst } {
+  foreach iterm [$db_inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "CLOCK" } {
+      return 1
+    }
+  }
+  return 0
+}
+
 # SLVT SHARE
 # At most 32% of the logic cells may be SLVT, so the swaps stop at the
 # flow's cap below that.
@@ -177,7 +189,7 @@ for { set pass 1 } { $pass <= 20 } { incr pass } {
   set changed 0
   foreach inst [dict values $candidates] {
     set master [[sta::sta_to_db_inst $inst] getMaster]
-    if { $skip_registers && [$master isSequential] } {
+    if { ($skip_registers && [$master isSequential]) || [drives_clock [sta::sta_to_db_inst $inst]] } {
       continue
     }
     set fast [slvt_master [$master getName]]
@@ -309,7 +321,7 @@ for { set pass 1 } { $pass <= 5 } { incr pass } {
       }
       set db_inst [sta::sta_to_db_inst [$pin instance]]
       set slow [vt_step [[$db_inst getMaster] getName] {SL L L R}]
-      if { $slow != "" && [get_property $pin slack_max] > $spare } {
+      if { $slow != "" && [get_property $pin slack_max] > $spare && ![drives_clock $db_inst] } {
         replace_cell [$pin instance] [lindex [get_lib_cells */$slow] 0]
         dict set slowed [$db_inst getName] 1
         incr changed
