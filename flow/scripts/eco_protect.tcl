@@ -3,26 +3,41 @@
 # tree cells, put a buffer (rebuffer3202) into the register tree, which
 # left 20 registers behind a leaf of 77.5 ps slew and moved the register
 # that the port budgets took as their reference 100 ps past the mean. The
-# clock nets are therefore dont_touch for every repair.
+# repairs after the balance also swapped its RVT buffers back to SLVT.
+# The clock nets and the cells that drive them are therefore dont_touch
+# for every repair.
 proc protect_clock_nets { } {
   set names {}
+  set drivers {}
   foreach net [[ord::get_db_block] getNets] {
     if { [$net getSigType] == "CLOCK" } {
       lappend names [$net getName]
+      set driver [$net getFirstOutput]
+      if { $driver != "NULL" && ![[[$driver getInst] getMaster] isBlock] } {
+        lappend drivers [[$driver getInst] getName]
+      }
     }
   }
   set ::eco_protected_clock_nets $names
+  set ::eco_protected_clock_cells [lsort -unique $drivers]
   if { $names != {} } {
     set_dont_touch [get_nets $names]
   }
-  utl::info FLW 1009 "Clock nets kept from repair: [llength $names]."
+  if { $::eco_protected_clock_cells != {} } {
+    set_dont_touch [get_cells $::eco_protected_clock_cells]
+  }
+  utl::info FLW 1009 "Clock nets kept from repair: [llength $names], with [llength $::eco_protected_clock_cells] cells that drive them."
 }
 
 proc release_clock_nets { } {
   if { [info exists ::eco_protected_clock_nets] && $::eco_protected_clock_nets != {} } {
     unset_dont_touch [get_nets $::eco_protected_clock_nets]
   }
+  if { [info exists ::eco_protected_clock_cells] && $::eco_protected_clock_cells != {} } {
+    unset_dont_touch [get_cells $::eco_protected_clock_cells]
+  }
   set ::eco_protected_clock_nets {}
+  set ::eco_protected_clock_cells {}
 }
 
 # PARTITION RESET LINKS
