@@ -228,6 +228,8 @@ the GDS is written again by the finish stage.
   register tree (``VT_ECO_COPY_BALANCE``, ``copy_balance.tcl``; see the
   top's ECO below), so that the copies' flops and the top's registers see
   one edge on the extracted wires. Only the chain buffers' Vt changes.
+* Cells that drive clock nets keep their Vt in the setup, hold and slew
+  passes.
 
 The stage stops with an error if any cell was added, removed or moved, or
 changed to anything but its own Vt twin. The resizer has a ``vt_swap``
@@ -666,6 +668,18 @@ of the flat check for every copy and corner, and before routing within
 10.1 ps. On that routed top the Vt swap ECO's balance left the gaps within
 11.6 ps with 6 of 19 chain buffers at RVT. The lockup latches' delay
 buffers are topped up after the balance, since the mean moves.
+
+During every repair of the ECO the clock nets and the cells that drive
+them are ``dont_touch`` (``eco_protect.tcl``). Run 32's repairs after the
+balance put a buffer into the register tree (20 registers behind a leaf of
+77.5 ps slew, among them the register that the port budgets had taken as
+their reference, 100 ps past the mean) and swapped the chain's RVT buffers
+back to SLVT. For the hold repairs, the nets from the early registers
+through buffers and inverters to the partitions' pins are ``dont_touch``
+too, and any other load on them first gets a ``BUFx2`` of its own: in run
+32 the hold repair had put 88 ps (SS) of buffers on the reset register's
+output, ahead of the links, which took the early launch back, while the
+partitions' ``rst_n`` pins kept 59 ps and more of hold without them.
 
 After the balance the ECO repairs setup and then hold again, and sizes
 any leaf again that the repair loaded. The balance takes setup from the
