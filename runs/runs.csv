@@ -85,3 +85,9 @@ run,level,commit,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_a
 31,cpr,e9e8bc4,ECO (stopped),,,,,,,,,first ECO of run 31 from its global route without the early reset clock; stopped in detailed routing to restart the ECO with it (commit 3b54913)
 29,cpr,f0266b1,drop trial,,,,,,,,,power and ir only on run 29's routed top with every bump 4 um lower: VDD 2.2005% against 2.193%, so the bumps stay and the drop was traced to the west window memory's missing M7 power strap
 31,cpr,e9e8bc4,floorplan probe,,,,,,,,,top floorplan alone in a scratch folder to check the new M7 power strap: present full height with 100 vias to M6 and 72 to M8
+31,cpr,006d09d,gap probe,,,,,,,,,run 31's routed top (extracted wires) and repaired database (placement parasitics) read for each copy's clk pin plus view midpoint against the top registers' mean: routed within 0.6 to 8.6 ps of the flat check; before routing 24.9 to 39.9 ps (SS) and 12.3 to 22.5 ps (FF) later
+31,cpr,006d09d,global route probes,,,,2,,,,,CUGR on run 31's repaired database: as run 31; with a region adjustment of 1.0 on M3 and M5 over the side columns (guides unchanged); with 12 cfg_taps repeaters moved 3.24 um west (each link 120 um straight over on M7 instead of 310 um round the partition)
+31,cpr,6109d91,Vt swap ECO probe,,,,,,,,,the new Vt swap ECO on run 31's routed database in a scratch folder: copy balance set 6 of 19 chain buffers to RVT and left the copies' gaps within 11.6 ps; setup then read -50.1 ps on the reset link to tributary 3
+32,cpr,6109d91,Vt swap ECO,-34.2,,,,0,,19840,,from run 31's global route: reset register on its own leaf off the root net; ECO balance chose 9 RVT chain buffers but its later repairs swapped them back and put rebuffer3202 into the register tree; detailed route 0 violations; Vt swap ECO balance 5 of 19 RVT (worst gap 14.9 ps); 0 slew pins; in-session setup -34.2 ps against a stale reference register
+32,cpr,6109d91,sign-off without drc and mutants,-30.7,,-6.9,,,,,,signoff --only every check but drc and mutants (-j 5; 23 min): SIGNOFF FAIL with 24 passed; clocks and electrical pass and fail only on their stale pending rows; slack open (setup -30.7 ps on the reset link to tributary 3 behind 88 ps of hold buffers on the register's output; hold -6.9 ps at FF on u_tributary0/freq_i[1] to product_i[0][1]); own check: clock arrival passes (+0.3 to +14.0 ps at SS; -11.0 to -3.7 ps at FF)
+33,cpr,d0dc4e4,ECO (stopped),,,,,,,,,first ECO of run 33 with the clock nets kept from repair but not their drivers; stopped in its second repair to keep the drivers too (commit fa48cbe)

@@ -1,0 +1,154 @@
+Run 32: copy balance, the reset register's own leaf, the centre straps
+======================================================================
+
+Run 31's sign-off left three checks open at the top (hold, electrical and
+clocks), and its own checks two more (flat timing and clock arrival). Run
+32 starts again from run 31's global-routed top (commit 6109d91, 8
+threads), with the ECO and the Vt swap ECO changed for each of them. The
+probes below ran on run 31's databases before the run.
+
+Probes on run 31
+----------------
+
+Clock arrival. The flat check read the copies' flops behind the top's
+registers (mean over the registers on ``clk``), in ps. A session of the top
+alone reads a gap as the copy's ``clk`` pin arrival plus the midpoint of
+its view's clock tree path, minus the same mean. Three readings of run 31:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - flat check, SS / FF
+     - routed top, extracted wires, SS / FF
+     - ECO's repaired database, placement parasitics, SS / FF
+   * - tributary 0
+     - +59.9 / +9.2
+     - +51.3 / +5.4
+     - +87.4 / +25.6
+   * - tributary 1
+     - +72.4 / +14.1
+     - +66.5 / +11.2
+     - +97.3 / +26.4
+   * - tributary 2
+     - +69.3 / +12.3
+     - +63.3 / +9.4
+     - +96.3 / +25.7
+   * - tributary 3
+     - +52.5 / +7.0
+     - +46.5 / +4.1
+     - +92.4 / +29.5
+
+On the extracted wires the top alone reads every copy 0.6 to 8.6 ps
+earlier than the flat check, so a balance there can be trusted; before
+routing it reads them 24.9 to 39.9 ps (SS) and 12.3 to 22.5 ps (FF) later.
+The SS and FF gaps differ by about 50 ps, so a chain of like buffers
+cannot bring both within 20 ps. The means of the differences are the
+offsets of ``copy_balance.tcl`` (``ECO_COPY_GAP_OFFSET`` and
+``VT_ECO_COPY_GAP_OFFSET``).
+
+The reset register's clock. On run 31's routed top the register's clock
+pin sat on ``clknet_3_1_0_clk_regs`` (18 loads), 24 ps of wire after its
+driver at SS. Above it the tree runs ``clkbuf_0_clk_regs`` (out at 500.2 ps
+at SS), ``clkbuf_regs_0_clk`` (475.2 ps) and the 20 delay buffers
+``partition_latency0`` to ``19``, all SLVT. The register's path to
+``u_tributary3/rst_n`` takes 88.0 ps from clock to output and 280 ps of
+SLVT repeaters.
+
+The slew pins. The 7 pins over the limit are inputs of channel repeaters
+(``wire1119``, ``wire1099``, ``wire1103`` and others) on ``cfg_taps``
+links over tributary 1. On run 31's repaired database, CUGR's guides of
+33 nets ran more than 20 um up a side column on M3 or M5 beside the
+partitions, 17 of them 120 to 127 um. Ten of those 17 have their
+repeaters in the west side column itself (``ramp_*`` links and symbol
+input buffers); the other 7 are ``cfg_taps`` links whose repeaters stand
+in the channels at x = 94.8 to 98.5 um. Three probes of CUGR on that
+database (the ECO's own global route, 4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - ``net1119`` guides
+     - total overflow
+   * - as run 31
+     - M3 127 um, M4 186 um, x from 95.76 to 188.10 um
+     - 2
+   * - region adjustment 1.0 on M3 and M5 over both side columns
+     - unchanged (same guides, byte for byte)
+     - 2
+   * - 12 repeaters of these nets moved 3.24 um west
+     - M7 120 um, x from 92.34 to 96.90 um
+     - not read
+
+The repeaters stood under three M7 power straps within 2.2 um (VSS at
+94.768 to 95.312 um, VDD at 95.448 to 95.992 and 96.388 to 96.932 um), the
+partitions' centre-line pair beside a regular strap, so no M7 track lay
+above them; CUGR does not read region adjustments.
+
+Changes (commit 6109d91)
+------------------------
+
+* The reset register takes a ``BUFx4`` leaf buffer of its own off
+  ``clk_regs``, the register tree's root net (``ECO_EARLY_LEVELS = 3``).
+* After the leaf sizing, the ECO sets the chain's first buffers to RVT
+  until the copies' gaps, read with the offsets, are nearest zero; the
+  Vt swap ECO does the same on the extracted wires before its swaps.
+* Setup and hold are repaired again after the balance, and the leaves
+  sized again.
+* Each channel gets a placement blockage under every group of M7 power
+  straps wider than 1.5 um, and its cells are legalized out.
+
+Results
+-------
+
+Run 32 took the ECO from run 31's global route to the views at 8 threads
+in 1 h 16 min; the detailed route converged to 0 violations.
+
+The ECO's balance, before routing, read the copies +56.1 to +65.9 ps late
+at SS and chose 9 of 19 chain buffers at RVT (worst gap 5.4 ps in its
+reading). The repaired database held none of them: the repairs that
+followed swapped the chain back to SLVT, and one of them put a buffer
+(``rebuffer3202``, ``BUFx6f``) into the register tree. The Vt swap ECO
+therefore started from an all-SLVT chain, read +46.4 to +66.8 ps at SS and
++4.7 to +12.1 ps at FF, and set 5 of 19 buffers to RVT:
+
+::
+
+    [INFO FLW-1005] Vt ECO: copy gaps with 0 of 19 chain buffers at RVT, u_tributary0 +50.8/+5.9,
+      u_tributary1 +66.8/+12.1, u_tributary2 +63.9/+10.3, u_tributary3 +46.4/+4.7 ps (worst 66.8).
+    [INFO FLW-1006] Vt ECO: 4 at RVT, u_tributary0 +9.0/-6.9, u_tributary1 +24.9/-0.7,
+      u_tributary2 +22.0/-2.4, u_tributary3 +4.5/-8.0 ps; -10.5 ps at SS for each RVT buffer.
+    [INFO FLW-1007] Vt ECO: 5 of 19 chain buffers at RVT (readings at 0, 4, 5, 6), copy gaps
+      u_tributary0 -1.0/-9.7, u_tributary1 +14.9/-3.5, u_tributary2 +12.0/-5.3,
+      u_tributary3 -5.5/-10.9 ps (worst 14.9).
+    [INFO FLW-0988] Pins over the slew limit after the swaps: 0.
+
+The flat check (``make check-clock-arrival``) on run 32 with run 27's
+partition passed: the copies' flops stand +0.3, +14.0, +11.3 and -6.4 ps
+from the top's registers at SS and -9.1, -3.7, -5.3 and -11.0 ps at FF
+(run 31: +52.5 to +72.4 ps at SS), within 1.3 ps of the Vt swap ECO's
+reading.
+
+Sign-off of every check but ``drc`` and ``mutants`` (``--only``, ``-j 5``,
+commit 6109d91, 23 min) read SIGNOFF FAIL with 24 passed:
+
+* clocks and electrical pass (no clock slew miss, no slew pin) and fail
+  only on their pending rows, which the run made stale.
+* slack open: setup -30.7 ps at SS in func and bist on
+  ``u_reset_control.core_reset_n`` to ``u_tributary3/rst_n``, and hold
+  -6.9 ps at FF in every mode on three endpoints, worst
+  ``u_tributary0/freq_i[1]`` to ``u_frequency_combiner.product_i[0][1]``,
+  a wire with no cell between the partition pin and the register.
+* record fails on the recorded setup figure.
+
+The reset link missed because the hold repair had put five buffers
+(88 ps at SS) on the reset register's output, ahead of the links: the
+register clocks 141 ps ahead of the register that the routed session took
+as its reference, and its paths to the top's own registers needed hold
+delay. The link to ``u_tributary0/rst_n`` kept 104.9 ps of hold at FF with
+those buffers, and would keep 59 ps without them.
+
+Run 33 (commit fa48cbe) keeps the clock nets and their drivers from every
+repair, and the reset links from the hold repairs, with the top's other
+loads on them behind buffers of their own.
