@@ -152,3 +152,27 @@ those buffers, and would keep 59 ps without them.
 Run 33 (commit fa48cbe) keeps the clock nets and their drivers from every
 repair, and the reset links from the hold repairs, with the top's other
 loads on them behind buffers of their own.
+
+Run 33
+------
+
+Run 33 (commit fa48cbe) took the ECO from the same global route to the
+views at 8 threads. The ECO's balance chose 8 of 19 chain buffers at RVT,
+which stayed in the database, and the second hold repair found 12
+endpoints. The detailed route converged to 0 violations. The Vt swap ECO
+read the copies -25.0 to -49.0 ps at SS with 8 at RVT and set 4 (worst gap
+15.7 ps in its reading). A session on its routed database (extracted
+wires, the flow's SDC) reads:
+
+* setup on ``u_tributary3/rst_n`` +54.3 ps and on ``u_tributary3/in_valid``
+  +14.7 ps at SS (run 32: -30.7 and -34.2);
+* 20 pins over the slew limit at SS, worst 267.1 ps at ``_27456_/A1``, on
+  nets driven by window memory 1's ``read_data`` registers (``SDFHx1``,
+  five loads over 25 um), which run 32 routed within the limit; the Vt
+  swap ECO keeps the top's registers' Vt, so it did not touch them;
+* hold at FF -4.7 ps on ``u_frequency_combiner.product_q[0][15]`` and
+  -73.5 ps on ``u_window_memory0.macro_read_address[6]/SI``, the latter
+  not yet compared with sign-off's one-corner reading.
+
+Its sign-off (``make signoff-run-cpr``, ``-j 8``) and own checks were
+started at the end of the working period and not read.
