@@ -153,34 +153,6 @@ lockup_delays $lockup_clocks $mean_arrival
 # leaf net (on run 31's tree, 3 levels reach the register tree's root net,
 # 76 ps ahead of the trunk net at SS); the hold repair below covers its
 # other paths.
-foreach prefix $::env(ECO_EARLY_REGISTERS) {
-  foreach inst [$block getInsts] {
-    if { ![string match "${prefix}*" [$inst getName]] || ![[$inst getMaster] isSequential] } {
-      continue
-    }
-    set clock_pin [$inst findITerm CLK]
-    set net [$clock_pin getNet]
-    set path {}
-    for { set level 0 } { $level < $::env(ECO_EARLY_LEVELS) } { incr level } {
-      set driver [$net getFirstOutput]
-      if { $driver == "NULL" || [[$driver getInst] findITerm A] == "NULL" } {
-        utl::error FLW 1004 "[$inst getName]: the clock tree ends [llength $path] buffers above the register."
-      }
-      lappend path [[$driver getInst] getName]
-      set net [[[$driver getInst] findITerm A] getNet]
-    }
-    $clock_pin disconnect
-    $clock_pin connect $net
-    lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$inst getName]/CLK] \
-      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
-      -buffer_name early_clock -net_name early_clock
-    set leaf [[[$inst findITerm CLK] getNet] getFirstOutput]
-    [[$inst findITerm CLK] getNet] setSigType CLOCK
-    utl::info FLW 1008 "[$inst getName] clocked by [[$leaf getInst] getName] from [$net getName], ahead of [join $path {, }]."
-  }
-}
-
 set early_registers {}
 foreach prefix $::env(ECO_EARLY_REGISTERS) {
   foreach inst [$block getInsts] {
@@ -188,6 +160,29 @@ foreach prefix $::env(ECO_EARLY_REGISTERS) {
       lappend early_registers $inst
     }
   }
+}
+
+foreach inst $early_registers {
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  set path {}
+  for { set level 0 } { $level < $::env(ECO_EARLY_LEVELS) } { incr level } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || [[$driver getInst] findITerm A] == "NULL" } {
+      utl::error FLW 1004 "[$inst getName]: the clock tree ends [llength $path] buffers above the register."
+    }
+    lappend path [[$driver getInst] getName]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  $clock_pin disconnect
+  $clock_pin connect $net
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$inst getName]/CLK] \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -buffer_name early_clock -net_name early_clock
+  set leaf [[[$inst findITerm CLK] getNet] getFirstOutput]
+  [[$inst findITerm CLK] getNet] setSigType CLOCK
+  utl::info FLW 1008 "[$inst getName] clocked by [[$leaf getInst] getName] from [$net getName], ahead of [join $path {, }]."
 }
 
 # TEST SIGNALS
@@ -214,6 +209,8 @@ source $::env(FLOW_SCRIPTS)/cpr_eco_far_pins.tcl
 # parasitics had read none.
 source $::env(FLOW_SCRIPTS)/eco_ndr.tcl
 source $::env(FLOW_SCRIPTS)/eco_protect.tcl
+# The other loads on the reset links get their buffers here, ahead of
+# repair_design, which then sizes them; the links stay free for it.
 protect_partition_links $early_registers
 release_partition_links
 ndr_take_off

@@ -138,15 +138,11 @@ set spare_cells {}
 if { $slvt_cells > $recover_target } {
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if { ![string match *_ASAP7_75t_SL $master] } {
+    if { ![string match *_ASAP7_75t_SL $master] || [drives_clock $inst] } {
       continue
     }
     set worst {}
     foreach iterm [$inst getITerms] {
-      if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "CLOCK" } {
-        set worst {}
-        break
-      }
       if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
         set slack [get_property [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
         if { $worst == {} || $slack < $worst } {
