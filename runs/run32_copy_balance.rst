@@ -174,5 +174,11 @@ wires, the flow's SDC) reads:
   -73.5 ps on ``u_window_memory0.macro_read_address[6]/SI``, the latter
   not yet compared with sign-off's one-corner reading.
 
+.. image:: images/cpr_routed_run33.png
+   :width: 120
+
+The picture is M2 to M7 of run 33's merged final GDS
+(``scripts/draw_layout.py``).
+
 Its sign-off (``make signoff-run-cpr``, ``-j 8``) and own checks were
 started at the end of the working period and not read.
