@@ -248,7 +248,7 @@ eco-cpr: $(top)/5_route_eco.odb
 $(top)/5_route_eco.odb: $(top)/5_1_grt.odb flow/scripts/cpr_eco.tcl flow/scripts/eco_parasitics.tcl \
   flow/scripts/cpr_eco_constraints.tcl flow/scripts/cpr_eco_register_hold.tcl flow/scripts/cpr_legalize.tcl \
   flow/scripts/eco_ndr.tcl flow/scripts/eco_legalize.tcl flow/scripts/cpr_eco_far_pins.tcl \
-  flow/scripts/copy_balance.tcl flow/scripts/eco_protect.tcl flow/cpr/config.mk
+  flow/scripts/copy_balance.tcl flow/scripts/eco_protect.tcl flow/scripts/sta_pins.tcl flow/cpr/config.mk
 	$(call orfs,cpr,do-eco)
 	$(call orfs,cpr,do-eco ECO_TCL=$(CURDIR)/flow/scripts/cpr_eco_register_hold.tcl ECO_LOG=5_4_eco_register_hold CORNERS=fast)
 	$(call orfs,cpr,do-5_route.sdc)

@@ -204,6 +204,14 @@ export ECO_COPY_GAP_OFFSET = slow -29.8 fast -16.2
 # Channel placement blockages under groups of M7 power straps (um)
 export ECO_STRAP_GAP = 0.5
 export ECO_STRAP_GROUP = 1.5
+# Hold margin of the paths that the partitions launch, in ps: the 10 ps of
+# HOLD_SLACK_MARGIN and the 20 ps by which the Vt swap ECO's copy balance
+# moved the copies earlier at FF in run 33 (cpr_eco.tcl).
+export ECO_PARTITION_HOLD_MARGIN = 30
+# Scan registers whose output slew reads over this at SS with placement
+# parasitics step up a drive; run 33's routed wires read up to 2.5 times
+# the placement slew on read-data nets (cpr_eco.tcl).
+export ECO_REGISTER_SLEW = 80
 # Ports and partition pins whose slew reads over this at SS with placement
 # parasitics get their port buffer moved to them or a buffer beside them
 # (cpr_eco_far_pins.tcl).

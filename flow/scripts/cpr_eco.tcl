@@ -14,6 +14,7 @@ set block [ord::get_db_block]
 
 set eco_parasitics_placement 1
 source $::env(FLOW_SCRIPTS)/eco_parasitics.tcl
+source $::env(FLOW_SCRIPTS)/sta_pins.tcl
 
 report_eco "before repair"
 
@@ -108,7 +109,7 @@ foreach partition [$block getInsts] {
   }
   set name [$partition getName]_lockup_clock
   set location [list [expr { double($x) / [llength $pins] / $dbu }] [expr { double($y) / [llength $pins] / $dbu }]]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pins] -location $location \
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [named_pins $pins] -location $location \
     -buffer_name ${name}_buffer -net_name $name
   lappend lockup_clocks [list $name $location $pins]
 }
@@ -320,10 +321,72 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 protect_partition_links $early_registers
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
 release_partition_links
+
+# PARTITION LAUNCH HOLD
+# The Vt swap ECO balances the copies again on extracted wires. In run 33
+# it left them up to 20.0 ps earlier at FF than this ECO had read them
+# (tributary 3: +4.3 ps here, -15.7 ps there), and two paths from
+# tributary 0's outputs to the combiner's registers, which are wire alone,
+# missed hold at FF at sign-off by 4.7 and 0.6 ps. The paths that the
+# partitions launch are repaired again here to ECO_PARTITION_HOLD_MARGIN,
+# with every other startpoint cut for hold.
+set other_starts [all_inputs]
+foreach cell [all_registers -cells] {
+  if { [get_property $cell ref_name] != "cpr_tributary" } {
+    lappend other_starts $cell
+  }
+}
+set_false_path -hold -from $other_starts
+repair_timing -hold -hold_margin $::env(ECO_PARTITION_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
+unset_path_exceptions -hold -from $other_starts
+
 release_clock_nets
 ndr_put_back
 unset_path_exceptions -hold -from $register_clocks
 unset_path_exceptions -hold -to $register_clocks
+
+# REGISTER DRIVE
+# Repairs leave scan registers at their first drive (SDF* are kept from
+# the resizer), and run 33's routed wires took four of the window
+# memories' read-data nets to 203 to 259 ps of slew at SS, 2.0 to 2.5
+# times their placement reading (103 to 108 ps), where most such nets rose
+# by 15 to 25%. No repair on the routed database sizes a register. Each
+# scan register whose output reads over ECO_REGISTER_SLEW at SS here steps
+# up a drive (SDFHx1 to SDFHx4, the same pins) until it does not.
+proc output_slew { inst } {
+  set worst 0
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      set worst [expr { max($worst, [get_property [lindex [iterm_pins [list $iterm]] 0] slew_max]) }]
+    }
+  }
+  return $worst
+}
+
+proc size_register_drivers { } {
+  set stepped 0
+  set registers 0
+  set worst_after 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![regexp {^SDF([HL])x([1-4])_ASAP7_75t_(.*)$} [[$inst getMaster] getName] -> edge drive vt] } {
+      continue
+    }
+    set before [output_slew $inst]
+    if { $before <= $::env(ECO_REGISTER_SLEW) } {
+      continue
+    }
+    incr registers
+    while { [output_slew $inst] > $::env(ECO_REGISTER_SLEW) && $drive < 4 } {
+      incr drive
+      replace_cell [sta::find_instance [$inst getName]] [lindex [get_lib_cells */SDF${edge}x${drive}_ASAP7_75t_$vt] 0]
+      incr stepped
+    }
+    set worst_after [expr { max($worst_after, [output_slew $inst]) }]
+  }
+  utl::info FLW 1012 [format "Scan registers over %.0f ps of output slew at SS: %d, sized up by %d steps; worst after %.1f ps." \
+    $::env(ECO_REGISTER_SLEW) $registers $stepped $worst_after]
+}
+size_register_drivers
 size_clock_leaves
 
 # CHANNEL CELLS UNDER THE CENTRE STRAPS

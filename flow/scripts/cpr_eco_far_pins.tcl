@@ -127,7 +127,8 @@ foreach partition [$far_block getInsts] {
     }
     set location [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $far_dbu }] \
       [expr { ([$box yMin] + [$box yMax]) / 2.0 / $far_dbu }]]
-    if { [catch { insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $loads] -location $location \
+    set load_pins [named_pins $loads]
+    if { [catch { insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $load_pins -location $location \
                     -buffer_name far_pin_buffer -net_name far_pin_net } message] } {
       utl::warn FLW 977 "No buffer beside $pin_name: $message"
       lappend far_left $pin_name

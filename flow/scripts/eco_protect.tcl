@@ -1,3 +1,5 @@
+source $::env(FLOW_SCRIPTS)/sta_pins.tcl
+
 # NETS KEPT FROM REPAIR
 # Run 32's second setup repair, after the copy balance had swapped clock
 # tree cells, put a buffer (rebuffer3202) into the register tree, which
@@ -20,21 +22,26 @@ proc protect_clock_nets { } {
   }
   set ::eco_protected_clock_nets $names
   set ::eco_protected_clock_cells [lsort -unique $drivers]
-  if { $names != {} } {
-    set_dont_touch [get_nets $names]
+  # One name a call: see sta_pins.tcl for what a list of names can lose.
+  foreach name $names {
+    set_dont_touch [get_nets $name]
   }
-  if { $::eco_protected_clock_cells != {} } {
-    set_dont_touch [get_cells $::eco_protected_clock_cells]
+  foreach name $::eco_protected_clock_cells {
+    set_dont_touch [get_cells $name]
   }
   utl::info FLW 1009 "Clock nets kept from repair: [llength $names], with [llength $::eco_protected_clock_cells] cells that drive them."
 }
 
 proc release_clock_nets { } {
-  if { [info exists ::eco_protected_clock_nets] && $::eco_protected_clock_nets != {} } {
-    unset_dont_touch [get_nets $::eco_protected_clock_nets]
+  if { [info exists ::eco_protected_clock_nets] } {
+    foreach name $::eco_protected_clock_nets {
+      unset_dont_touch [get_nets $name]
+    }
   }
-  if { [info exists ::eco_protected_clock_cells] && $::eco_protected_clock_cells != {} } {
-    unset_dont_touch [get_cells $::eco_protected_clock_cells]
+  if { [info exists ::eco_protected_clock_cells] } {
+    foreach name $::eco_protected_clock_cells {
+      unset_dont_touch [get_cells $name]
+    }
   }
   set ::eco_protected_clock_nets {}
   set ::eco_protected_clock_cells {}
@@ -125,28 +132,29 @@ proc protect_partition_links { registers } {
       if { $output != "NULL" && [$output getNet] != "NULL" && [[$output getNet] getName] in $names } {
         continue
       }
-      lappend others [$inst getName]/[[$iterm getMTerm] getName]
+      lappend others $iterm
     }
     if { $others != {} } {
-      set first [$block findInst [file dirname [lindex $others 0]]]
-      lassign [$first getLocation] x y
+      lassign [[[lindex $others 0] getInst] getLocation] x y
       set dbu [$block getDbUnitsPerMicron]
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $others] \
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [iterm_pins $others] \
         -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
         -buffer_name reset_branch -net_name reset_branch
       incr isolated [llength $others]
     }
   }
   set ::eco_protected_link_nets $names
-  if { $names != {} } {
-    set_dont_touch [get_nets $names]
+  foreach name $names {
+    set_dont_touch [get_nets $name]
   }
   utl::info FLW 1010 "Partition reset links kept from hold repair: [llength $names] nets; $isolated other loads on them moved behind buffers."
 }
 
 proc release_partition_links { } {
-  if { [info exists ::eco_protected_link_nets] && $::eco_protected_link_nets != {} } {
-    unset_dont_touch [get_nets $::eco_protected_link_nets]
+  if { [info exists ::eco_protected_link_nets] } {
+    foreach name $::eco_protected_link_nets {
+      unset_dont_touch [get_nets $name]
+    }
   }
   set ::eco_protected_link_nets {}
 }
