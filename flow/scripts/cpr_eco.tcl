@@ -180,7 +180,7 @@ foreach inst $early_registers {
   lassign [$inst getLocation] x y
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$inst getName]/CLK] \
     -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
-    -buffer_name early_clock -net_name early_clock
+    -buffer_name early_clock -net_name early_clock_net
   set leaf [[[$inst findITerm CLK] getNet] getFirstOutput]
   [[$inst findITerm CLK] getNet] setSigType CLOCK
   utl::info FLW 1008 "[$inst getName] clocked by [[$leaf getInst] getName] from [$net getName], ahead of [join $path {, }]."

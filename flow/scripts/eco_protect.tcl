@@ -137,9 +137,14 @@ proc protect_partition_links { registers } {
     if { $others != {} } {
       lassign [[[lindex $others 0] getInst] getLocation] x y
       set dbu [$block getDbUnitsPerMicron]
+      # The net takes a name of its own: insert_buffer numbers both from
+      # one count, and in run 33 the net reset_branch3202 shared its name
+      # with the buffer reset_branch3202, so that the Vt swap ECO's SPEF
+      # reader took its nodes for that buffer's pins (STA-1652) and lost
+      # parts of six nets.
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [iterm_pins $others] \
         -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
-        -buffer_name reset_branch -net_name reset_branch
+        -buffer_name reset_branch -net_name reset_branch_net
       incr isolated [llength $others]
     }
   }
