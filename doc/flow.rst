@@ -687,6 +687,32 @@ links into the partitions, and in run 31 two of the arctangent's scan
 inputs missed hold by 5.9 ps at FF behind leaves that the sizing had
 changed after the only hold repair.
 
+In run 33 that isolation inserted nothing for the scan input on the reset
+register's output (``u_window_memory0.macro_read_address[6]``), and the
+far-pin step inserted nothing for 14 of tributary 1's ``product_i`` links:
+``get_pins`` reads a list of names as patterns, and a name whose instance
+carries escaped brackets matches nothing there, with a warning only. The
+scan input then missed hold by 88 ps at SS at sign-off. Since commit
+7f5e799 the ECO hands odb terminals to the timer by exact name
+(``sta_pins.tcl``), and a name without a timing pin stops the stage.
+
+The Vt swap ECO balances the copies again on the extracted wires, and in
+run 33 it left them up to 20 ps earlier at FF than the ECO had read them
+before routing (tributary 3: +4.3 ps there, -15.7 ps after). Two wire-only
+paths from tributary 0's outputs to the combiner's registers then missed
+hold by 4.7 and 0.6 ps at FF at sign-off. After the second hold repair the
+paths that the partitions launch are repaired once more, to
+``ECO_PARTITION_HOLD_MARGIN`` (30 ps: the 10 ps margin and those 20 ps),
+with every other startpoint cut for hold.
+
+The resizer keeps scan registers at their first drive (``SDF*`` is in
+``DONT_USE_CELLS``), and nothing after routing sizes a register. Run 33's
+routed wires took four of the window memories' ``read_data`` nets to 203 to
+259 ps of slew at SS, 2.0 to 2.5 times their placement reading of 103 to
+108 ps, where most such nets rose by 15 to 25%. The ECO steps every scan
+register whose output reads over ``ECO_REGISTER_SLEW`` (80 ps at SS) up a
+drive, ``SDFHx1`` to ``SDFHx4`` with the same pins, until it reads under.
+
 Run 31's seven slew misses were ``cfg_taps`` links over tributary 1. Each
 joins a repeater in the channel below the partition to one in the channel
 above, 124 um apart, with the partition's pin beside it, and was routed

@@ -180,5 +180,44 @@ wires, the flow's SDC) reads:
 The picture is M2 to M7 of run 33's merged final GDS
 (``scripts/draw_layout.py``).
 
-Its sign-off (``make signoff-run-cpr``, ``-j 8``) and own checks were
-started at the end of the working period and not read.
+Its full sign-off (``make signoff-run-cpr``, ``-j 8``, 65 minutes with
+drc) reads SIGNOFF FAIL with 26 checks passed:
+
+* clocks passes on its items and fails only on its now stale pending row;
+  drc, lvs, ir (1.86% drop), mutants and the rest pass;
+* slack is open on hold alone: -88.4 ps at SS, -78.6 at TT and -73.5 at
+  FF, from the reset register's ``QN`` straight into
+  ``u_window_memory0.macro_read_address[6]``'s scan input, and -4.7 and
+  -0.6 ps at FF on wires from ``u_tributary0/freq_q[15]`` and ``[14]`` to
+  the combiner's ``product_q`` registers. Setup is met by 30.4 ps at SS;
+* electrical is open on the same 20 slew pins as the flow's reading;
+* record fails on the hold figure.
+
+The own checks on run 33: the scan check, the physical check, the reset
+simulation and the clock arrival check pass (copies -9.8 to +14.2 ps at SS
+and -15.9 to -5.3 ps at FF from the top's registers); the flat timing check
+fails on the same hold path and reads setup +6.4 ps at SS inside
+tributary 3. The scan flushes stopped on a missing chain report, which the
+run's folder had not been given (its placement is run 31's), and were not
+run again.
+
+The scan input's miss is a flow fault. ``protect_partition_links`` named
+the input for its isolating buffer through ``get_pins`` on a one-element
+list, and with the escaped brackets in the instance name that matched
+nothing: the ECO log shows STA-0363 and RSZ-3015 warnings, no buffer, and
+the hold repair then left -113.4 ps on the input behind the dont_touch
+net. The same fault had kept 14 of the far-pin step's buffers off
+tributary 1's ``product_i`` links, although its message counted them. On
+run 33's databases (``5_4_eco_repaired.odb`` with placement parasitics,
+``6_final.odb`` with its SPEF) the read-data registers read 102 to 112 ps
+of output slew at SS before routing, and 120 to 135 ps after, except four
+nets at 203 to 259 ps.
+
+Run 34
+------
+
+Run 34 (commit 7f5e799) takes the ECO from the same global route again,
+with the terminals handed to the timer by exact name, the partitions'
+launched paths repaired to a 30 ps hold margin, and the scan registers
+over 80 ps of output slew at SS sized up a drive (doc/flow.rst, section
+ECO).

@@ -92,3 +92,4 @@ run,level,commit,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_a
 32,cpr,6109d91,sign-off without drc and mutants,-30.7,,-6.9,,,,,,signoff --only every check but drc and mutants (-j 5; 23 min): SIGNOFF FAIL with 24 passed; clocks and electrical pass and fail only on their stale pending rows; slack open (setup -30.7 ps on the reset link to tributary 3 behind 88 ps of hold buffers on the register's output; hold -6.9 ps at FF on u_tributary0/freq_i[1] to product_i[0][1]); own check: clock arrival passes (+0.3 to +14.0 ps at SS; -11.0 to -3.7 ps at FF)
 33,cpr,d0dc4e4,ECO (stopped),,,,,,,,,first ECO of run 33 with the clock nets kept from repair but not their drivers; stopped in its second repair to keep the drivers too (commit fa48cbe)
 33,cpr,fa48cbe,Vt swap ECO,14.7,,-4.7,,0,,19645,,from run 31's global route with clock nets and their drivers kept from repair and the reset links kept from hold repair: ECO balance 8 of 19 RVT kept; detailed route 0 violations; Vt swap ECO balance 4 of 19 RVT (worst gap 15.7 ps); routed session: reset link +54.3 ps; in_valid to tributary 3 +14.7 ps; 20 slew pins on window memory 1 read_data nets; sign-off and own checks started and not read
+33,cpr,fa48cbe,sign-off,30.4,,-88.4,,0,2779.0,19645,89.4,"full sign-off (-j 8, 65 min): SIGNOFF FAIL with 26 passed; clocks passes and fails only on its stale pending row; slack open on hold (-88.4 ps at SS on the reset register's QN into u_window_memory0.macro_read_address[6]/SI, left by a failed isolation; -4.7 ps at FF on u_tributary0/freq_q[15] to product_q[0][15]); electrical open (20 slew pins on read-data nets, worst 267.1 ps); own checks: scan, physical, reset simulation and clock arrival pass; flat timing fails on the same hold path"
