@@ -261,7 +261,7 @@ $(top)/5_route_eco.odb: $(top)/5_1_grt.odb flow/scripts/cpr_eco.tcl flow/scripts
 vt-eco-cpr: $(top)/5_route_vt.odb
 
 $(top)/5_route_vt.odb: $(top)/5_route_eco.odb flow/scripts/vt_swap_eco.tcl flow/scripts/eco_parasitics.tcl \
-  flow/scripts/eco_extract.tcl flow/scripts/copy_balance.tcl
+  flow/scripts/eco_extract.tcl flow/scripts/copy_balance.tcl flow/scripts/copy_trim.tcl
 	$(call orfs,cpr,do-vt-eco VT_ECO_SOURCE=5_route_eco.odb VT_ECO_SDC=5_route.sdc)
 	cp $(top_results)/5_route_vt.odb $@
 

@@ -14,6 +14,17 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Scan flops are on the don't-use list only to keep them out of synthesis,
+# which the scan swap follows, so a scan flop may take its own Vt twin.
+proc usable { master } {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if { $pattern != "SDF*" && [string match $pattern $master] } {
+      return 0
+    }
+  }
+  return 1
+}
+
 # COPY BALANCE
 # The copies' gaps behind the top's registers are read here on the
 # extracted wires, and the chain ahead of the register tree takes the Vt
@@ -25,6 +36,10 @@ if { [info exists ::env(VT_ECO_COPY_BALANCE)] && $::env(VT_ECO_COPY_BALANCE) } {
   source /opt/signoff/sdc.tcl
   source $::env(FLOW_SCRIPTS)/copy_balance.tcl
   copy_balance "Vt ECO" [copy_balance_copies] [copy_balance_chain] $::env(VT_ECO_COPY_GAP_OFFSET)
+  # Each copy's own clock buffers then take the Vt that brings its worst
+  # gap nearest zero (copy_trim.tcl).
+  source $::env(FLOW_SCRIPTS)/copy_trim.tcl
+  copy_trim "Vt ECO" [copy_balance_copies] $::env(VT_ECO_COPY_GAP_OFFSET)
   report_eco "after the copy balance"
 }
 
@@ -34,16 +49,6 @@ if { [info exists ::env(VT_ECO_COPY_BALANCE)] && $::env(VT_ECO_COPY_BALANCE) } {
 # on a routed database (a crash in the global router's callback), so each
 # failing path's cells go to SLVT here, worst path first, until the path
 # meets the margin or has no cell left to swap.
-# Scan flops are on the don't-use list only to keep them out of synthesis,
-# which the scan swap follows, so a scan flop may take its own Vt twin.
-proc usable { master } {
-  foreach pattern $::env(DONT_USE_CELLS) {
-    if { $pattern != "SDF*" && [string match $pattern $master] } {
-      return 0
-    }
-  }
-  return 1
-}
 
 proc slvt_master { master } {
   if { [regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} fast] && [usable $fast] } {
