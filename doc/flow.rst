@@ -669,6 +669,18 @@ of the flat check for every copy and corner, and before routing within
 11.6 ps with 6 of 19 chain buffers at RVT. The lockup latches' delay
 buffers are topped up after the balance, since the mean moves.
 
+The chain moves every copy alike, so the spread between the copies stays.
+On run 34's routed top the Vt swap ECO's balance read +0.8 to +17.7 ps at
+SS and -18.7 to -11.5 ps at FF, and the flat clock arrival check then read
+tributary 3's symbol port registers 20.7 ps ahead of the reference at FF,
+against the 20 ps that the port budgets leave. Since commit 4fae83b the
+Vt swap ECO also trims each copy (``copy_trim.tcl``): the buffers that
+clock one copy alone, from its ``clk`` driver up to the last net with a
+single load, take in turn each usable Vt of their master and keep the one
+that gives the copy the smallest worst gap over both corners. On run 34's
+routed top that took the worst gaps from 18.1, 17.7, 14.6 and 18.7 ps to
+15.1, 13.0, 14.0 and 13.7 ps (run 35).
+
 During every repair of the ECO the clock nets and the cells that drive
 them are ``dont_touch`` (``eco_protect.tcl``). Run 32's repairs after the
 balance put a buffer into the register tree (20 registers behind a leaf of
