@@ -245,6 +245,10 @@ export VT_ECO_SETUP_SPARE = 50
 export VT_ECO_SLVT_MAX = 31.5
 export VT_ECO_SLVT_RECOVER = 29.0
 export VT_ECO_RECOVER_SLACK = 50
+# Clock leaves whose registers' clock pins read over this at SS on the
+# extracted wires step to a faster Vt (run 34: 85.0 ps at SS read 63.8 ps
+# at TT, against 60 ps).
+export VT_ECO_CLOCK_SLEW = 72
 # Copy balance on the extracted wires, by Vt alone (copy_balance.tcl): the
 # flops' mean in the flat check stood this far behind the clk pin plus the
 # view's midpoint on run 31, in ps per corner.

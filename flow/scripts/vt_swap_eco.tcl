@@ -43,6 +43,63 @@ if { [info exists ::env(VT_ECO_COPY_BALANCE)] && $::env(VT_ECO_COPY_BALANCE) } {
   report_eco "after the copy balance"
 }
 
+# CLOCK LEAVES
+# The ECO sizes each register's leaf buffer on placement parasitics
+# (ECO_CLOCK_SLEW, 75 ps at SS), and routing adds to the leaf's wires: run
+# 34's sign-off read 63.8 ps of clock slew at TT at seven pins of one
+# CORDIC leaf (clkbuf_leaf_35_clk_regs, a BUFx8 of 21 registers, 85.0 ps
+# at SS on the extracted wires) against 60 ps. A larger buffer would need
+# new placement and routing; a faster Vt keeps both. Each leaf buffer
+# whose registers' clock pins read over VT_ECO_CLOCK_SLEW at SS steps to a
+# faster Vt until they do not, or it is SLVT. Its registers then clock a
+# little earlier, which the swaps below see.
+proc leaf_clock_slew { inst } {
+  set worst 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr { max($worst, [get_property $pin slew_max]) }]
+    }
+  }
+  return $worst
+}
+
+set leaf_drivers [dict create]
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isSequential] } {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if { $clock_pin == "NULL" || [$clock_pin getNet] == "NULL" } {
+    continue
+  }
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if { $driver != "NULL" && [[$driver getInst] findITerm Y] != "NULL" } {
+    dict set leaf_drivers [[$driver getInst] getName] [$driver getInst]
+  }
+}
+set leaf_steps 0
+dict for {name inst} $leaf_drivers {
+  set before [leaf_clock_slew $inst]
+  if { $before <= $::env(VT_ECO_CLOCK_SLEW) } {
+    continue
+  }
+  set first [[$inst getMaster] getName]
+  foreach {from to} {R L L SL} {
+    set master [[$inst getMaster] getName]
+    if { [leaf_clock_slew $inst] <= $::env(VT_ECO_CLOCK_SLEW) } {
+      break
+    }
+    if { [regsub "_ASAP7_75t_${from}\$" $master "_ASAP7_75t_${to}" faster] && [usable $faster] } {
+      replace_cell [sta::find_instance $name] [lindex [get_lib_cells */$faster] 0]
+      incr leaf_steps
+    }
+  }
+  utl::info FLW 1015 [format "Clock leaf %s: %.1f ps at SS as %s, %.1f ps as %s." $name $before $first \
+    [leaf_clock_slew $inst] [[$inst getMaster] getName]]
+}
+utl::info FLW 1016 "Clock leaves over $::env(VT_ECO_CLOCK_SLEW) ps at SS: $leaf_steps Vt steps."
+
 # SWAPS
 # A cell of another Vt has the same layout but for its implant, so a swap
 # needs no legalization and no new routing. The resizer's own Vt move stops
