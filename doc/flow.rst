@@ -681,6 +681,14 @@ that gives the copy the smallest worst gap over both corners. On run 34's
 routed top that took the worst gaps from 18.1, 17.7, 14.6 and 18.7 ps to
 15.1, 13.0, 14.0 and 13.7 ps (run 35).
 
+The leaf sizing before routing reads placement parasitics, and run 34's
+sign-off read 63.8 ps of clock slew at TT, against 60 ps, at seven pins
+of one CORDIC leaf (a BUFx8 of 21 registers that read 85.0 ps at SS on the
+extracted wires). Since commit 4c9b617 the Vt swap ECO steps every leaf
+buffer whose registers read over ``VT_ECO_CLOCK_SLEW`` (72 ps at SS) to a
+faster Vt, RVT to LVT to SLVT, before its swaps, which then see the
+leaf's earlier clock.
+
 During every repair of the ECO the clock nets and the cells that drive
 them are ``dont_touch`` (``eco_protect.tcl``). Run 32's repairs after the
 balance put a buffer into the register tree (20 registers behind a leaf of

@@ -221,3 +221,57 @@ with the terminals handed to the timer by exact name, the partitions'
 launched paths repaired to a 30 ps hold margin, and the scan registers
 over 80 ps of output slew at SS sized up a drive (doc/flow.rst, section
 ECO).
+
+The ECO inserted every isolating and far-pin buffer (no STA-0363 in its
+log). Its first hold repair ended at -7.8 ps where run 33's had stopped at
+-113.4 ps; the partition-launch repair found 35 endpoints under 30 ps and
+put 42 buffers on them (worst after +30.3 ps); 346 scan registers stepped
+up by 352 drive steps (worst output slew after 79.4 ps at SS). Detailed
+routing converged to 0 violations (the register-hold part with routing
+took 47.6 minutes). The Vt swap ECO read the copies at -63.9 to -43.8 ps
+at SS with 8 chain buffers at RVT and set 2 (gaps +0.8 to +17.7 ps at SS,
+-18.7 to -11.5 ps at FF); no pin read over the slew limit after its swaps.
+
+Its sign-off (``-j 8``) was stopped during drc, once run 36 had been
+started, and wrote no report. The checks that had finished read:
+
+* slack passes on every item and fails only on its stale pending row:
+  setup +18.6 ps at SS (``in_valid`` to tributary 3; the reset link
+  +65.0 ps), hold +24.1 ps at SS and +0.9 ps at FF, on a path inside the
+  combiner (``shift_select``);
+* electrical passes on every item and fails only on its stale pending row;
+* clocks is open: 63.8 ps of clock slew at TT against 60 ps at seven pins
+  of the CORDIC leaf ``clkbuf_leaf_35_clk_regs`` (a BUFx8 of 21 registers,
+  85.0 ps at SS on the extracted wires);
+* lock, size, design, structure, placement, grid, equiv, crossings,
+  macros, parasitics, bench, corners, routing, coverage, gatesim, power,
+  rtl, exceptions, constrained, sdc, ir, mutants and lvs pass.
+
+Own checks on run 34: scan and physical pass; the clock arrival check
+fails, with tributary 3's symbol port registers 20.4 and 20.7 ps ahead of
+the reference at FF against 20 ps (copies' means -19.0 to -11.8 ps at FF,
+-3.4 to +16.9 ps at SS).
+
+.. image:: images/cpr_routed_run34.png
+   :width: 120
+
+The picture is M2 to M7 of run 34's merged final GDS
+(``scripts/draw_layout.py``).
+
+Run 35
+------
+
+Run 35 (commit 4fae83b) takes run 34's routed ECO database through the Vt
+swap ECO again, which now trims each copy's own clock buffers by Vt after
+the chain balance (``copy_trim.tcl``). The trim took the copies' worst
+gaps from 18.1, 17.7, 14.6 and 18.7 ps to 15.1, 13.0, 14.0 and 13.7 ps in
+the Vt swap ECO's reading. It was built to its views and not signed off,
+since run 34's clock slew miss called for the next change.
+
+Run 36
+------
+
+Run 36 (commit 4c9b617) takes the same routed ECO database through the
+Vt swap ECO with the copy trim and a clock leaf step: every leaf buffer
+whose registers' clock pins read over 72 ps at SS on the extracted wires
+steps to a faster Vt.

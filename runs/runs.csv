@@ -93,3 +93,6 @@ run,level,commit,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_a
 33,cpr,d0dc4e4,ECO (stopped),,,,,,,,,first ECO of run 33 with the clock nets kept from repair but not their drivers; stopped in its second repair to keep the drivers too (commit fa48cbe)
 33,cpr,fa48cbe,Vt swap ECO,14.7,,-4.7,,0,,19645,,from run 31's global route with clock nets and their drivers kept from repair and the reset links kept from hold repair: ECO balance 8 of 19 RVT kept; detailed route 0 violations; Vt swap ECO balance 4 of 19 RVT (worst gap 15.7 ps); routed session: reset link +54.3 ps; in_valid to tributary 3 +14.7 ps; 20 slew pins on window memory 1 read_data nets; sign-off and own checks started and not read
 33,cpr,fa48cbe,sign-off,30.4,,-88.4,,0,2779.0,19645,89.4,"full sign-off (-j 8, 65 min): SIGNOFF FAIL with 26 passed; clocks passes and fails only on its stale pending row; slack open on hold (-88.4 ps at SS on the reset register's QN into u_window_memory0.macro_read_address[6]/SI, left by a failed isolation; -4.7 ps at FF on u_tributary0/freq_q[15] to product_q[0][15]); electrical open (20 slew pins on read-data nets, worst 267.1 ps); own checks: scan, physical, reset simulation and clock arrival pass; flat timing fails on the same hold path"
+34,cpr,7f5e799,Vt swap ECO,,,,,0,,19675,,"from run 31's global route with exact pin names, a 30 ps hold margin on partition-launched paths (42 buffers) and 346 scan registers sized up by output slew; detailed route 0 violations; Vt swap ECO balance 2 of 19 RVT (gaps +0.8 to +17.7 ps at SS, -18.7 to -11.5 ps at FF); 0 slew pins"
+34,cpr,7f5e799,sign-off (stopped in drc),18.6,,0.9,,,,,,"signoff -j 8 stopped during drc, no report: slack and electrical pass on every item and fail only on stale pending rows; clocks open (63.8 ps of clock slew at TT at 7 pins of clkbuf_leaf_35_clk_regs against 60); own checks: scan and physical pass, clock arrival fails (tributary 3 symbol ports -20.7 ps at FF against 20)"
+35,cpr,4fae83b,Vt swap ECO,,,,,,,,,"run 34's routed ECO database through the Vt swap ECO with the per-copy clock trim: worst copy gaps 15.1, 13.0, 14.0 and 13.7 ps (were 18.1, 17.7, 14.6, 18.7); built to views, not signed off"
