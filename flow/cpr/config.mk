@@ -205,9 +205,12 @@ export ECO_COPY_GAP_OFFSET = slow -29.8 fast -16.2
 export ECO_STRAP_GAP = 0.5
 export ECO_STRAP_GROUP = 1.5
 # Hold margin of the paths that the partitions launch, in ps: the 10 ps of
-# HOLD_SLACK_MARGIN and the 20 ps by which the Vt swap ECO's copy balance
-# moved the copies earlier at FF in run 33 (cpr_eco.tcl).
-export ECO_PARTITION_HOLD_MARGIN = 30
+# HOLD_SLACK_MARGIN, the 20 ps by which the Vt swap ECO's copy balance
+# moved the copies earlier at FF in run 33, and the 8 ps or more by which
+# run 34's flat check read tributary 0's freq_q[17] link worse than
+# sign-off's views did (-7.1 ps, against no view reading under +0.9 ps),
+# with 7 ps to spare (cpr_eco.tcl).
+export ECO_PARTITION_HOLD_MARGIN = 45
 # Scan registers whose output slew reads over this at SS with placement
 # parasitics step up a drive; run 33's routed wires read up to 2.5 times
 # the placement slew on read-data nets (cpr_eco.tcl).

@@ -288,6 +288,52 @@ proc size_clock_leaves { } {
   }
   utl::info FLW 975 "Clock leaves sized up: $upsized steps on [dict size $leaf_drivers] leaves."
 }
+# REGISTER DRIVE
+# Repairs leave scan registers at their first drive (SDF* are kept from
+# the resizer), and run 33's routed wires took four of the window
+# memories' read-data nets to 203 to 259 ps of slew at SS, 2.0 to 2.5
+# times their placement reading (103 to 108 ps), where most such nets rose
+# by 15 to 25%. No repair on the routed database sizes a register. Each
+# scan register whose output reads over ECO_REGISTER_SLEW at SS here steps
+# up a drive (SDFHx1 to SDFHx4, the same pins) until it does not. Run 34
+# sized them after the second repair, so that repair never saw their new
+# hold times and clock pins; they now come ahead of the leaf sizing, the
+# copy balance and the second repair.
+proc output_slew { inst } {
+  set worst 0
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      set worst [expr { max($worst, [get_property [lindex [iterm_pins [list $iterm]] 0] slew_max]) }]
+    }
+  }
+  return $worst
+}
+
+proc size_register_drivers { } {
+  set stepped 0
+  set registers 0
+  set worst_after 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![regexp {^SDF([HL])x([1-4])_ASAP7_75t_(.*)$} [[$inst getMaster] getName] -> edge drive vt] } {
+      continue
+    }
+    set before [output_slew $inst]
+    if { $before <= $::env(ECO_REGISTER_SLEW) } {
+      continue
+    }
+    incr registers
+    while { [output_slew $inst] > $::env(ECO_REGISTER_SLEW) && $drive < 4 } {
+      incr drive
+      replace_cell [sta::find_instance [$inst getName]] [lindex [get_lib_cells */SDF${edge}x${drive}_ASAP7_75t_$vt] 0]
+      incr stepped
+    }
+    set worst_after [expr { max($worst_after, [output_slew $inst]) }]
+  }
+  utl::info FLW 1012 [format "Scan registers over %.0f ps of output slew at SS: %d, sized up by %d steps; worst after %.1f ps." \
+    $::env(ECO_REGISTER_SLEW) $registers $stepped $worst_after]
+}
+size_register_drivers
+
 size_clock_leaves
 
 # COPY BALANCE
@@ -345,48 +391,6 @@ ndr_put_back
 unset_path_exceptions -hold -from $register_clocks
 unset_path_exceptions -hold -to $register_clocks
 
-# REGISTER DRIVE
-# Repairs leave scan registers at their first drive (SDF* are kept from
-# the resizer), and run 33's routed wires took four of the window
-# memories' read-data nets to 203 to 259 ps of slew at SS, 2.0 to 2.5
-# times their placement reading (103 to 108 ps), where most such nets rose
-# by 15 to 25%. No repair on the routed database sizes a register. Each
-# scan register whose output reads over ECO_REGISTER_SLEW at SS here steps
-# up a drive (SDFHx1 to SDFHx4, the same pins) until it does not.
-proc output_slew { inst } {
-  set worst 0
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
-      set worst [expr { max($worst, [get_property [lindex [iterm_pins [list $iterm]] 0] slew_max]) }]
-    }
-  }
-  return $worst
-}
-
-proc size_register_drivers { } {
-  set stepped 0
-  set registers 0
-  set worst_after 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { ![regexp {^SDF([HL])x([1-4])_ASAP7_75t_(.*)$} [[$inst getMaster] getName] -> edge drive vt] } {
-      continue
-    }
-    set before [output_slew $inst]
-    if { $before <= $::env(ECO_REGISTER_SLEW) } {
-      continue
-    }
-    incr registers
-    while { [output_slew $inst] > $::env(ECO_REGISTER_SLEW) && $drive < 4 } {
-      incr drive
-      replace_cell [sta::find_instance [$inst getName]] [lindex [get_lib_cells */SDF${edge}x${drive}_ASAP7_75t_$vt] 0]
-      incr stepped
-    }
-    set worst_after [expr { max($worst_after, [output_slew $inst]) }]
-  }
-  utl::info FLW 1012 [format "Scan registers over %.0f ps of output slew at SS: %d, sized up by %d steps; worst after %.1f ps." \
-    $::env(ECO_REGISTER_SLEW) $registers $stepped $worst_after]
-}
-size_register_drivers
 size_clock_leaves
 
 # CHANNEL CELLS UNDER THE CENTRE STRAPS
