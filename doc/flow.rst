@@ -722,8 +722,12 @@ before routing (tributary 3: +4.3 ps there, -15.7 ps after). Two wire-only
 paths from tributary 0's outputs to the combiner's registers then missed
 hold by 4.7 and 0.6 ps at FF at sign-off. After the second hold repair the
 paths that the partitions launch are repaired once more, to
-``ECO_PARTITION_HOLD_MARGIN`` (30 ps: the 10 ps margin and those 20 ps),
-with every other startpoint cut for hold.
+``ECO_PARTITION_HOLD_MARGIN``, with every other startpoint cut for hold.
+Run 34 used 30 ps (the 10 ps margin and those 20 ps); sign-off then met
+hold, but the flat check read -7.1 ps at FF on tributary 0's
+``freq_q[17]`` link to the combiner, which the repair had left at +30.3 ps
+in its own reading, and which no view reading put under +0.9 ps. The
+margin is 45 ps since commit 9a14c9e.
 
 The resizer keeps scan registers at their first drive (``SDF*`` is in
 ``DONT_USE_CELLS``), and nothing after routing sizes a register. Run 33's
@@ -732,6 +736,11 @@ routed wires took four of the window memories' ``read_data`` nets to 203 to
 108 ps, where most such nets rose by 15 to 25%. The ECO steps every scan
 register whose output reads over ``ECO_REGISTER_SLEW`` (80 ps at SS) up a
 drive, ``SDFHx1`` to ``SDFHx4`` with the same pins, until it reads under.
+Run 34 sized them after the second repair, which therefore never saw
+their new hold times and clock pins: the flat check read -7.4 ps of hold
+at FF in shift mode at ``u_ramp.accepted``, one of them, behind a late
+leaf. Since commit 9a14c9e they are sized ahead of the leaf sizing, the
+copy balance and the second repair.
 
 Run 31's seven slew misses were ``cfg_taps`` links over tributary 1. Each
 joins a repeater in the channel below the partition to one in the channel
