@@ -275,3 +275,43 @@ Run 36 (commit 4c9b617) takes the same routed ECO database through the
 Vt swap ECO with the copy trim and a clock leaf step: every leaf buffer
 whose registers' clock pins read over 72 ps at SS on the extracted wires
 steps to a faster Vt.
+
+The Vt swap ECO read the same gaps as in run 35 and stepped two leaves to
+SLVT: ``clkbuf_leaf_35_clk_regs`` from 85.0 to 76.0 ps at SS and
+``clkbuf_leaf_29_clk_regs`` from 75.1 to 68.2 ps. No pin read over the
+slew limit after its swaps.
+
+Its first full sign-off (``-j 8``, 96 minutes with drc beside other runs)
+reads SIGNOFF FAIL with 27 checks passed, where slack, electrical and
+clocks pass on every item and fail only on their stale pending rows:
+
+* setup +33.9 ps at SS, hold +0.9 ps at FF (``shift_select`` inside the
+  combiner), in every mode;
+* no slew, capacitance or clock slew miss; drc, lvs, ir, mutants, record
+  and the rest pass.
+
+The rows were taken out and the figures recorded
+(``scripts/record_figures.py``), and the sign-off was run again on the
+same build (see the README for its result).
+
+Own checks on run 36: the scan check, the physical check, the reset
+simulation, the flush of all 36 chains (11,943 bits; with chain 2 cut, 441
+bits differ) and the clock arrival check pass (copies +10.9 to +13.8 ps at
+SS and -14.6 to -13.1 ps at FF from the top's registers). The flat timing
+check fails on hold at FF: -4.4 ps on tributary 0's ``freq_q[17]`` to
+``product_q[0][17]`` (a wire from the partition pin, which sign-off's
+views read at +0.9 ps or more) and -5.5 ps in shift mode on ``in_valid``
+to ``u_ramp.accepted``. Its setup is met (+4.2 ps at SS inside
+tributary 3; run 34: -7.4 ps).
+
+Run 37
+------
+
+Run 37 (commit 9a14c9e) takes the ECO from run 31's global route again,
+with the scan registers sized ahead of the leaf sizing, the copy balance
+and the second repair, and the partitions' launched paths repaired to
+45 ps of hold (90 buffers, against 42 in run 34). Detailed routing
+converged to 0 violations (the register-hold part with routing took 68.6
+minutes beside run 36's sign-off). The Vt swap ECO's trim left worst copy
+gaps of 14.1, 11.4, 14.5 and 13.8 ps, and its leaf step took two leaves
+to SLVT. It is built to its views; its sign-off has not run.
