@@ -315,3 +315,10 @@ converged to 0 violations (the register-hold part with routing took 68.6
 minutes beside run 36's sign-off). The Vt swap ECO's trim left worst copy
 gaps of 14.1, 11.4, 14.5 and 13.8 ps, and its leaf step took two leaves
 to SLVT. It is built to its views; its sign-off has not run.
+
+Its flat timing check (run beside run 36's final sign-off, with run 37's
+netlist and SPEF named on the command line) fails on one endpoint only:
+hold at FF on ``in_valid`` to ``u_ramp.accepted``, -2.5 ps in func,
+capture and bist and -4.6 ps in shift. The partitions' launched paths now
+meet hold in flat timing, and setup is +3.9 ps at SS inside tributary 3.
+Its clock arrival check passes.
