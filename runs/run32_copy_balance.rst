@@ -292,7 +292,9 @@ clocks pass on every item and fail only on their stale pending rows:
 
 The rows were taken out and the figures recorded
 (``scripts/record_figures.py``), and the sign-off was run again on the
-same build (see the README for its result).
+same build at commit 41cfdfc (``-j 8``, 76 minutes, drc 68 of them):
+SIGNOFF PASS with 30 checks passed (frozen, antenna, rebuilt and faults
+not applicable).
 
 Own checks on run 36: the scan check, the physical check, the reset
 simulation, the flush of all 36 chains (11,943 bits; with chain 2 cut, 441

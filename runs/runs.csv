@@ -99,3 +99,4 @@ run,level,commit,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_a
 36,cpr,4c9b617,Vt swap ECO,,,,,0,2783.3,19675,,"run 34's routed ECO database through the Vt swap ECO with the copy trim (worst gaps 15.1, 13.0, 14.0, 13.7 ps) and the clock leaf step (2 leaves to SLVT); 0 slew pins"
 36,cpr,4c9b617,sign-off,33.9,,0.9,,0,2783.3,,,"full sign-off (-j 8, 96 min beside other runs): SIGNOFF FAIL with 27 passed; slack, electrical and clocks pass on every item and fail only on their stale pending rows; own checks: scan, physical, reset simulation, flush of 36 chains and clock arrival pass; flat timing fails on hold at FF (-4.4 ps on freq_q[17] to product_q[0][17], -5.5 ps in shift on in_valid to u_ramp.accepted)"
 37,cpr,9a14c9e,Vt swap ECO,,,,,0,,,,"from run 31's global route with scan registers sized before the second repair and a 45 ps hold margin on partition-launched paths (90 buffers); detailed route 0 violations; Vt swap ECO trim worst gaps 14.1, 11.4, 14.5, 13.8 ps; built to views, sign-off not run; own checks: clock arrival passes, flat timing fails only on hold at FF on in_valid to u_ramp.accepted (-2.5 ps in func, -4.6 ps in shift)"
+36,cpr,41cfdfc,sign-off,33.9,,0.9,,0,2783.3,19675,89.4,"full sign-off again on the same build with the stale pending rows removed and the figures recorded (-j 8, 76 min): SIGNOFF PASS with 30 passed"
