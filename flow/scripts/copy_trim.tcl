@@ -69,7 +69,7 @@ proc copy_trim { label copies offsets } {
       utl::error FLW 1013 "$label: $copy has no clock buffer of its own."
     }
     lassign [copy_trim_worst $copy $means $midpoints $offsets] before before_text
-    set changed {}
+    set branch_masters {}
     foreach inst $branch {
       set kept [copy_balance_flavor [[$inst getMaster] getName]]
       lassign [copy_trim_worst $copy $means $midpoints $offsets] best
@@ -78,21 +78,19 @@ proc copy_trim { label copies offsets } {
         if { $flavor == $kept || ![usable $other] || [get_lib_cells -quiet */$other] == {} } {
           continue
         }
-        set previous [copy_balance_flavor [[$inst getMaster] getName]]
         copy_balance_swap $inst $flavor
         set worst [lindex [copy_trim_worst $copy $means $midpoints $offsets] 0]
         if { $worst < $best - 0.05 } {
           set best $worst
           set kept $flavor
         } else {
-          copy_balance_swap $inst $previous
+          copy_balance_swap $inst $kept
         }
       }
-      copy_balance_swap $inst $kept
-      lappend changed "[$inst getName] [[$inst getMaster] getName]"
+      lappend branch_masters "[$inst getName] [[$inst getMaster] getName]"
     }
     lassign [copy_trim_worst $copy $means $midpoints $offsets] after after_text
     utl::info FLW 1014 [format "%s: %s gaps %s ps before, %s after (worst %.1f to %.1f), with %s." \
-      $label $copy $before_text $after_text $before $after [join $changed {, }]]
+      $label $copy $before_text $after_text $before $after [join $branch_masters {, }]]
   }
 }

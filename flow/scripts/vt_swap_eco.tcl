@@ -25,6 +25,16 @@ proc usable { master } {
   return 1
 }
 
+# The master one Vt step along STEPS, pairs of from and to flavours
+proc vt_step { master steps } {
+  foreach {from to} $steps {
+    if { [regsub "_ASAP7_75t_${from}\$" $master "_ASAP7_75t_${to}" other] && [usable $other] } {
+      return $other
+    }
+  }
+  return ""
+}
+
 # COPY BALANCE
 # The copies' gaps behind the top's registers are read here on the
 # extracted wires, and the chain ahead of the register tree takes the Vt
@@ -85,15 +95,13 @@ dict for {name inst} $leaf_drivers {
     continue
   }
   set first [[$inst getMaster] getName]
-  foreach {from to} {R L L SL} {
-    set master [[$inst getMaster] getName]
-    if { [leaf_clock_slew $inst] <= $::env(VT_ECO_CLOCK_SLEW) } {
+  while { [leaf_clock_slew $inst] > $::env(VT_ECO_CLOCK_SLEW) } {
+    set faster [vt_step [[$inst getMaster] getName] {R L L SL}]
+    if { $faster == "" } {
       break
     }
-    if { [regsub "_ASAP7_75t_${from}\$" $master "_ASAP7_75t_${to}" faster] && [usable $faster] } {
-      replace_cell [sta::find_instance $name] [lindex [get_lib_cells */$faster] 0]
-      incr leaf_steps
-    }
+    replace_cell [sta::find_instance $name] [lindex [get_lib_cells */$faster] 0]
+    incr leaf_steps
   }
   utl::info FLW 1015 [format "Clock leaf %s: %.1f ps at SS as %s, %.1f ps as %s." $name $before $first \
     [leaf_clock_slew $inst] [[$inst getMaster] getName]]
@@ -114,15 +122,6 @@ proc slvt_master { master } {
   return ""
 }
 
-# The master one Vt step along STEPS, pairs of from and to flavours
-proc vt_step { master steps } {
-  foreach {from to} $steps {
-    if { [regsub "_ASAP7_75t_${from}\$" $master "_ASAP7_75t_${to}" other] && [usable $other] } {
-      return $other
-    }
-  }
-  return ""
-}
 
 # The pins of each path are taken before any other query, which can make
 # the path objects stale. A path's cells are its capturing register and the
