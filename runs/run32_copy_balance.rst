@@ -324,3 +324,9 @@ hold at FF on ``in_valid`` to ``u_ramp.accepted``, -2.5 ps in func,
 capture and bist and -4.6 ps in shift. The partitions' launched paths now
 meet hold in flat timing, and setup is +3.9 ps at SS inside tributary 3.
 Its clock arrival check passes.
+
+.. image:: images/cpr_routed_run37.png
+   :width: 120
+
+The picture is M2 to M7 of run 37's merged final GDS
+(``scripts/draw_layout.py``).

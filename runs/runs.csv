@@ -100,3 +100,6 @@ run,level,commit,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_a
 36,cpr,4c9b617,sign-off,33.9,,0.9,,0,2783.3,,,"full sign-off (-j 8, 96 min beside other runs): SIGNOFF FAIL with 27 passed; slack, electrical and clocks pass on every item and fail only on their stale pending rows; own checks: scan, physical, reset simulation, flush of 36 chains and clock arrival pass; flat timing fails on hold at FF (-4.4 ps on freq_q[17] to product_q[0][17], -5.5 ps in shift on in_valid to u_ramp.accepted)"
 37,cpr,9a14c9e,Vt swap ECO,,,,,0,,,,"from run 31's global route with scan registers sized before the second repair and a 45 ps hold margin on partition-launched paths (90 buffers); detailed route 0 violations; Vt swap ECO trim worst gaps 14.1, 11.4, 14.5, 13.8 ps; built to views, sign-off not run; own checks: clock arrival passes, flat timing fails only on hold at FF on in_valid to u_ramp.accepted (-2.5 ps in func, -4.6 ps in shift)"
 36,cpr,41cfdfc,sign-off,33.9,,0.9,,0,2783.3,19675,89.4,"full sign-off again on the same build with the stale pending rows removed and the figures recorded (-j 8, 76 min): SIGNOFF PASS with 30 passed"
+33,cpr,fa48cbe,probes,,,,,,,,,"scratch sessions on run 33's databases: scan registers' output slew at SS (read-data nets 102 to 112 ps before routing, 120 to 135 ps after, four at 203 to 259 ps); get_pins on a one-element list of an escaped name matches nothing, sta::find_pin finds it"
+35,cpr,4fae83b,probe,,,,,,,,,"scratch session on run 35's routed top: clock leaves by worst clock pin slew at SS (clkbuf_leaf_35_clk_regs 85.0 ps, clkbuf_leaf_29_clk_regs 75.1 ps, the rest 66.4 ps and under)"
+36,cpr,c3e2b3a,Vt swap ECO rerun,,,,,,,,,"run 36's Vt swap ECO run again in a scratch folder after the step loop was shortened: the same messages and the same master on every one of 28,192 cells"
