@@ -66,10 +66,12 @@ routed_eco_scripts = flow/scripts/routed_eco.tcl flow/scripts/eco_extract.tcl fl
 
 # A level's placement is redone when the RTL, its constraints, its settings
 # or a script of the stages up to placement changes. The top's is redone
-# for new partition views as well.
+# for new partition views as well. The partition's RTL is the file list of
+# its design description, so a change to the top's own RTL leaves it alone.
+tributary_rtl = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/cpr_tributary.json'))['files']))")
 place_scripts = synth_coarse.tcl abc_single_round.tcl abc_single_round.script connect_supplies.tcl \
   pdn_macro_straps.tcl pdn_vias.tcl pdn_via_rules.tcl scan_enable_tree.tcl scan_swap.tcl
-tributary_place_inputs = $(wildcard rtl/*.sv) $(wildcard constraints/cpr_tributary/*.sdc) \
+tributary_place_inputs = $(tributary_rtl) $(wildcard constraints/cpr_tributary/*.sdc) \
   flow/cpr_tributary/config.mk flow/cpr_tributary/pin_placement.tcl flow/orfs.mk \
   $(addprefix flow/scripts/,$(place_scripts) synth_partition.tcl tributary_macros.tcl tributary_pdn.tcl \
   tributary_pins.tcl tributary_detail_place.tcl scan_stitch.tcl scan_port_buffers.tcl)

@@ -62,7 +62,8 @@ if { [info exists ::env(VT_ECO_COPY_BALANCE)] && $::env(VT_ECO_COPY_BALANCE) } {
 # new placement and routing; a faster Vt keeps both. Each leaf buffer
 # whose registers' clock pins read over VT_ECO_CLOCK_SLEW at SS steps to a
 # faster Vt until they do not, or it is SLVT. Its registers then clock a
-# little earlier, which the swaps below see.
+# little earlier, which the swaps below see. The step runs where the
+# setting is made (the top).
 proc leaf_clock_slew { inst } {
   set worst 0
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
@@ -74,39 +75,41 @@ proc leaf_clock_slew { inst } {
   return $worst
 }
 
-set leaf_drivers [dict create]
-foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isSequential] } {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  if { $clock_pin == "NULL" || [$clock_pin getNet] == "NULL" } {
-    continue
-  }
-  set driver [[$clock_pin getNet] getFirstOutput]
-  if { $driver != "NULL" && [[$driver getInst] findITerm Y] != "NULL" } {
-    dict set leaf_drivers [[$driver getInst] getName] [$driver getInst]
-  }
-}
-set leaf_steps 0
-dict for {name inst} $leaf_drivers {
-  set before [leaf_clock_slew $inst]
-  if { $before <= $::env(VT_ECO_CLOCK_SLEW) } {
-    continue
-  }
-  set first [[$inst getMaster] getName]
-  while { [leaf_clock_slew $inst] > $::env(VT_ECO_CLOCK_SLEW) } {
-    set faster [vt_step [[$inst getMaster] getName] {R L L SL}]
-    if { $faster == "" } {
-      break
+if { [info exists ::env(VT_ECO_CLOCK_SLEW)] } {
+  set leaf_drivers [dict create]
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isSequential] } {
+      continue
     }
-    replace_cell [sta::find_instance $name] [lindex [get_lib_cells */$faster] 0]
-    incr leaf_steps
+    set clock_pin [$inst findITerm CLK]
+    if { $clock_pin == "NULL" || [$clock_pin getNet] == "NULL" } {
+      continue
+    }
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if { $driver != "NULL" && [[$driver getInst] findITerm Y] != "NULL" } {
+      dict set leaf_drivers [[$driver getInst] getName] [$driver getInst]
+    }
   }
-  utl::info FLW 1015 [format "Clock leaf %s: %.1f ps at SS as %s, %.1f ps as %s." $name $before $first \
-    [leaf_clock_slew $inst] [[$inst getMaster] getName]]
+  set leaf_steps 0
+  dict for {name inst} $leaf_drivers {
+    set before [leaf_clock_slew $inst]
+    if { $before <= $::env(VT_ECO_CLOCK_SLEW) } {
+      continue
+    }
+    set first [[$inst getMaster] getName]
+    while { [leaf_clock_slew $inst] > $::env(VT_ECO_CLOCK_SLEW) } {
+      set faster [vt_step [[$inst getMaster] getName] {R L L SL}]
+      if { $faster == "" } {
+        break
+      }
+      replace_cell [sta::find_instance $name] [lindex [get_lib_cells */$faster] 0]
+      incr leaf_steps
+    }
+    utl::info FLW 1015 [format "Clock leaf %s: %.1f ps at SS as %s, %.1f ps as %s." $name $before $first \
+      [leaf_clock_slew $inst] [[$inst getMaster] getName]]
+  }
+  utl::info FLW 1016 "Clock leaves over $::env(VT_ECO_CLOCK_SLEW) ps at SS: $leaf_steps Vt steps."
 }
-utl::info FLW 1016 "Clock leaves over $::env(VT_ECO_CLOCK_SLEW) ps at SS: $leaf_steps Vt steps."
 
 # SWAPS
 # A cell of another Vt has the same layout but for its implant, so a swap
