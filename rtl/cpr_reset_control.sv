@@ -70,9 +70,13 @@ module cpr_reset_control (
 
   // CORE RESET
   // A core reset ends only after the register-domain reset, so the partitions
-  // copy the default W after a joint reset.
+  // copy the default W after a joint reset. A register-domain request that
+  // has not yet reached register_reset_n (its delay stage, and the wait for
+  // a clk edge that starts a reg_clk pulse) holds the core reset as well, so
+  // an overlap of one clk edge waits for the register file too.
   always_ff @(posedge clk) begin
-    core_reset_n <= core_request_n && (core_reset_n || register_reset_n);
+    core_reset_n <= core_request_n && (core_reset_n ||
+      (register_reset_n && register_request_n && register_request_delayed_n));
   end
 
   // DATAPATH RESET

@@ -6,7 +6,7 @@ module cpr_tap (
   input  logic        tdi,
   output logic        tdo,
   output logic        test_mode,
-  output logic        bist_request,   // high for one TCK period after a start
+  output logic        bist_request,   // high for one TCK period from the falling edge in Update-DR
   input  logic [11:0] bist_status     // clk domain: fail[9:0], done, busy
 );
 
@@ -84,9 +84,12 @@ module cpr_tap (
       instruction_shift <= {tdi, instruction_shift[3:1]};
   end
 
-  // The instruction loads IDCODE while the TAP stays in Test-Logic-Reset, and
-  // not only as it enters, for the same two-state start.
-  always_ff @(posedge tck or negedge trst_n) begin
+  // The instruction takes the shifted value on the falling edge of tck in
+  // Update-IR, as IEEE 1149.1 sets, so it is in force while tck is stopped
+  // low after that edge. It loads IDCODE while the TAP stays in
+  // Test-Logic-Reset, and not only as it enters, for the same two-state
+  // start.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n)
       instruction <= IDCODE;
     else if (state == TEST_LOGIC_RESET)
@@ -124,16 +127,19 @@ module cpr_tap (
   end
 
   // UPDATE
-  always_ff @(posedge tck or negedge trst_n) begin
+  // The data registers with a parallel output take the shifted value on the
+  // falling edge of tck in Update-DR, as IEEE 1149.1 sets. Test-Logic-Reset
+  // clears the test-mode register at its first falling edge.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n)
       test_mode <= 1'b0;
-    else if (state_next == TEST_LOGIC_RESET)
+    else if (state == TEST_LOGIC_RESET)
       test_mode <= 1'b0;
     else if (state == UPDATE_DR && instruction == TEST_MODE)
       test_mode <= data_shift[0];
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n)
       bist_request <= 1'b0;
     else
@@ -141,7 +147,10 @@ module cpr_tap (
   end
 
   // TEST DATA OUT
-  always_ff @(posedge tck or negedge trst_n) begin
+  // tdo changes on the falling edge of tck, as IEEE 1149.1 sets: in Shift-IR
+  // and Shift-DR it presents bit 0 of the register, which the host samples
+  // at the next rising edge, and in every other state it is 0.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n)
       tdo <= 1'b0;
     else if (state == SHIFT_IR)
