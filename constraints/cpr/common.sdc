@@ -34,11 +34,13 @@ set_clock_uncertainty -hold 8 [get_clocks tck]
 # The TAP holds test_mode for as long as a mode lasts, so each mode times one
 # value of it. The case goes on the last stage of its synchronizer, because
 # synthesis feeds the reset bypass from that flop's QN as well as from the
-# test_mode net. QN carries the inverted test mode.
-set_case_analysis [expr {!$test_mode}] [get_pins u_test_mode_synchronizer.data_out*/QN]
-
-# The tester holds scan_en for as long as a mode lasts.
-set_case_analysis $scan_enable [get_ports scan_en]
+# test_mode net. QN carries the inverted test mode. The tester holds scan_en
+# for as long as a mode lasts. Timing views leave both free, so that one
+# view holds the arcs of every mode.
+if {![info exists timing_view]} {
+  set_case_analysis [expr {!$test_mode}] [get_pins u_test_mode_synchronizer.data_out*/QN]
+  set_case_analysis $scan_enable [get_ports scan_en]
+}
 
 # DERATES
 set_timing_derate -early 0.95
@@ -95,7 +97,10 @@ set tap_outside [at_mean_arrival tck]
 
 set_input_delay {*}$tap_outside -max 10000 [get_ports {tms tdi}]
 set_input_delay {*}$tap_outside -min 0 [get_ports {tms tdi}]
-set_output_delay {*}$tap_outside -max 10000 [get_ports tdo]
+
+# tdo is launched by the falling edge of tck and sampled by the host at the
+# next rising edge, so the board has half of that half period.
+set_output_delay {*}$tap_outside -max 5000 [get_ports tdo]
 set_output_delay {*}$tap_outside -min 0 [get_ports tdo]
 
 # trst_n clears the TAP without TCK, so it is bounded instead of timed to a
