@@ -345,7 +345,8 @@ test-check-scan:
 test-checks:
 	CPR_PLACED_ODB=$(BUILD)/cpr_tributary/3_3_place_gp.odb CPR_TOP_NETLIST=$(BUILD)/cpr/1_synth.v \
 	  $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_check_physical.py tests/test_check_ir_sum.py \
-	  tests/test_check_reset_sim.py tests/test_check_flat_timing.py tests/test_check_clock_arrival.py
+	  tests/test_check_reset_sim.py tests/test_check_flat_timing.py tests/test_check_clock_arrival.py \
+	  tests/test_check_view_arcs.py
 
 # OWN SIGN-OFF CHECKS
 # These cover what the sign-off command does not measure. Each reads the
@@ -353,6 +354,7 @@ test-checks:
 .PHONY: check-scan-cpr_tributary scan-flush-cpr_tributary scan-flush-broken-cpr_tributary
 .PHONY: check-physical-cpr_tributary check-clock-arrival-cpr_tributary check-reset-sim-cpr_tributary
 .PHONY: check-physical-cpr check-clock-arrival check-reset-sim-cpr check-flat-timing check-ir-sum own-checks-cpr_tributary
+.PHONY: check-view-arcs-cpr
 .PHONY: check-scan-cpr scan-flush-cpr scan-flush-broken-cpr test-check-scan-cpr own-checks-cpr
 
 check-scan-cpr_tributary:
@@ -398,6 +400,13 @@ check-flat-timing:
 check-ir-sum:
 	$(PYTHON) scripts/check_ir_sum.py
 
+# The top's timing views must hold the arcs that scan and the TAP are
+# closed through at the chip.
+check-view-arcs-cpr:
+	$(PYTHON) scripts/check_view_arcs.py $(foreach corner,$(view_corners),--lib $(top)/cpr_$(corner).lib) \
+	  --arc 'scan_in[0:35]:clk:setup_rising+hold_rising' --arc 'scan_out[0:35]:clk:rising_edge' \
+	  --arc 'tdo:tck:falling_edge' --arc 'reg_clk_out:clk:rising_edge'
+
 # The top's flush runs its chains through the partition's final netlist and
 # takes the partition's chain lengths from its chain report.
 top_reports = $(BUILD)/cpr/reports/asap7/cpr/base
@@ -428,7 +437,7 @@ test-check-scan-cpr:
 
 own-checks-cpr:
 	$(MAKE) --no-print-directory -k check-scan-cpr scan-flush-cpr scan-flush-broken-cpr check-physical-cpr \
-	  check-clock-arrival check-reset-sim-cpr check-flat-timing check-ir-sum
+	  check-clock-arrival check-reset-sim-cpr check-flat-timing check-ir-sum check-view-arcs-cpr
 
 # CONTINUOUS INTEGRATION
 # make ci is the project's test command. It runs the model's tests, checks

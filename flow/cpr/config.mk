@@ -169,9 +169,11 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cpr_cts_repair.tcl
 export CONSTRAINTS_SDC = $(SDC_FILE)
 
 # TIMING REPAIR
-# Hold is repaired to 10 ps at both corners, as in the partition.
+# Hold is repaired to 15 ps at both corners, the partition's margin, because
+# hold timed flat across the hierarchy reads a few picoseconds worse than
+# the flow's two-corner session does.
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
 
 # GLOBAL ROUTE
 # The stock global router takes no route over a partition on any layer once
@@ -211,6 +213,12 @@ export ECO_STRAP_GROUP = 1.5
 # sign-off's views did (-7.1 ps, against no view reading under +0.9 ps),
 # with 7 ps to spare (cpr_eco.tcl).
 export ECO_PARTITION_HOLD_MARGIN = 45
+# Hold margin of the paths that input ports launch, in ps: the flat check
+# times them from another reference register than the flow's SDC does and
+# read in_valid to u_ramp.accepted 14.6 ps worse in shift at FF than the
+# flow had repaired it in the functional mode (run 37), so 15 ps for that
+# and 15 ps of the hold margin (cpr_eco.tcl).
+export ECO_INPUT_HOLD_MARGIN = 30
 # Scan registers whose output slew reads over this at SS with placement
 # parasitics step up a drive; run 33's routed wires read up to 2.5 times
 # the placement slew on read-data nets (cpr_eco.tcl).
@@ -271,5 +279,7 @@ export PRE_FILL_TCL = $(FLOW_SCRIPTS)/cpr_fill_blockages.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/cpr_layer_rc.tcl
 
 # HAND-OFF VIEWS
-# Timing views are written from the functional SDC (cpr_views.tcl).
-export VIEW_SDC = $(PROJECT_ROOT)/constraints/cpr/func.sdc
+# Timing views are written from the shift SDC with test mode and scan_en
+# left free, so that they hold the scan arcs and those of every mode
+# (cpr_views.tcl).
+export VIEW_SDC = $(PROJECT_ROOT)/constraints/cpr/shift.sdc

@@ -9,9 +9,12 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
-# The view is read from the functional SDC. Its driver on clk is replaced by
+# The view is read from a test-mode SDC with timing_view set, which leaves
+# test_mode and scan_en free, so one view holds the arcs of every mode. The
+# functional SDC would cut the scan ports. The driver on clk is replaced by
 # an ideal one, because write_timing_model would count that driver into
 # every arc.
+set timing_view 1
 set ::clock_tree_built 1
 source $::env(VIEW_SDC)
 set_drive 0 [get_ports clk]
