@@ -405,7 +405,7 @@ check-ir-sum:
 check-view-arcs-cpr:
 	$(PYTHON) scripts/check_view_arcs.py $(foreach corner,$(view_corners),--lib $(top)/cpr_$(corner).lib) \
 	  --arc 'scan_in[0:35]:clk:setup_rising+hold_rising' --arc 'scan_out[0:35]:clk:rising_edge' \
-	  --arc 'tdo:tck:falling_edge' --arc 'reg_clk_out:clk:rising_edge'
+	  --arc 'tdo:tck:rising_edge' --arc 'reg_clk_out:clk:rising_edge'
 
 # The top's flush runs its chains through the partition's final netlist and
 # takes the partition's chain lengths from its chain report.

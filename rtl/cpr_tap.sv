@@ -43,7 +43,9 @@ module cpr_tap (
   logic [3:0]  state_next;
   logic [3:0]  instruction;
   logic [3:0]  instruction_shift;
+  logic [3:0]  instruction_shift_next;
   logic [31:0] data_shift;
+  logic [31:0] data_shift_next;
   logic [11:0] status_synchronized;
 
   // CONTROLLER
@@ -77,11 +79,16 @@ module cpr_tap (
   end
 
   // INSTRUCTION REGISTER
-  always_ff @(posedge tck) begin
+  always_comb begin
+    instruction_shift_next = instruction_shift;
     if (state == CAPTURE_IR)
-      instruction_shift <= INSTRUCTION_CAPTURE;
+      instruction_shift_next = INSTRUCTION_CAPTURE;
     else if (state == SHIFT_IR)
-      instruction_shift <= {tdi, instruction_shift[3:1]};
+      instruction_shift_next = {tdi, instruction_shift[3:1]};
+  end
+
+  always_ff @(posedge tck) begin
+    instruction_shift <= instruction_shift_next;
   end
 
   // The instruction takes the shifted value on the falling edge of tck in
@@ -109,21 +116,26 @@ module cpr_tap (
 
   // One shift register serves every data register, with its input at the
   // selected register's most significant bit.
-  always_ff @(posedge tck) begin
+  always_comb begin
+    data_shift_next = data_shift;
     if (state == CAPTURE_DR) begin
       case (instruction)
-        IDCODE:      data_shift <= IDCODE_VALUE;
-        BIST_STATUS: data_shift <= {20'd0, status_synchronized};
-        TEST_MODE:   data_shift <= {31'd0, test_mode};
-        default:     data_shift <= '0;
+        IDCODE:      data_shift_next = IDCODE_VALUE;
+        BIST_STATUS: data_shift_next = {20'd0, status_synchronized};
+        TEST_MODE:   data_shift_next = {31'd0, test_mode};
+        default:     data_shift_next = '0;
       endcase
     end else if (state == SHIFT_DR) begin
       case (instruction)
-        IDCODE:      data_shift <= {tdi, data_shift[31:1]};
-        BIST_STATUS: data_shift[11:0] <= {tdi, data_shift[11:1]};
-        default:     data_shift[0] <= tdi;
+        IDCODE:      data_shift_next = {tdi, data_shift[31:1]};
+        BIST_STATUS: data_shift_next[11:0] = {tdi, data_shift[11:1]};
+        default:     data_shift_next[0] = tdi;
       endcase
     end
+  end
+
+  always_ff @(posedge tck) begin
+    data_shift <= data_shift_next;
   end
 
   // UPDATE
@@ -147,16 +159,18 @@ module cpr_tap (
   end
 
   // TEST DATA OUT
-  // tdo changes on the falling edge of tck, as IEEE 1149.1 sets: in Shift-IR
-  // and Shift-DR it presents bit 0 of the register, which the host samples
-  // at the next rising edge, and in every other state it is 0.
-  always_ff @(negedge tck or negedge trst_n) begin
+  // This embedded TAP changes tdo on the rising edge of tck, so its port
+  // budget is a whole-cycle path. At the edge that enters or stays in a
+  // Shift state, tdo takes bit 0 of the register as that edge leaves it,
+  // which the host samples at the next rising edge. At the edge that leaves
+  // the Shift state it returns to 0.
+  always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n)
       tdo <= 1'b0;
-    else if (state == SHIFT_IR)
-      tdo <= instruction_shift[0];
-    else if (state == SHIFT_DR)
-      tdo <= data_shift[0];
+    else if (state_next == SHIFT_IR)
+      tdo <= instruction_shift_next[0];
+    else if (state_next == SHIFT_DR)
+      tdo <= data_shift_next[0];
     else
       tdo <= 1'b0;
   end

@@ -97,10 +97,7 @@ set tap_outside [at_mean_arrival tck]
 
 set_input_delay {*}$tap_outside -max 10000 [get_ports {tms tdi}]
 set_input_delay {*}$tap_outside -min 0 [get_ports {tms tdi}]
-
-# tdo is launched by the falling edge of tck and sampled by the host at the
-# next rising edge, so the board has half of that half period.
-set_output_delay {*}$tap_outside -max 5000 [get_ports tdo]
+set_output_delay {*}$tap_outside -max 10000 [get_ports tdo]
 set_output_delay {*}$tap_outside -min 0 [get_ports tdo]
 
 # trst_n clears the TAP without TCK, so it is bounded instead of timed to a
