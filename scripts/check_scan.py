@@ -289,8 +289,10 @@ def check_top(block):
     # Only the TAP and the test-mode synchronizer may keep plain flops.
     allowed = test_mode_stages(block)
     plain = [inst for inst in insts if PLAIN_FLOP.match(inst.getMaster().getName())]
+    # The TAP's update registers and tdo run on the falling edge of tck,
+    # through an inverter, and belong to the TAP as well.
     unscanned = [inst for inst in plain if inst.getId() not in allowed
-                 and clock_domain(inst.findITerm("CLK")) not in UNSCANNED_CLOCKS]
+                 and (clock_domain(inst.findITerm("CLK")) or "").removesuffix("/inverted") not in UNSCANNED_CLOCKS]
     report(not unscanned, "scan.plain",
            f"{len(plain)} plain flops, {len(allowed)} of them test-mode synchronizer stages,"
            f" {len(unscanned)} outside the TAP and that synchronizer"
