@@ -33,8 +33,11 @@ Resets
 ------
 
 * ``rst_n`` and ``reg_rst_n`` may be asserted and released at any time, alone
-  or together. At power-up both must be asserted while ``clk`` runs for at
-  least 8 cycles.
+  or together, but ``reg_rst_n`` must stay asserted for at least 5 ``clk``
+  cycles. A shorter pulse may be ignored, or may let the slave take a
+  request that the reset then undoes (interface specification, Resets).
+  At power-up both must be asserted while ``clk`` runs for at least 8
+  cycles.
 * A master with a synchronous reset on ``reg_clk_out`` sees no clock edge
   while both block resets are asserted. It must hold its own reset for at
   least two ``reg_clk_out`` edges after they end.

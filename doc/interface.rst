@@ -313,8 +313,11 @@ Requests that meet
   repeated, and the latency does not change.
 * Configuration written while ``rst_n`` is asserted: the register takes the
   value, and the partitions copy W before the core reset ends.
-* A request while ``reg_rst_n`` is asserted is not accepted: the ready
-  outputs stay low and no response is given.
+* A request while ``reg_rst_n`` is asserted: in the first 6 ``clk`` cycles
+  of the reset the slave may still accept it, and it is then answered as
+  before the reset or has its response cancelled. After that no request is
+  accepted until the fourth rising edge of ``reg_clk_out`` after the
+  release.
 * A response pending when ``reg_rst_n`` is asserted is cancelled:
   ``axil_bvalid`` or ``axil_rvalid`` falls after a rising edge of
   ``reg_clk_out``, without the ready.
@@ -359,7 +362,13 @@ Resets
 ------
 
 Each clock domain has its own reset, and each can be asserted alone. No port
-accepts a transfer while the logic behind it is in reset.
+accepts a transfer while the logic behind it is in reset. ``rst_n`` is
+honoured from one cycle, but ``reg_rst_n`` must stay asserted for at least 5
+``clk`` cycles.
+
+A level changes in cycle k when the rising edge of ``clk`` of cycle k is the
+first to sample it, and the word of cycle k is the one sampled at that edge.
+Every cycle count in this document follows this rule.
 
 .. list-table::
    :header-rows: 1
@@ -368,30 +377,37 @@ accepts a transfer while the logic behind it is in reset.
      - clears
      - keeps running
    * - ``rst_n`` alone
-     - the datapath of the top and of every partition, the BIST controller
-       and engines; words in flight are dropped and ``out_valid`` is low
-       until the first new word leaves; W is copied
+     - The datapath of the top and of every partition, the BIST controller
+       and engines. Words in flight may still leave, unchanged, for 8
+       cycles after ``rst_n`` is asserted, and none later. ``out_valid`` is
+       then low until the first new word leaves. W is copied.
      - ``reg_clk``, ``reg_clk_out``, the register file and AXI4-Lite
        slave, the TAP
    * - ``reg_rst_n`` alone
-     - the register file and the AXI4-Lite slave; the configuration returns
-       to its defaults, which reach the partitions as a write would
+     - The register file and the AXI4-Lite slave. The configuration returns
+       to its defaults, which reach the partitions within 10 ``clk`` cycles
+       of ``reg_rst_n`` being asserted. Words in flight then may be
+       processed with either value.
      - the datapath (with its copied W), the TAP
    * - both together
-     - all of the above; the divider is held while both are asserted; the
+     - All of the above. The divider is held while both are asserted. The
        core reset ends only after the register file has been reset and its
-       default W copied
+       default W copied, also when the two overlap at a single ``clk``
+       edge.
      - the TAP
    * - ``trst_n``
      - the TAP state, instruction and test-mode registers, asynchronously;
        TCK may be stopped
      - everything on ``clk`` and ``reg_clk``
 
-After ``rst_n`` rises at the port alone, the first word accepted is the one
-4 cycles later or after. After a joint release it is 8 cycles later or
-after, and if ``reg_rst_n`` rises last, 7 cycles after it or later. After
-``reg_rst_n`` rises, the slave accepts a request from the fourth rising edge of
-``reg_clk_out`` on.
+After ``rst_n`` rises alone, the first word that can be accepted is the word
+4 cycles later. After a reset in which both were asserted it is the word 4
+cycles after ``rst_n`` rises or 6 to 8 cycles after ``reg_rst_n`` rises (by
+the phase of ``reg_clk_out``), whichever is later, and the word 8 cycles
+after a joint release. In test mode it is the word of the cycle after
+``rst_n`` rises. After ``reg_rst_n`` rises, the slave accepts a request from
+the fourth rising edge of ``reg_clk_out`` on. A request that waits through
+the reset is accepted at the fourth or fifth edge.
 
 An AXI4-Lite master with a synchronous reset on ``reg_clk_out`` gets no clock
 edge while both block resets are asserted, because the held divider keeps

@@ -567,7 +567,10 @@ the gate then parks ``reg_clk`` low. The register-domain reset is formed on
 ``clk`` and held for at least two ``reg_clk`` edges after the divider starts.
 The core reset is held until the register-domain reset has ended and the
 configuration, W included, has reached the partitions, so the default W is
-in force after a joint reset. ``trst_n`` clears the TAP asynchronously.
+in force after a joint reset. A register-domain request that has not yet
+reached the register-domain reset holds the core reset as well, so a joint
+reset that overlaps at a single ``clk`` edge also ends the core reset only
+after the register-domain reset has been applied and released. ``trst_n`` clears the TAP asynchronously.
 Flip-flops outside the TAP have a synchronous reset or none, because no
 ASAP7 scan flop has an asynchronous reset. The interface specification
 gives what each reset alone does.
