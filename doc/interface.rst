@@ -267,7 +267,8 @@ byte addresses, and bits 1 and 0 of an address are ignored.
    * - 0x01C
      - ``PHASE_STEP``
      - RO
-     - [15:0] the step in force, two's complement, 65536 units for 2 pi
+     - [15:0] the step in force at most 2 cycles before the read's
+       handshake, two's complement, 65536 units for 2 pi
      - 0x0
    * - 0x020
      - ``BIST_CONTROL``
@@ -302,13 +303,30 @@ one cycle, and the data follows in the next cycle and is held until
 ``axil_rready``. A new request of a kind is taken only after the previous
 response of that kind was accepted.
 
+Memory BIST
+~~~~~~~~~~~
+
+A start, a 1 written to ``BIST_CONTROL`` or loaded into the TAP's
+``BIST_CONTROL`` register, runs March C- on all ten macros at once and holds
+the datapath in reset until the run ends.
+
+* Words in flight may still leave, unchanged, for 12 cycles after the
+  start's write handshake or the falling edge of ``tck`` in its Update-DR,
+  and none later. ``out_valid`` then stays low until the run ends.
+* ``BIST_STATUS`` reads busy from the start's write response on, and done
+  is set 1,288 cycles after the start's write handshake, when busy falls.
+* Words are accepted again within 12 cycles of done.
+
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
 * A read and a write to one register accepted in the same cycle: the read
-  returns the value before the write.
+  returns the value before the write. Otherwise a read returns the value of
+  every write accepted before it.
 * BIST started from the TAP and from AXI4-Lite in the same cycle, or either
-  while a run is busy: one run. A start while busy is ignored.
+  while a run is busy: one run. A start while busy is ignored. A start
+  while ``rst_n`` is asserted is ignored too. Its write completes with OKAY
+  and no run follows.
 * Configuration written during traffic: see above. No word is lost or
   repeated, and the latency does not change.
 * Configuration written while ``rst_n`` is asserted: the register takes the
@@ -340,22 +358,34 @@ captures ``0101``. After Test-Logic-Reset the instruction is IDCODE.
        be assigned at integration)
    * - ``BIST_CONTROL``
      - 0010
-     - 1 bit; 1 at Update-DR starts BIST
+     - 1 bit, captures 0. A 1 at Update-DR starts BIST.
    * - ``BIST_STATUS``
      - 0011
      - 12 bits, captured at Capture-DR: [0] busy, [1] done, [11:2] fail
-       bits
+       bits. The capture is up to three ``tck`` periods old, and busy and
+       done cross separately, so a host waits three ``tck`` periods after a
+       start and then polls done.
    * - ``TEST_MODE``
      - 0100
-     - 1 bit; Update-DR loads the test-mode register
+     - 1 bit, captures the test-mode register. Update-DR loads it.
    * - ``BYPASS``
      - 1111
      - 1 bit; every other code selects it too
 
 Data registers shift in from ``tdi`` at the most significant bit and out to
-``tdo`` from the least significant bit. ``tdo`` is updated on the rising edge
-of ``tck`` from the bit that the last Shift state presented, and is 0 outside
-Shift-IR and Shift-DR. The test-mode register drives ``test_mode``, which is 0
+``tdo`` from the least significant bit. ``tdo`` changes on the rising edge of
+``tck``. At an edge that enters or stays in Shift-IR or Shift-DR it takes bit
+0 of the selected register as that edge leaves it, and the host samples it
+at the next rising edge, so the first bit sampled is the low bit of the
+captured value. At the edge that leaves the Shift state it returns to 0, and
+it is 0 in every other state.
+
+The instruction register, the test-mode register and the BIST request take
+their values on the falling edge of ``tck`` in Update-IR and Update-DR, so an
+update takes effect with ``tck`` stopped low after that edge. Test-Logic-Reset,
+entered through ``trst_n`` or ``tms``, clears the test-mode register.
+``trst_n`` clears it at once, and ``tms`` at the first falling edge of ``tck``
+in that state. The test-mode register drives ``test_mode``, which is 0
 whenever ``trst_n`` is low.
 
 Resets
