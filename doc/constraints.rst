@@ -225,13 +225,14 @@ blocks. The partition takes the same values, which are weaker than the
 top's repeaters. The SDC sets a maximum transition of 200 ps on the whole
 design, about a fifth of the core period, so sign-off holds every net to it.
 
-The partition's timing views are written from ``shift.sdc`` or
-``capture.sdc`` with the Tcl variable ``timing_view`` set. It leaves the
-driver off ``clk``, because ``write_timing_model`` would count that driver
-into every arc and the top would read hold from the partition that flat
-timing does not show. It also leaves ``test_mode`` and ``scan_en`` free, so
-one view holds the arcs of every mode. The functional mode files are not
-used for views, because their false paths would take the scan arcs out.
+The timing views of both levels are written from ``shift.sdc`` with the
+Tcl variable ``timing_view`` set. It leaves ``test_mode`` (at the top, the
+case on its synchronizer) and ``scan_en`` free, so one view holds the arcs
+of every mode. The driver is left off ``clk``, at the top by the view script
+after it reads the SDC, because ``write_timing_model`` would count that
+driver into every arc, and a level that reads the view would see hold that
+flat timing does not show. The functional mode files are not used for
+views, because their false paths would take the scan arcs out.
 
 Derates
 -------

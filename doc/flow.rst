@@ -393,7 +393,10 @@ takes the partition's routed GDS in.
      - the sign-off run of ``signoff/cpr.toml``
 
 Synthesis treats the partition as a black box and maps at SS alone. Every
-later stage loads SS and FF with the partition's slow and fast views.
+later stage loads SS and FF with the partition's slow and fast views. The
+top's own timing views are written as the partition's are, one corner a
+session, from ``shift.sdc`` with ``timing_view`` set (Timing constraints,
+section Drivers, loads and slew).
 
 Placement
 ~~~~~~~~~
