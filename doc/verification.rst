@@ -142,9 +142,20 @@ Model performance
 
 We run the bit-exact model of the top for 49,152 cycles at the default
 configuration (a = 14, every coefficient 0x40), linewidth times symbol period
-1e-5, and count symbol errors of tributary 0 up to the quadrant ambiguity
-from cycle 32,768 on. The table comes from ``tests/test_model.py`` with the
-paired taps and a loop latency of 32 cycles.
+1e-5, with phase noise and white noise drawn afresh for each tributary, and
+decide tributary 0 from cycle 32,768 on. Symbol errors are counted up to the
+quadrant ambiguity: each run of 64 symbols takes its best quadrant, as a
+differential decoder would. The model is bit-exact with the RTL on every
+testbench case: ``tests/gen_cases.py`` writes the committed cases unchanged,
+and both sign-off benches pass on them (the top's at commit b1dde57, the
+partition's at 29bf0ad). These are therefore the design's figures.
+
+One channel draw says little, so each case is drawn 32 times, each with its
+own seed. ``scripts/model_draws.py`` runs the long runs of
+``tests/test_model.py`` over those seeds and writes every draw to
+``runs/model_draws.csv`` (commit 5b590e9). It refuses fewer than 4 draws a
+case (``tests/test_model_draws.py``). The table gives the mean and the worst
+of the 32 draws.
 
 .. list-table::
    :header-rows: 1
@@ -152,69 +163,95 @@ paired taps and a loop latency of 32 cycles.
    * - format, SNR
      - lanes
      - offset
-     - largest settled step error
-     - symbol error rate
+     - largest settled step error, mean
+     - worst
+     - symbol error rate, mean
+     - worst
    * - 64-QAM, 24 dB
      - 1
      - 0.01
-     - 0.00084
-     - 8.18%
+     - 0.00081
+     - 0.00144
+     - 7.18%
+     - 15.51%
    * - 64-QAM, 24 dB
      - 1
      - 0.05
-     - 0.00103
-     - 9.98%
+     - 0.00080
+     - 0.00134
+     - 6.98%
+     - 20.11%
    * - 64-QAM, 24 dB
      - 1
      - -0.08
-     - 0.00050
-     - 4.04%
+     - 0.00080
+     - 0.00133
+     - 7.00%
+     - 18.36%
    * - 16-QAM, 20 dB
      - 1
      - -0.08
-     - 0.00072
-     - 0.17%
+     - 0.00034
+     - 0.00055
+     - 0.049%
+     - 0.168%
    * - 64-QAM, 24 dB
      - 2
      - 0.01
-     - 0.00084
-     - 2.79%
+     - 0.00081
+     - 0.00144
+     - 2.38%
+     - 9.43%
    * - 64-QAM, 24 dB
      - 2
      - 0.05
-     - 0.00103
-     - 3.17%
+     - 0.00080
+     - 0.00134
+     - 2.21%
+     - 9.37%
    * - 64-QAM, 24 dB
      - 2
      - -0.08
-     - 0.00050
-     - 0.82%
+     - 0.00080
+     - 0.00133
+     - 2.16%
+     - 9.08%
    * - 16-QAM, 20 dB
      - 2
      - -0.08
-     - 0.00072
-     - 0.003%
+     - 0.00034
+     - 0.00055
+     - 0.004%
+     - 0.006%
    * - 64-QAM, 24 dB
      - 3
      - 0.01
-     - 0.00084
-     - 1.50%
+     - 0.00081
+     - 0.00144
+     - 1.27%
+     - 6.47%
+
+The error rate follows the step error. Across the 64-QAM draws at one lane
+it correlates with the settled RMS step error at 0.95 to 0.97, and it moves
+by at most 0.6 points in any draw when each run of 128 symbols takes its
+best quadrant instead. With the exact step, 64-QAM at one lane gives 3.9%, and
+8.9% and 7.9% at a fixed step error of +0.0005 and -0.0005
+(``tests/test_model.py``, three seeds), so the best draws, 3.3% to 3.7%,
+sit near the floor that stage 1 sets at one lane.
 
 At the reset coefficients the paired filter has 33 equal taps, exactly as a
 filter with one coefficient per tap would, so pairing does not move these
-figures. With the exact step and two lanes, 64-QAM at 24 dB gives 0.62%,
-and 2.7% and 1.8% at a fixed step error of +0.0005 and -0.0005. The averaged
-step error wanders over about 16,000 cycles, so the 64-QAM error rate swings
-between 0.5% and 4.6% from one stretch of 4,096 cycles to the next.
+figures.
 
 The package keeps one lane, and the rows for two and three lanes set the
 lane count in the model only. The lane count does not reach the frequency
 loop, so the runs at one offset share the channel, the seed and the step
 error, and only stage 1 and the ML stage differ.
 
-64-QAM misses its bound of 1e-2 at two of the three offsets with two lanes,
-and at 0.01 with every lane count. The miss is listed as open, and the tests
-that show it are kept.
+64-QAM misses its bound of 1e-2 on average at every offset and lane count,
+and every draw at one lane misses it. 16-QAM meets its bound of 1e-3 on
+average at one lane, but 5 of the 32 draws miss it. The misses are listed
+as open, and the tests that show them are kept.
 
 Case table
 ----------
