@@ -454,7 +454,7 @@ ci: ci-model ci-cases ci-function ci-flow ci-early test-checks
 
 ci-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_tables.py tests/test_restore_dates.py \
-	  tests/test_check_rtl_freeze.py
+	  tests/test_check_rtl_freeze.py tests/test_model_draws.py
 	$(PYTHON) scripts/check_rtl_freeze.py
 
 ci-cases:
