@@ -526,7 +526,8 @@ in a session with the fast corner alone (see ECO).
 
 After the tree, the hook reads the SDC again with the tree built, so the
 port budgets count from the mean arrival at the registers, and repairs
-timing with the flow's margins (0 ps setup, 10 ps hold).
+timing with the flow's margins (0 ps setup, and 15 ps hold, the
+partition's margin, for the reason given there).
 
 Routing
 ~~~~~~~
@@ -731,6 +732,13 @@ hold, but the flat check read -7.1 ps at FF on tributary 0's
 ``freq_q[17]`` link to the combiner, which the repair had left at +30.3 ps
 in its own reading, and which no view reading put under +0.9 ps. The
 margin is 45 ps since commit 9a14c9e.
+
+The paths that input ports launch are then repaired to
+``ECO_INPUT_HOLD_MARGIN`` (30 ps), with every register and partition cut
+for hold. The flat check times them from another reference register than
+the flow's SDC does, and read ``in_valid`` to ``u_ramp.accepted`` 14.6 ps
+worse in shift mode at FF than the flow had repaired it in the functional
+mode (run 37).
 
 The resizer keeps scan registers at their first drive (``SDF*`` is in
 ``DONT_USE_CELLS``), and nothing after routing sizes a register. Run 33's
