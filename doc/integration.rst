@@ -61,7 +61,9 @@ Test
 Hand-off views
 --------------
 
-The hand-off views (GDS, LEF, Liberty at the slow and fast corners, netlist,
-SPEF and the SDC of each mode) come from routed databases, which do not exist
-yet. Until then the partition's abstract is written from its placed database
-by ``make abstract-cpr_tributary`` and serves only the top's floorplan.
+The hand-off views of each level (GDS, LEF, Liberty at SS, TT and FF,
+netlist, SPEF and the SDC of each mode) come from its final routed database.
+``make views-cpr_tributary`` and ``make views-cpr`` write them into the
+level's build folder. The Liberty views are written from the shift mode's
+SDC with the test settings left free, so they hold the arcs of every mode,
+the scan ports' among them.
