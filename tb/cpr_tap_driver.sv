@@ -63,21 +63,20 @@ module cpr_tap_driver (
   always @(negedge trst_n)
     state = TEST_LOGIC_RESET;
 
-  // One TCK period, inputs changed at the falling edge. tdo is read just
-  // before the next falling edge and must be 0 unless the edge shifted.
+  // One TCK period, inputs changed at the falling edge. tdo is sampled at
+  // the rising edge, as a host does, and must be 0 unless the edge leaves a
+  // shift state.
   task automatic clock_bit(input logic mode, input logic data, output logic sampled);
-    logic shifting;
     tms = mode;
     tdi = data;
     #(TCK_HALF_PERIOD);
-    shifting = (state == SHIFT_DR) || (state == SHIFT_IR);
+    sampled = tdo;
+    if (state != SHIFT_DR && state != SHIFT_IR && sampled !== 1'b0)
+      fail($sformatf("tdo %b sampled in %s", sampled, state.name()));
     tck = 1'b1;
     if (trst_n)
       state = next_state(state, mode);
     #(TCK_HALF_PERIOD);
-    sampled = tdo;
-    if (!shifting && sampled !== 1'b0)
-      fail($sformatf("tdo %b outside a shift state", sampled));
     tck = 1'b0;
   endtask
 
@@ -95,7 +94,7 @@ module cpr_tap_driver (
   endtask
 
   task automatic go_idle();
-    if (state == TEST_LOGIC_RESET)
+    if (state == TEST_LOGIC_RESET || state == UPDATE_DR || state == UPDATE_IR)
       clock_mode(1'b0);
     if (state != RUN_TEST_IDLE)
       fail("TAP sequence started outside Run-Test/Idle");
@@ -113,7 +112,10 @@ module cpr_tap_driver (
     clock_mode(1'b0);
   endtask
 
-  task automatic shift_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+  // A shift that stops in Update-DR returns with TCK held low after the
+  // falling edge there, and the next sequence leaves through Run-Test/Idle.
+  task automatic shift_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out,
+                          input bit stop_in_update = 1'b0);
     data_out = '0;
     go_idle();
     clock_mode(1'b1);
@@ -122,7 +124,8 @@ module cpr_tap_driver (
     for (int i = 0; i < length; i++)
       clock_bit(i == length - 1, data_in[i], data_out[i]);
     clock_mode(1'b1);
-    clock_mode(1'b0);
+    if (!stop_in_update)
+      clock_mode(1'b0);
   endtask
 
   task automatic idle_cycles(input int count);
