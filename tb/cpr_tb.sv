@@ -16,6 +16,7 @@ module cpr_tb;
   localparam int BIST_CYCLES_MAX = 1600;             // a start while busy that restarted would pass this
   localparam int RESET_SYNC_CYCLES = 12;             // a reset at the port has reached every flip-flop
   localparam int TEST_MODE_SETTLE_CYCLES = 40;       // tck-to-clk synchronizer and register clock gate
+  localparam int TAP_BIST_BUSY_CYCLES = 20;          // Update-DR to busy: synchronizer, start and two reads
 
   // REGISTERS
   localparam logic [11:0] ADDRESS_ID = 12'h000;
@@ -54,7 +55,7 @@ module cpr_tb;
   localparam logic [3:0] INSTRUCTION_BYPASS = 4'b1111;
   localparam logic [3:0] INSTRUCTION_CAPTURE = 4'b0101;
   localparam logic [31:0] IDCODE = 32'h1C9B_0001;
-  localparam real UPDATE_DR_NS = 90.0;               // from the start of a one-bit DR shift to Update-DR
+  localparam real UPDATE_DR_NS = 80.0;               // from the start of a one-bit DR shift to the update edge
   localparam real UPDATE_DR_RETURN_NS = 30.0;        // from Update-DR to the end of the shift
 
   // CASE FILES
@@ -389,8 +390,9 @@ module cpr_tb;
       fail($sformatf("instruction register captured %b, expected %b", captured, INSTRUCTION_CAPTURE));
   endtask
 
-  task automatic tap_data(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
-    u_tap.shift_dr(length, data_in, data_out);
+  task automatic tap_data(input int length, input logic [63:0] data_in, output logic [63:0] data_out,
+                          input bit stop_in_update = 1'b0);
+    u_tap.shift_dr(length, data_in, data_out, stop_in_update);
   endtask
 
   task automatic check_idcode(input string when);
@@ -937,10 +939,10 @@ module cpr_tb;
     end
   endtask
 
-  task automatic set_test_mode(input logic value);
+  task automatic set_test_mode(input logic value, input bit stop_in_update = 1'b0);
     logic [63:0] data_out;
     tap_instruction(INSTRUCTION_TEST_MODE);
-    tap_data(1, {63'h0, value}, data_out);
+    tap_data(1, {63'h0, value}, data_out, stop_in_update);
   endtask
 
   task automatic run_tap();
@@ -982,10 +984,12 @@ module cpr_tb;
     drain();
     check_idcode("after trst_n in mid-traffic");
 
-    // TEST MODE ENTERED AND LEFT BY THE TAP
-    set_test_mode(1'b1);
+    // TEST MODE ENTERED AND LEFT WITH TCK STOPPED
+    // The register takes its value on the falling edge in Update-DR, so
+    // each change must show while TCK stays low after that edge.
+    set_test_mode(1'b1, 1'b1);
     check_register_clock(1'b1);
-    set_test_mode(1'b0);
+    set_test_mode(1'b0, 1'b1);
     check_register_clock(1'b0);
     register_check(ADDRESS_ID, RESET_ID);
   endtask
@@ -1031,6 +1035,18 @@ module cpr_tb;
     if (status !== {fail_expected, 2'b10})
       fail($sformatf("TAP BIST_STATUS 0x%03h after the run started from %s, expected 0x%03h", status, how,
                      {fail_expected, 2'b10}));
+  endtask
+
+  // A start from the TAP is taken on the falling edge in Update-DR, so the
+  // run must read busy with TCK held low from that edge on.
+  task automatic wait_bist_busy(input int update_cycle);
+    logic [31:0] status;
+    do
+      register_read(ADDRESS_BIST_STATUS, status);
+    while (status[0] !== 1'b1 && cycle <= update_cycle + TAP_BIST_BUSY_CYCLES);
+    if (status[0] !== 1'b1 || cycle > update_cycle + TAP_BIST_BUSY_CYCLES)
+      fail($sformatf("BIST started from the TAP with TCK stopped in Update-DR: BIST_STATUS 0x%08h %0d cycles later",
+                     status, cycle - update_cycle));
   endtask
 
   // Junk words sent while the run is surely in progress must all be refused.
@@ -1081,8 +1097,10 @@ module cpr_tb;
     resume_after_bist();
 
     // FROM THE TAP IN MID-TRAFFIC, WITH AN AXI4-LITE START WHILE BUSY
-    // The shift starts so that Update-DR comes a few cycles after the event
-    // line. Coming early would cut words that the bench counts on.
+    // TCK stops after the falling edge in Update-DR, which must start the
+    // run on its own. The shift starts so that this edge comes a few cycles
+    // after the event line. Coming early would cut words that the bench
+    // counts on.
     lead_cycles = int'(UPDATE_DR_NS / period_ns) - 8;
     traffic_end = 0;
     fork
@@ -1094,9 +1112,10 @@ module cpr_tb;
       end
       begin
         wait_line(stimulus_first[1] + BIST_LINE - lead_cycles);
-        tap_data(1, 64'h1, data_out);
+        tap_data(1, 64'h1, data_out, 1'b1);
         latest = cycle;
-        earliest = cycle - int'(UPDATE_DR_RETURN_NS / period_ns) - 1;
+        earliest = cycle;
+        wait_bist_busy(latest);
       end
     join
     if (earliest <= traffic_end)
