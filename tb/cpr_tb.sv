@@ -9,6 +9,9 @@ module cpr_tb;
   localparam int OUTPUT_LATENCY_BASE = 77;           // out = in + 77 + W
   localparam int RESET_RELEASE_LATENCY = 4;          // first word accepted after rst_n rises alone
   localparam int JOINT_RELEASE_LATENCY = 8;          // first word accepted after both resets rise together
+  localparam int LAST_RELEASE_EARLIEST = 6;          // first word accepted after reg_rst_n rises last, earliest
+  localparam int LAST_RELEASE_LATEST = 8;            // and latest, by the phase of reg_clk_out
+  localparam int JOINT_PULSE_LATEST = 12;            // both pulsed for one cycle, latest
   localparam int REGISTER_RELEASE_EDGES = 4;         // first reg_clk_out edge that accepts after reg_rst_n rises
   localparam int PENDING_RESPONSE_EDGES = 16;        // bready and rready held back across a register reset
   localparam int CONFIG_SETTLE_CYCLES = 4;           // configuration in force after the write response
@@ -69,6 +72,9 @@ module cpr_tb;
   localparam int REGISTER_RESET_SECOND_LINE = 800;
   localparam int JOINT_RESET_LINE = 600;
   localparam int JOINT_BLOCK_LINE = 300;
+  localparam int OVERLAP_LINE = 150;                 // of the b part, played again before each overlap
+  localparam int OVERLAP_CHECKED_LINES = 300;        // of the b part, played after an overlap but the last
+  localparam int OVERLAP_BLOCK = 20;                 // W in force before each overlap
   localparam int TAP_RESET_LINE = 500;
   localparam int BIST_LINE = 600;
 
@@ -698,6 +704,8 @@ module cpr_tb;
       limit += 16000;
     if (test == "bist_fault")
       limit += 8000;
+    if (test == "reset_joint")
+      limit += 6000;
     if (test == "registers")
       limit += 3000;
     wait (cycle >= limit);
@@ -798,6 +806,83 @@ module cpr_tb;
       end
     join
     drain();
+
+    // RESETS THAT OVERLAP
+    // Each starts with W = 20 in force. The core reset must end after the
+    // register-domain reset, however short the overlap, so the b part then
+    // runs with the default W.
+
+    // OVERLAP AT ONE CLK EDGE
+    // The divider restarts after the edge at which both resets are low, so
+    // the phase of reg_clk_out at the release is set by the length of the
+    // register reset. Lengths of 10 and 11 cycles give both phases.
+    for (int extra = 0; extra < 2; extra++) begin
+      block_in_force(OVERLAP_LINE);
+      reset_pulses(0, 10, 9, 10 + extra, LAST_RELEASE_EARLIEST, LAST_RELEASE_LATEST, OVERLAP_CHECKED_LINES);
+    end
+
+    // RST_N PULSE INSIDE REG_RST_N
+    block_in_force(OVERLAP_LINE);
+    reset_pulses(1, 1, 0, 10, LAST_RELEASE_EARLIEST, LAST_RELEASE_LATEST, OVERLAP_CHECKED_LINES);
+
+    // BOTH PULSED FOR ONE CYCLE
+    // The pulse is over before the register-domain reset is formed, and that
+    // reset is then held for two reg_clk edges (four clk cycles), so words
+    // must be accepted from 8 + 4 cycles after the release.
+    block_in_force(OVERLAP_LINE);
+    reset_pulses(0, 1, 0, 1, JOINT_RELEASE_LATENCY, JOINT_PULSE_LATEST, -1);
+    drain();
+  endtask
+
+  // A core reset alone with BLOCK written meanwhile puts that W in force.
+  // Words of the b part then flow up to the given line and are checked for
+  // their timing only.
+  task automatic block_in_force(input int event_line);
+    case_block = OVERLAP_BLOCK;
+    start_traffic();
+    replay = 1'b1;
+    play(1, event_line);
+    play_event_line(1, event_line);
+    replay = 1'b0;
+  endtask
+
+  // Both resets as pulses, counted in slots from the event line's: rst_n low
+  // from core_first for core_slots, and reg_rst_n from register_first for
+  // register_slots, rising last or with rst_n. Junk words must be refused
+  // until window_first slots after reg_rst_n rises, and the b part starts
+  // window_last slots after it, with the slots between left idle.
+  task automatic reset_pulses(input int core_first, input int core_slots, input int register_first,
+                              input int register_slots, input int window_first, input int window_last,
+                              input int last_line);
+    int release_cycle;
+    for (int slot = 0; slot < register_first + register_slots + window_first; slot++) begin
+      if (slot > 0)
+        refused(1);
+      rst_n = !(slot >= core_first && slot < core_first + core_slots);
+      if (slot == register_first) begin
+        reg_rst_n = 1'b0;
+        u_master.checking = 1'b0;
+      end
+      if (slot == register_first + register_slots) begin
+        reg_rst_n = 1'b1;
+        release_cycle = cycle;
+      end
+    end
+    block_register = RESET_BLOCK;
+    block_cycles_in_force = RESET_BLOCK;
+    accept_from = release_cycle + window_last;
+    fork
+      begin
+        while (cycle + 1 < accept_from)
+          idle(1);
+        play(1, last_line);
+      end
+      begin
+        @(posedge reg_clk_out);
+        u_master.checking = 1'b1;
+        register_check(ADDRESS_BLOCK, RESET_BLOCK);
+      end
+    join
   endtask
 
   // REGISTERS
