@@ -9,6 +9,9 @@ module cpr_tb;
   localparam int OUTPUT_LATENCY_BASE = 77;           // out = in + 77 + W
   localparam int RESET_RELEASE_LATENCY = 4;          // first word accepted after rst_n rises alone
   localparam int JOINT_RELEASE_LATENCY = 8;          // first word accepted after both resets rise together
+  localparam int LAST_RELEASE_EARLIEST = 6;          // first word accepted after reg_rst_n rises last, earliest
+  localparam int LAST_RELEASE_LATEST = 8;            // and latest, by the phase of reg_clk_out
+  localparam int JOINT_PULSE_LATEST = 12;            // both pulsed for one cycle, latest
   localparam int REGISTER_RELEASE_EDGES = 4;         // first reg_clk_out edge that accepts after reg_rst_n rises
   localparam int PENDING_RESPONSE_EDGES = 16;        // bready and rready held back across a register reset
   localparam int CONFIG_SETTLE_CYCLES = 4;           // configuration in force after the write response
@@ -16,6 +19,7 @@ module cpr_tb;
   localparam int BIST_CYCLES_MAX = 1600;             // a start while busy that restarted would pass this
   localparam int RESET_SYNC_CYCLES = 12;             // a reset at the port has reached every flip-flop
   localparam int TEST_MODE_SETTLE_CYCLES = 40;       // tck-to-clk synchronizer and register clock gate
+  localparam int TAP_BIST_BUSY_CYCLES = 20;          // Update-DR to busy: synchronizer, start and two reads
 
   // REGISTERS
   localparam logic [11:0] ADDRESS_ID = 12'h000;
@@ -54,7 +58,7 @@ module cpr_tb;
   localparam logic [3:0] INSTRUCTION_BYPASS = 4'b1111;
   localparam logic [3:0] INSTRUCTION_CAPTURE = 4'b0101;
   localparam logic [31:0] IDCODE = 32'h1C9B_0001;
-  localparam real UPDATE_DR_NS = 90.0;               // from the start of a one-bit DR shift to Update-DR
+  localparam real UPDATE_DR_NS = 80.0;               // from the start of a one-bit DR shift to the update edge
   localparam real UPDATE_DR_RETURN_NS = 30.0;        // from Update-DR to the end of the shift
 
   // CASE FILES
@@ -68,6 +72,9 @@ module cpr_tb;
   localparam int REGISTER_RESET_SECOND_LINE = 800;
   localparam int JOINT_RESET_LINE = 600;
   localparam int JOINT_BLOCK_LINE = 300;
+  localparam int OVERLAP_LINE = 150;                 // of the b part, played again before each overlap
+  localparam int OVERLAP_CHECKED_LINES = 300;        // of the b part, played after an overlap but the last
+  localparam int OVERLAP_BLOCK = 20;                 // W in force before each overlap
   localparam int TAP_RESET_LINE = 500;
   localparam int BIST_LINE = 600;
 
@@ -389,8 +396,9 @@ module cpr_tb;
       fail($sformatf("instruction register captured %b, expected %b", captured, INSTRUCTION_CAPTURE));
   endtask
 
-  task automatic tap_data(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
-    u_tap.shift_dr(length, data_in, data_out);
+  task automatic tap_data(input int length, input logic [63:0] data_in, output logic [63:0] data_out,
+                          input bit stop_in_update = 1'b0);
+    u_tap.shift_dr(length, data_in, data_out, stop_in_update);
   endtask
 
   task automatic check_idcode(input string when);
@@ -696,6 +704,8 @@ module cpr_tb;
       limit += 16000;
     if (test == "bist_fault")
       limit += 8000;
+    if (test == "reset_joint")
+      limit += 6000;
     if (test == "registers")
       limit += 3000;
     wait (cycle >= limit);
@@ -796,6 +806,83 @@ module cpr_tb;
       end
     join
     drain();
+
+    // RESETS THAT OVERLAP
+    // Each starts with W = 20 in force. The core reset must end after the
+    // register-domain reset, however short the overlap, so the b part then
+    // runs with the default W.
+
+    // OVERLAP AT ONE CLK EDGE
+    // The divider restarts after the edge at which both resets are low, so
+    // the phase of reg_clk_out at the release is set by the length of the
+    // register reset. Lengths of 10 and 11 cycles give both phases.
+    for (int extra = 0; extra < 2; extra++) begin
+      block_in_force(OVERLAP_LINE);
+      reset_pulses(0, 10, 9, 10 + extra, LAST_RELEASE_EARLIEST, LAST_RELEASE_LATEST, OVERLAP_CHECKED_LINES);
+    end
+
+    // RST_N PULSE INSIDE REG_RST_N
+    block_in_force(OVERLAP_LINE);
+    reset_pulses(1, 1, 0, 10, LAST_RELEASE_EARLIEST, LAST_RELEASE_LATEST, OVERLAP_CHECKED_LINES);
+
+    // BOTH PULSED FOR ONE CYCLE
+    // The pulse is over before the register-domain reset is formed, and that
+    // reset is then held for two reg_clk edges (four clk cycles), so words
+    // must be accepted from 8 + 4 cycles after the release.
+    block_in_force(OVERLAP_LINE);
+    reset_pulses(0, 1, 0, 1, JOINT_RELEASE_LATENCY, JOINT_PULSE_LATEST, -1);
+    drain();
+  endtask
+
+  // A core reset alone with BLOCK written meanwhile puts that W in force.
+  // Words of the b part then flow up to the given line and are checked for
+  // their timing only.
+  task automatic block_in_force(input int event_line);
+    case_block = OVERLAP_BLOCK;
+    start_traffic();
+    replay = 1'b1;
+    play(1, event_line);
+    play_event_line(1, event_line);
+    replay = 1'b0;
+  endtask
+
+  // Both resets as pulses, counted in slots from the event line's: rst_n low
+  // from core_first for core_slots, and reg_rst_n from register_first for
+  // register_slots, rising last or with rst_n. Junk words must be refused
+  // until window_first slots after reg_rst_n rises, and the b part starts
+  // window_last slots after it, with the slots between left idle.
+  task automatic reset_pulses(input int core_first, input int core_slots, input int register_first,
+                              input int register_slots, input int window_first, input int window_last,
+                              input int last_line);
+    int release_cycle;
+    for (int slot = 0; slot < register_first + register_slots + window_first; slot++) begin
+      if (slot > 0)
+        refused(1);
+      rst_n = !(slot >= core_first && slot < core_first + core_slots);
+      if (slot == register_first) begin
+        reg_rst_n = 1'b0;
+        u_master.checking = 1'b0;
+      end
+      if (slot == register_first + register_slots) begin
+        reg_rst_n = 1'b1;
+        release_cycle = cycle;
+      end
+    end
+    block_register = RESET_BLOCK;
+    block_cycles_in_force = RESET_BLOCK;
+    accept_from = release_cycle + window_last;
+    fork
+      begin
+        while (cycle + 1 < accept_from)
+          idle(1);
+        play(1, last_line);
+      end
+      begin
+        @(posedge reg_clk_out);
+        u_master.checking = 1'b1;
+        register_check(ADDRESS_BLOCK, RESET_BLOCK);
+      end
+    join
   endtask
 
   // REGISTERS
@@ -937,10 +1024,10 @@ module cpr_tb;
     end
   endtask
 
-  task automatic set_test_mode(input logic value);
+  task automatic set_test_mode(input logic value, input bit stop_in_update = 1'b0);
     logic [63:0] data_out;
     tap_instruction(INSTRUCTION_TEST_MODE);
-    tap_data(1, {63'h0, value}, data_out);
+    tap_data(1, {63'h0, value}, data_out, stop_in_update);
   endtask
 
   task automatic run_tap();
@@ -982,10 +1069,12 @@ module cpr_tb;
     drain();
     check_idcode("after trst_n in mid-traffic");
 
-    // TEST MODE ENTERED AND LEFT BY THE TAP
-    set_test_mode(1'b1);
+    // TEST MODE ENTERED AND LEFT WITH TCK STOPPED
+    // The register takes its value on the falling edge in Update-DR, so
+    // each change must show while TCK stays low after that edge.
+    set_test_mode(1'b1, 1'b1);
     check_register_clock(1'b1);
-    set_test_mode(1'b0);
+    set_test_mode(1'b0, 1'b1);
     check_register_clock(1'b0);
     register_check(ADDRESS_ID, RESET_ID);
   endtask
@@ -1031,6 +1120,18 @@ module cpr_tb;
     if (status !== {fail_expected, 2'b10})
       fail($sformatf("TAP BIST_STATUS 0x%03h after the run started from %s, expected 0x%03h", status, how,
                      {fail_expected, 2'b10}));
+  endtask
+
+  // A start from the TAP is taken on the falling edge in Update-DR, so the
+  // run must read busy with TCK held low from that edge on.
+  task automatic wait_bist_busy(input int update_cycle);
+    logic [31:0] status;
+    do
+      register_read(ADDRESS_BIST_STATUS, status);
+    while (status[0] !== 1'b1 && cycle <= update_cycle + TAP_BIST_BUSY_CYCLES);
+    if (status[0] !== 1'b1 || cycle > update_cycle + TAP_BIST_BUSY_CYCLES)
+      fail($sformatf("BIST started from the TAP with TCK stopped in Update-DR: BIST_STATUS 0x%08h %0d cycles later",
+                     status, cycle - update_cycle));
   endtask
 
   // Junk words sent while the run is surely in progress must all be refused.
@@ -1081,8 +1182,10 @@ module cpr_tb;
     resume_after_bist();
 
     // FROM THE TAP IN MID-TRAFFIC, WITH AN AXI4-LITE START WHILE BUSY
-    // The shift starts so that Update-DR comes a few cycles after the event
-    // line. Coming early would cut words that the bench counts on.
+    // TCK stops after the falling edge in Update-DR, which must start the
+    // run on its own. The shift starts so that this edge comes a few cycles
+    // after the event line. Coming early would cut words that the bench
+    // counts on.
     lead_cycles = int'(UPDATE_DR_NS / period_ns) - 8;
     traffic_end = 0;
     fork
@@ -1094,9 +1197,10 @@ module cpr_tb;
       end
       begin
         wait_line(stimulus_first[1] + BIST_LINE - lead_cycles);
-        tap_data(1, 64'h1, data_out);
+        tap_data(1, 64'h1, data_out, 1'b1);
         latest = cycle;
-        earliest = cycle - int'(UPDATE_DR_RETURN_NS / period_ns) - 1;
+        earliest = cycle;
+        wait_bist_busy(latest);
       end
     join
     if (earliest <= traffic_end)
