@@ -80,18 +80,30 @@ its last line or ``BENCH FAIL`` with the first mismatch, and has a watchdog.
        ``reg_clk_out``
    * - ``test=reset_joint``
      - both resets together after W was changed; the default W is in force
-       afterwards (R3, review case on joint reset)
+       afterwards (R3, review case on joint reset). Then, each from W = 20,
+       resets that overlap at one ``clk`` edge (at both phases of
+       ``reg_clk_out``), a one-cycle ``rst_n`` inside a ``reg_rst_n`` pulse and
+       both pulsed for one cycle: no word is taken until 6 cycles after
+       ``reg_rst_n`` rises (8 for the joint pulse), and the words after it
+       leave at the latency of W = 8 with ``BLOCK`` reading 8 (R16)
    * - ``test=registers``
      - every register, byte strobes, SLVERR, responses held while the
        request lines move, read and write of one register in one cycle,
        configuration changed in mid-traffic and W written in mid-traffic (R9)
    * - ``test=tap``
      - ``trst_n`` with TCK stopped, IDCODE, BYPASS, TEST_MODE, ``trst_n``
-       alone in mid-traffic (R2)
+       alone in mid-traffic (R2). ``tdo`` is sampled at each rising edge of
+       ``tck`` as a standard host samples it: IDCODE reads 0x1C9B0001, the
+       instruction capture 0101, BYPASS delays by one bit, and ``tdo`` is 0 at
+       every rising edge outside Shift-IR and Shift-DR. Test mode is entered
+       and left with ``tck`` stopped low after the falling edge in
+       Update-DR
    * - ``test=bist``
      - BIST from the TAP and from AXI4-Lite, started in mid-traffic; all ten
        pass bits read both ways; ``out_valid`` low throughout; traffic
-       resumes bit-exact (R10, review case on BIST release)
+       resumes bit-exact (R10, review case on BIST release). The TAP's start
+       stops ``tck`` low after the falling edge in Update-DR, and
+       ``BIST_STATUS`` must read busy within 20 ``clk`` cycles of that edge
    * - ``test=bist_fault``
      - with ``+memory_fault``, which makes every macro model read bit 0 of
        word 5 stuck at 1; BIST from AXI4-Lite and then from the TAP, with no
@@ -609,6 +621,14 @@ time-out is a ``FAIL`` too.
      - 2.4% of the supply at the measured power (3% at 1.25 times)
      - a top report at 2.12% with a partition at 0.35%, and a report
        without an ``ir`` check
+   * - ``scripts/check_view_arcs.py``
+     - the top's Liberty views at SS, TT and FF: setup and hold arcs from
+       ``clk`` on every ``scan_in`` port, a ``clk`` arc to every
+       ``scan_out`` port and to ``reg_clk_out``, and a rising-edge ``tck``
+       arc to ``tdo``
+     - every arc present
+     - a view without the scan arcs and with a falling-edge ``tdo``, a
+       truncated view and a missing one
    * - ``scripts/check_reset_sim.py``
      - four-state reset simulation (Icarus) of the final netlists, described
        below
@@ -685,6 +705,7 @@ From the project root, once both levels are finished and signed off::
     python3 scripts/check_reset_sim.py partition --work build/checks/reset_cpr_tributary
     python3 scripts/check_reset_sim.py top --work build/checks/reset_cpr
     python3 scripts/check_flat_timing.py --work build/checks/flat_timing
+    make check-view-arcs-cpr
 
 ``check_clock_arrival.py partition --odb build/cpr_tributary/4_cts.odb``
 judges the partition's tree before routing, and ``check_reset_sim.py`` takes
