@@ -4,7 +4,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases" / "checks" / "views"
-ARCS = ["scan_in[0:1]:clk:setup_rising+hold_rising", "scan_out[0:1]:clk:rising_edge", "tdo:tck:falling_edge"]
+ARCS = ["scan_in[0:1]:clk:setup_rising+hold_rising", "scan_out[0:1]:clk:rising_edge", "tdo:tck:rising_edge"]
 
 
 def run_check(lib):
@@ -28,7 +28,7 @@ def test_functional_view_fails():
     assert result.returncode == 1
     assert "scan_in[1] has no hold_rising arc from clk" in result.stdout
     assert "scan_out[0] has no rising_edge arc from clk" in result.stdout
-    assert "tdo has no falling_edge arc from tck" in result.stdout
+    assert "tdo has no rising_edge arc from tck" in result.stdout
     assert "VIEW ARCS FAIL (7)" in result.stdout
 
 

@@ -22,7 +22,7 @@ library ("cpr_case") {
       direction : output;
       timing() {
         related_pin : "tck";
-        timing_type : rising_edge;
+        timing_type : falling_edge;
         cell_rise(scalar) {
           values("10.0");
         }

@@ -64,7 +64,7 @@ library ("cpr_case") {
       direction : output;
       timing() {
         related_pin : "tck";
-        timing_type : falling_edge;
+        timing_type : rising_edge;
         cell_rise(scalar) {
           values("10.0");
         }
