@@ -20,7 +20,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/orfs.mk \
-  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) PARTITION_BUILD=$(BUILD)/cpr_tributary \
   NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)' $(2)
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 
