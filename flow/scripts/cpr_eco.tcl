@@ -386,6 +386,14 @@ set_false_path -hold -from $other_starts
 repair_timing -hold -hold_margin $::env(ECO_PARTITION_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
 unset_path_exceptions -hold -from $other_starts
 
+# INPUT LAUNCH HOLD
+# The paths that input ports launch are repaired again to
+# ECO_INPUT_HOLD_MARGIN, with every register and partition cut for hold.
+set register_starts [all_registers -cells]
+set_false_path -hold -from $register_starts
+repair_timing -hold -hold_margin $::env(ECO_INPUT_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
+unset_path_exceptions -hold -from $register_starts
+
 release_clock_nets
 ndr_put_back
 unset_path_exceptions -hold -from $register_clocks
