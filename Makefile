@@ -401,11 +401,14 @@ check-ir-sum:
 	$(PYTHON) scripts/check_ir_sum.py
 
 # The top's timing views must hold the arcs that scan and the TAP are
-# closed through at the chip.
+# closed through at the chip. The partitions' chains end in lockup latches
+# that open on the falling edge of clk, and write_timing_model relates the
+# register clock's port to the generated clock of its own name.
 check-view-arcs-cpr:
 	$(PYTHON) scripts/check_view_arcs.py $(foreach corner,$(view_corners),--lib $(top)/cpr_$(corner).lib) \
-	  --arc 'scan_in[0:35]:clk:setup_rising+hold_rising' --arc 'scan_out[0:35]:clk:rising_edge' \
-	  --arc 'tdo:tck:rising_edge' --arc 'reg_clk_out:clk:rising_edge'
+	  --arc 'scan_in[0:35]:clk:setup_rising+hold_rising' --arc 'scan_out[0:3]:clk:rising_edge' \
+	  --arc 'scan_out[4:35]:clk:falling_edge' --arc 'tdo:tck:rising_edge' \
+	  --arc 'reg_clk_out:clk|reg_clk_out:rising_edge+falling_edge'
 
 # The top's flush runs its chains through the partition's final netlist and
 # takes the partition's chain lengths from its chain report.

@@ -46,7 +46,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lib", type=Path, action="append", required=True)
     parser.add_argument("--arc", action="append", required=True,
-                        help="PORTS:RELATED:TYPE[+TYPE], e.g. scan_in[0:35]:clk:setup_rising+hold_rising")
+                        help="PORTS:RELATED:TYPE[+TYPE], each of RELATED and TYPE with | between choices,"
+                             " e.g. scan_in[0:35]:clk:setup_rising+hold_rising")
     args = parser.parse_args()
 
     failures = 0
@@ -84,7 +85,8 @@ def main():
                 found = arcs(pins[port])
                 for kind in kinds:
                     checked += 1
-                    if (related, kind) not in found:
+                    wanted = {(pin, choice) for pin in related.split("|") for choice in kind.split("|")}
+                    if not wanted & found:
                         print(f"FAIL view_arcs {lib.name}: {port} has no {kind} arc from {related}")
                         failures += 1
         print(f"view_arcs {lib.name}: {checked} arcs checked")

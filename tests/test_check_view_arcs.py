@@ -40,3 +40,13 @@ def test_truncated_or_missing_view_fails(tmp_path):
     assert "has no closing brace" in truncated.stdout
     assert missing.returncode == 1
     assert "no such file" in missing.stdout
+
+
+def test_choice_of_related_pin_or_edge():
+    command = [sys.executable, str(ROOT / "scripts" / "check_view_arcs.py"), "--lib", str(CASES / "with_scan.lib"),
+               "--arc", "scan_out[0:1]:tck|clk:falling_edge|rising_edge", "--arc", "tdo:clk:rising_edge|falling_edge"]
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=60)
+
+    assert result.returncode == 1
+    assert "scan_out" not in result.stdout.replace("view_arcs with_scan.lib: 3 arcs checked", "")
+    assert "tdo has no rising_edge|falling_edge arc from clk" in result.stdout
