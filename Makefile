@@ -278,6 +278,26 @@ $(top)/5_6_routed_eco.odb: $(top)/5_route_vt.odb $(routed_eco_scripts) flow/scri
 	$(call orfs,cpr,do-routed-eco ROUTED_ECO_SOURCE=5_route_vt.odb ROUTED_ECO_SDC=5_route.sdc)
 	cp $(top_results)/5_6_routed_eco.odb $@
 
+# The last ECO steps registers that drive nets over the slew limit, and
+# the leaf buffers of registers that miss hold, to a faster Vt
+# (cpr_last_eco.tcl), so the routing stays as it is. A step must leave
+# LAST_ECO_HOLD_MARGIN ps of hold on every path it touches. The wires are
+# extracted first, in a session of their own.
+.PHONY: last-eco-cpr
+LAST_ECO_HOLD_MARGIN ?= 5
+last_eco = LAST_ECO_SOURCE=5_route_vt.odb LAST_ECO_SDC=5_route.sdc LAST_ECO_SPEF=5_6_last_eco_input.spef \
+  LAST_ECO_RESULT=5_6_last_eco.odb LAST_ECO_HOLD_MARGIN=$(LAST_ECO_HOLD_MARGIN)
+
+last-eco-cpr: $(top)/5_6_last_eco.odb
+
+$(top)/5_6_last_eco.odb: $(top)/5_route_vt.odb flow/scripts/cpr_last_eco.tcl flow/scripts/eco_extract.tcl \
+  flow/scripts/eco_parasitics.tcl
+	rm -f $(top_results)/5_6_last_eco_input.spef $(top_results)/5_6_last_eco.odb
+	$(call orfs,cpr,do-eco ECO_TCL=$(CURDIR)/flow/scripts/eco_extract.tcl ECO_LOG=5_6_last_eco_extract \
+	  ECO_EXTRACT_SOURCE=5_route_vt.odb ECO_EXTRACT_SDC=5_route.sdc ECO_EXTRACT_SPEF=5_6_last_eco_input.spef)
+	$(call orfs,cpr,do-eco ECO_TCL=$(CURDIR)/flow/scripts/cpr_last_eco.tcl ECO_LOG=5_6_last_eco $(last_eco))
+	cp $(top_results)/5_6_last_eco.odb $@
+
 # The strip's upper M8 periods carry more power straps (cpr_strip_m8_eco.tcl).
 .PHONY: grid-eco-cpr
 
@@ -287,7 +307,7 @@ grid-eco-cpr: $(top)/5_7_grid_eco.odb
 # run 22's database its incremental router pass took 43 minutes and left
 # 3,452 violations (doc/flow.rst, section Routed ECO).
 TOP_ROUTED_ECO ?=
-top_grid_eco_source = $(if $(TOP_ROUTED_ECO),5_6_routed_eco.odb,5_route_vt.odb)
+top_grid_eco_source = $(if $(TOP_ROUTED_ECO),5_6_routed_eco.odb,5_6_last_eco.odb)
 
 $(top)/5_7_grid_eco.odb: $(top)/$(top_grid_eco_source) flow/scripts/cpr_strip_m8_eco.tcl
 	$(call orfs,cpr,do-eco ECO_TCL=$(CURDIR)/flow/scripts/cpr_strip_m8_eco.tcl ECO_LOG=5_7_strip_m8_eco \
