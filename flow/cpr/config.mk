@@ -231,10 +231,8 @@ export ECO_FAR_PIN_SLEW = 160
 export ECO_SLEW_MARGIN = 20
 export ECO_CAP_MARGIN = 20
 # Clock slew at every register's clock pin that the leaf sizing aims for,
-# in ps at SS with placement parasitics. Routing adds about 13 ps to a
-# leaf's slew, and 60 ps at TT read 71 ps at SS on run 39's routed leaves,
-# where a BUFx16f sized to 67 ps read 62.4 ps at TT after routing.
-export ECO_CLOCK_SLEW = 65
+# in ps at SS (60 ps at TT reads about 87 ps at SS).
+export ECO_CLOCK_SLEW = 75
 
 # ROUTED ECO
 # The last misses are repaired on the routed database after the Vt swap
@@ -259,9 +257,9 @@ export VT_ECO_SLVT_MAX = 31.5
 export VT_ECO_SLVT_RECOVER = 29.0
 export VT_ECO_RECOVER_SLACK = 50
 # Clock leaves whose registers' clock pins read over this at SS on the
-# extracted wires step to a faster Vt (run 39: 73.8 ps at SS read 62.4 ps
+# extracted wires step to a faster Vt (run 34: 85.0 ps at SS read 63.8 ps
 # at TT, against 60 ps).
-export VT_ECO_CLOCK_SLEW = 68
+export VT_ECO_CLOCK_SLEW = 72
 # Copy balance on the extracted wires, by Vt alone (copy_balance.tcl): the
 # flops' mean in the flat check stood this far behind the clk pin plus the
 # view's midpoint on run 31, in ps per corner.
