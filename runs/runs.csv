@@ -103,3 +103,9 @@ run,level,commit,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_a
 33,cpr,fa48cbe,probes,,,,,,,,,"scratch sessions on run 33's databases: scan registers' output slew at SS (read-data nets 102 to 112 ps before routing, 120 to 135 ps after, four at 203 to 259 ps); get_pins on a one-element list of an escaped name matches nothing, sta::find_pin finds it"
 35,cpr,4fae83b,probe,,,,,,,,,"scratch session on run 35's routed top: clock leaves by worst clock pin slew at SS (clkbuf_leaf_35_clk_regs 85.0 ps, clkbuf_leaf_29_clk_regs 75.1 ps, the rest 66.4 ps and under)"
 36,cpr,c3e2b3a,Vt swap ECO rerun,,,,,,,,,"run 36's Vt swap ECO run again in a scratch folder after the step loop was shortened: the same messages and the same master on every one of 28,192 cells"
+38,cpr_tributary,e764cf9,Vt swap ECO,10.2,0.0,5.0,0,0,11058.8,79332,55.6,"run 27 built again from synthesis on an empty build folder (make abstract-cpr_tributary, 12 threads, 1 h 55 min; detailed route 0 violations in 62 min, 29.1 GB): the same wire length (260,536 um), the same 111 Vt swaps and the same figures as run 27; record run38_rebuild.rst"
+38,cpr_tributary,0216bc4,sign-off,10.2,0.0,5.0,,0,11058.8,79332,55.6,"make signoff-run-cpr_tributary (-j 6, 22 min beside the top's flow): SIGNOFF PASS with 29 passed, record within 2% of run 27's figures; own checks (chains, flush and cut-chain flush, physical, clock arrival, reset simulation) pass"
+39,cpr,0216bc4,Vt swap ECO,51.4,,-4.0,229,0,2831.2,,,"top from synthesis on run 38's partition (make views-cpr, 8 threads, about 1 h): reset control and TAP mends, views from the shift SDC, hold margin 15 ps, input-launched paths to 30 ps (86 buffers), partition-launched to 45 ps (170); detailed route 0 violations; copy trim worst gaps 18.0 to 19.6 ps; record run38_rebuild.rst"
+39,cpr,0216bc4,sign-off (stopped),51.4,,-4.0,,,2831.2,,,"full sign-off stopped before drc, mutants and record so that finish could run again: slack fails (hold -4.0 ps at FF on window_full to delayed_q[1][6]/SI), electrical fails (hold3343/A 200.4 ps), clocks fails (62.4 ps at TT at u_bist_controller.settle_count[1]/CLK); lvs, ir, gatesim, equiv, crossings pass; own checks: flat hold -4.0 ps on the same path, clock arrival fails (+20.0 to +23.1 ps at SS, -16.3 to -20.1 ps at FF)"
+39,cpr,9b740c3,last ECO,,,1.1,,,,,,"cpr_last_eco.tcl on run 39's Vt ECO database: delayed_memory[0] LVT to SLVT for the slew pin, clkbuf_leaf_81_clk_regs LVT to SLVT for the hold miss (-4.0 to +1.1 ps at FF); sign-off of slack, electrical and clocks: slack and electrical pass, clocks fails on the same 62.4 ps at TT; flat timing passes in every mode (setup +10.2 ps, hold +0.2 ps at FF); clock arrival fails as before"
+40,cpr,3ec95a4,last ECO,,,,,0,,,,"trial from run 39's global route with clock leaves sized to 65 ps at SS and stepped over 68 ps: clkbuf_leaf_29_clk_regs a BUFx24 (57.6 ps before routing, 71.3 ps after as SLVT); sign-off of slack, electrical and clocks: clock slew 63.4 ps at TT at the same pin and two data pins at 201.4 ps, so worse than run 39; settings reverted in 9421d4a"
