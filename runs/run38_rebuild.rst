@@ -103,3 +103,16 @@ The last ECO (``cpr_last_eco.tcl``, commit 9b740c3) then stepped
 ps). With finish and views run again, a sign-off of ``slack``,
 ``electrical`` and ``clocks`` passed the first two and failed ``clocks``
 on the same 62.4 ps at TT.
+
+Run 40: larger clock leaves (trial)
+-----------------------------------
+
+Run 40 took run 39's global route again through the ECO with
+``ECO_CLOCK_SLEW`` at 65 ps and ``VT_ECO_CLOCK_SLEW`` at 68 ps (commit
+3ec95a4). ``clkbuf_leaf_29_clk_regs`` became a BUFx24 (57.6 ps at SS
+before routing, 71.3 ps after as SLVT), and the sign-off of ``slack``,
+``electrical`` and ``clocks`` read 63.4 ps at TT at the same register and
+two data pins at 201.4 ps. The leaf also drives both clock pins of
+``u_window_memory0.u_macro``, about 47 um south-west of it, so the drive of
+the leaf does not set the slew at its registers. The settings went back in
+commit 9421d4a, and run 39 stays the top.
