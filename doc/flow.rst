@@ -776,7 +776,18 @@ see the routed wires, and CUGR's detours in the strip (run 20) are the
 likely cost; run 22's routed paths were not read for detours. The second part found the register clocks'
 hold at FF at -63.1 ps and mended it with 15 buffers.
 
-The Vt swap ECO then runs on the result, and finish takes its database.
+The Vt swap ECO then runs on the result, and the last ECO after it
+(``cpr_last_eco.tcl``). The Vt swap ECO keeps the top's registers and
+clock buffers at their Vt, and the last ECO changes only those. A register
+whose output net is over the slew limit steps to a faster Vt, and so does
+the leaf buffer of a register that misses hold on a path from ``clk`` to
+``clk`` whose data path is already at the slowest Vt. A step stays only if
+every hold path it touches keeps ``LAST_ECO_HOLD_MARGIN`` (5 ps, set in
+the Makefile) or its earlier reading, and no setup path at the leaf's
+registers goes under zero. Paths from the register clock are left out,
+because this two-corner session reads them 100 to 350 ps worse at FF than
+sign-off does. On run 39 it took one register (``hold3343/A`` at 200.4
+ps) and one leaf (hold -4.0 to +1.1 ps at FF). Finish takes its database.
 
 The technology LEF has no antenna rules. Fill uses filler cells only, as
 in the partition.
