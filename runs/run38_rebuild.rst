@@ -116,3 +116,38 @@ two data pins at 201.4 ps. The leaf also drives both clock pins of
 ``u_window_memory0.u_macro``, about 47 um south-west of it, so the drive of
 the leaf does not set the slew at its registers. The settings went back in
 commit 9421d4a, and run 39 stays the top.
+
+Run 39: final sign-off
+----------------------
+
+``make signoff-run-cpr`` (-j 8, about 40 min, drc 34 min) on run 39 after
+its last ECO reads SIGNOFF FAIL with 29 checks passed, and only
+``clocks`` failed, on the 62.4 ps of clock slew at TT. A run of the checks
+that give the main figures, started beside it, put those figures in
+``runs/signoff.csv`` before the record check read them (record passes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - reading
+   * - setup, hold
+     - +51.4 ps at SS, +0.2 ps at FF
+   * - static drop
+     - 1.75% on VDD, 1.86% on VSS (11.7 mV); with the partition's 0.35%,
+       2.21% (own check, against 2.4%)
+   * - drc, lvs, routing, equivalence, RTL pairing, levels
+     - pass
+   * - gatesim, coverage, mutants
+     - 24 of 24 runs; 99.5% of lines and 94.7% of branches; 28 of 30 and
+       16 of 20 caught
+   * - power
+     - 229.2 mW
+
+The own checks on the final layout: chains (501 to 502 flops, longest hop
+16.6 um), the flush of all 36 chains (11,943 bits; with chain 2 cut it
+fails on 441 bits), the physical targets (SLVT 22.0%, hold buffers 3.59%
+of cell area), the reset simulation, flat timing (every mode, setup +10.2
+ps at SS, hold +0.2 ps at FF) and the view arcs (111 arcs in each of the
+three views) pass. The clock arrival check fails as in the table above.
+What was not run: ``make signoff`` as one command.
