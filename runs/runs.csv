@@ -109,4 +109,4 @@ run,level,commit,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_a
 39,cpr,0216bc4,sign-off (stopped),51.4,,-4.0,,,2831.2,,,"full sign-off stopped before drc, mutants and record so that finish could run again: slack fails (hold -4.0 ps at FF on window_full to delayed_q[1][6]/SI), electrical fails (hold3343/A 200.4 ps), clocks fails (62.4 ps at TT at u_bist_controller.settle_count[1]/CLK); lvs, ir, gatesim, equiv, crossings pass; own checks: flat hold -4.0 ps on the same path, clock arrival fails (+20.0 to +23.1 ps at SS, -16.3 to -20.1 ps at FF)"
 39,cpr,9b740c3,last ECO,,,1.1,,,,,,"cpr_last_eco.tcl on run 39's Vt ECO database: delayed_memory[0] LVT to SLVT for the slew pin, clkbuf_leaf_81_clk_regs LVT to SLVT for the hold miss (-4.0 to +1.1 ps at FF); sign-off of slack, electrical and clocks: slack and electrical pass, clocks fails on the same 62.4 ps at TT; flat timing passes in every mode (setup +10.2 ps, hold +0.2 ps at FF); clock arrival fails as before"
 40,cpr,3ec95a4,last ECO,,,,,0,,,,"trial from run 39's global route with clock leaves sized to 65 ps at SS and stepped over 68 ps: clkbuf_leaf_29_clk_regs a BUFx24 (57.6 ps before routing, 71.3 ps after as SLVT); sign-off of slack, electrical and clocks: clock slew 63.4 ps at TT at the same pin and two data pins at 201.4 ps, so worse than run 39; settings reverted in 9421d4a"
-39,cpr,9b740c3,sign-off,51.4,,0.2,,0,2831.2,20183,89.4,"make signoff-run-cpr (-j 8, about 40 min, drc 34 min) after the last ECO: SIGNOFF FAIL with 29 passed, only clocks (62.4 ps at TT at u_bist_controller.settle_count[1]/CLK); record passes on figures put in runs/signoff.csv by a run beside it; drop 1.86%; own checks pass but clock arrival; IR sum 2.21%"
+39,cpr,9b740c3,sign-off,51.4,,0.2,,0,2831.2,20183,,"make signoff-run-cpr (-j 8, about 40 min, drc 34 min) after the last ECO: SIGNOFF FAIL with 29 passed, only clocks (62.4 ps at TT at u_bist_controller.settle_count[1]/CLK); record passes on figures put in runs/signoff.csv by a run beside it; drop 1.86%; own checks pass but clock arrival; IR sum 2.21%"
