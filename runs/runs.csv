@@ -110,3 +110,5 @@ run,level,commit,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_a
 39,cpr,9b740c3,last ECO,,,1.1,,,,,,"cpr_last_eco.tcl on run 39's Vt ECO database: delayed_memory[0] LVT to SLVT for the slew pin, clkbuf_leaf_81_clk_regs LVT to SLVT for the hold miss (-4.0 to +1.1 ps at FF); sign-off of slack, electrical and clocks: slack and electrical pass, clocks fails on the same 62.4 ps at TT; flat timing passes in every mode (setup +10.2 ps, hold +0.2 ps at FF); clock arrival fails as before"
 40,cpr,3ec95a4,last ECO,,,,,0,,,,"trial from run 39's global route with clock leaves sized to 65 ps at SS and stepped over 68 ps: clkbuf_leaf_29_clk_regs a BUFx24 (57.6 ps before routing, 71.3 ps after as SLVT); sign-off of slack, electrical and clocks: clock slew 63.4 ps at TT at the same pin and two data pins at 201.4 ps, so worse than run 39; settings reverted in 9421d4a"
 39,cpr,9b740c3,sign-off,51.4,,0.2,,0,2831.2,20183,,"make signoff-run-cpr (-j 8, about 40 min, drc 34 min) after the last ECO: SIGNOFF FAIL with 29 passed, only clocks (62.4 ps at TT at u_bist_controller.settle_count[1]/CLK); record passes on figures put in runs/signoff.csv by a run beside it; drop 1.86%; own checks pass but clock arrival; IR sum 2.21%"
+39p,cpr,b1dde57,early constraint check,,,,,,,,,"synthesis of the top and signoff --early on it with tdo launched by the falling edge of tck and a 5 ns tdo output budget: sdc fails on output_delay tdo in all four modes (max at least 10 ns, the locked 50%), so tdo went back to the rising edge (2efb808); the same check on 2efb808 passes 39 of 39"
+39e,cpr,379810f,ECO (probe),,,,,,,,,"top on an early abstract of run 38's clock-tree database, 3 threads, stopped in the ECO's detailed route: the input-launch hold repair ran (240 buffers at 30 ps on the early views), so the new ECO step was judged before the real run; no figure kept"
