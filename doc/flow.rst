@@ -466,9 +466,13 @@ Since run 23 the hook balances each copy on its own, in four steps:
   side column. A wire's delay changes little from SS to FF, where a
   buffer's falls by about 40%, so a copy behind more wire than the
   registers can only be balanced at one corner.
-* ``BUFx8`` delay buffers go ahead of the register tree's root for as long
-  as the latest copy's worse-corner gap shrinks, and the last of them
-  takes the size and Vt that leave that copy nearest the registers.
+* LVT ``BUFx8`` delay buffers go ahead of the register tree's root for as
+  long as the latest copy's worse-corner gap shrinks, and the last of them
+  takes the size and Vt that leave that copy nearest the registers. An
+  LVT buffer slows down from FF to SS as the views' clock tree paths do
+  (22.6 and 13.4 ps a buffer on run 39's tree, against 291.7 and 173.0 ps
+  for the view's midpoint), so a gap met at one corner stays met at the
+  other.
 * ``BUFx8`` delay buffers go ahead of each copy's driver for as long as
   its worse-corner gap shrinks. Each of the copy's buffers, driver
   included, then takes the size and Vt (LVT or RVT) that leave the
@@ -487,12 +491,19 @@ moves the clock gate's clock pin onto the register tree, at the net whose
 SS arrival brings the register file to the core registers' mean.
 
 The gaps are read in placement parasitics, with clock wires estimated on
-M5. On run 22's routed database the partitions' pins arrived 52 to 136 ps
-earlier than the tree step had estimated, most of it on the long wires,
-which were routed on M4 to M7 and whose lockup latches the ECO
-moves behind buffers of their own. Short wires between repeaters keep
-that difference small, but only flat timing of the routed block shows
-where the copies end up.
+M5. The copies' clock paths are a dozen stages of 60 um wires, which are
+routed higher and come out about a fifth faster a stage, while the
+registers' short leaves change little, so the routed top clocks the
+copies earlier than the tree step reads. On run 39, with the same chain of
+LVT buffers, a reading of the routed top on its extracted wires (taken to
+the flat check's by ``VT_ECO_COPY_GAP_OFFSET``) put the copies 42 to 59 ps
+(SS) and 33 to 44 ps (FF) earlier than the tree step had, with the ECO's
+changes to the tree in between. ``CTS_COPY_GAP_OFFSET`` adds the means of
+those differences (-48.4 and -37.3 ps) to the step's readings, so that
+the chain's length is set for the routed top. Run 39's chain, set without
+it, was two buffers too long: its routed top read the copies about 40 ps
+early at FF even with every chain buffer SLVT, and the balances after it
+could not bring both corners within 20 ps.
 
 Note that the midpoint of a view's clock tree path is not the mean of the
 partition's flops. On run 22 the flops' mean in flat timing stood 18 to
@@ -501,9 +512,14 @@ so a copy balanced by the views stands that much later in flat timing
 than the tree step reads, against the 20 ps that the symbol ports allow.
 
 The window memories are taken off ``clk`` before the tree is built
-(``cpr_cts.tcl``) and joined to the leaf net of the nearest register
-afterwards. On the macro tree they would be clocked well ahead of the
-registers that write and read them. The lockup latches under the
+(``cpr_cts.tcl``). On the macro tree they would be clocked well ahead of
+the registers that write and read them. Afterwards each memory's two clock
+pins take a ``BUFx12`` leaf of their own beside them, off the net that
+drives the leaf of the nearest register, so the memory is clocked with
+those registers. Each of the memory's clock pins loads 25 fF, as much as
+some 50 scan register clock pins; on the register's own leaf (run 39) the
+two took the clock slew at that leaf's registers to 62.4 ps at TT, against
+60 ps. The lockup latches under the
 partitions' scan outputs are taken off too and put on their partition's
 clock net. As sinks of the register tree they stretched its leaves from
 the strip to partition 3 and cost about 100 ps of skew in the strip.
@@ -646,32 +662,30 @@ itself works to 20% below the slew and capacitance limits
 at SS on its routed wires where the placement parasitics had read none.
 
 The tree step balances the copies against the top's registers with the
-chain of delay buffers ahead of the register tree, on placement parasitics
-(see Clock tree). The leaf sizing then speeds up the top's leaves, and
-routing changes the wires: run 31's flat check read the copies' flops
-+52.5 to +72.4 ps behind the top's registers at SS and +7.0 to +14.1 ps at
-FF, against 20 ps (run 29: +30.9 to +43.2 ps at SS). Since commit 6109d91
-the ECO balances them again after the leaf sizing, and the Vt swap ECO
-once more on the extracted wires (``copy_balance.tcl``). Both set the
-first buffers of the chain to RVT and the rest to SLVT. In the chain an
-RVT buffer among RVT neighbours adds far more delay at SS than at FF: on
-run 31's repaired top, 17 of 19 at RVT moved the gaps by -138 ps at SS
-and -30 ps at FF, where one such buffer among SLVT neighbours read +2.9 ps
-and -0.2 ps. The count is therefore found by reading the gaps: a first
-reading and one trial give the slope of the SS gaps' centre against the
-count, the count at its zero is read, and single steps follow the worst
-gap down. A gap is the copy's ``clk`` pin arrival plus the midpoint of its
-view's clock tree path, minus the top registers' mean, plus an offset per
-corner that takes the session's reading to the flat check's. On run 31's
-data the offsets are -29.8 ps (SS) and -16.2 ps (FF) before routing, with
-the clock wires estimated on M5 (``ECO_COPY_GAP_OFFSET``), and +6.6 and
-+3.1 ps on the extracted wires (``VT_ECO_COPY_GAP_OFFSET``). Both are
-means over the four copies of the same run, so they are fitted, not
-tested: with them the reading of run 31's routed top stands within 2.1 ps
-of the flat check for every copy and corner, and before routing within
-10.1 ps. On that routed top the Vt swap ECO's balance left the gaps within
-11.6 ps with 6 of 19 chain buffers at RVT. The lockup latches' delay
-buffers are topped up after the balance, since the mean moves.
+length of the chain of delay buffers ahead of the register tree (see Clock
+tree). The leaf sizing then speeds up the top's leaves, and routing
+changes the wires, so the ECO balances them again after the leaf sizing,
+and the Vt swap ECO once more on the extracted wires
+(``copy_balance.tcl``). Both change only the Vt of the chain's buffers, by
+one count: a count of n sets the chain's first n buffers to RVT, a count
+of -n its first n to SLVT, and the rest stay LVT. From LVT, an RVT buffer
+adds 6.9 ps at SS and 2.2 ps at FF, and an SLVT buffer takes off 3.3 and
+0.8 ps (run 39's routed top), so the count moves the SS gaps about three
+times as far as the FF gaps, and the FF gaps rest on the chain's length.
+The count is found by reading the gaps: a first reading and one trial
+give the slope of the SS gaps' centre against the count, the count at its
+zero is read, and single steps follow the worst gap down. A gap is the
+copy's ``clk`` pin arrival plus the midpoint of its view's clock tree
+path, minus the top registers' mean, plus an offset per corner that takes
+the session's reading to the flat check's: -53.5 ps (SS) and -36.6 ps
+(FF) before routing, with the clock wires estimated on M5 and the
+parasitics estimated in full at each count (``ECO_COPY_GAP_OFFSET``), and
++7.1 and +3.2 ps on the extracted wires (``VT_ECO_COPY_GAP_OFFSET``). Both
+are means over the four copies of run 39, so they are fitted, not tested.
+The estimate in full matters: after a swap the incremental estimate read
+the net ahead of the chain 14 ps faster at SS than a full estimate of the
+same database. The lockup latches' delay buffers are topped up after the
+balance, since the mean moves.
 
 The chain moves every copy alike, so the spread between the copies stays.
 On run 34's routed top the Vt swap ECO's balance read +0.8 to +17.7 ps at

@@ -166,6 +166,11 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cpr_cts.tcl
 # with the port budgets counted from the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cpr_cts_repair.tcl
+# The tree step's reading of each copy's gap on placement parasitics plus
+# this offset is the flat check's reading on the routed top, for the same
+# chain of LVT delay buffers (run 39), in ps per corner
+# (cpr_cts_repair.tcl).
+export CTS_COPY_GAP_OFFSET = slow -48.4 fast -37.3
 export CONSTRAINTS_SDC = $(SDC_FILE)
 
 # TIMING REPAIR
@@ -200,9 +205,10 @@ export ECO_LOCKUP_LEAD = 120
 # many tree buffers above their leaf net (cpr_eco.tcl)
 export ECO_EARLY_REGISTERS = u_reset_control.core_reset_n
 export ECO_EARLY_LEVELS = 3
-# Copy balance (copy_balance.tcl): the ECO's reading of each copy's gap
-# plus this offset is the flat check's reading (run 31), in ps per corner.
-export ECO_COPY_GAP_OFFSET = slow -29.8 fast -16.2
+# Copy balance (copy_balance.tcl): the ECO's reading of each copy's gap,
+# estimated in full, plus this offset is the flat check's reading on the
+# routed top for the same chain (run 39), in ps per corner.
+export ECO_COPY_GAP_OFFSET = slow -53.5 fast -36.6
 # Channel placement blockages under groups of M7 power straps (um)
 export ECO_STRAP_GAP = 0.5
 export ECO_STRAP_GROUP = 1.5
@@ -262,9 +268,9 @@ export VT_ECO_RECOVER_SLACK = 50
 export VT_ECO_CLOCK_SLEW = 72
 # Copy balance on the extracted wires, by Vt alone (copy_balance.tcl): the
 # flops' mean in the flat check stood this far behind the clk pin plus the
-# view's midpoint on run 31, in ps per corner.
+# view's midpoint on run 39, in ps per corner.
 export VT_ECO_COPY_BALANCE = 1
-export VT_ECO_COPY_GAP_OFFSET = slow 6.6 fast 3.1
+export VT_ECO_COPY_GAP_OFFSET = slow 7.1 fast 3.2
 
 # FILL
 # Filler only, of each Vt, since the filler placer wants one for every Vt

@@ -2,18 +2,15 @@
 # The gap of a partition copy is the mean clock arrival of its flops minus
 # the mean arrival of the top's registers on clk, in ps. The timing view
 # gives the flops' arrival behind the copy's clk pin as its clock tree path
-# (midpoint of min and max). The tree step balances the gaps with the chain
-# of delay buffers ahead of the register tree (partition_latency*), on
-# placement parasitics; the ECO then sizes the top's clock leaves up, and
-# routing changes the wires, so the gaps move after the tree step. On run
-# 31 the flat check read the copies 52.5 to 72.4 ps late at SS and 7.0 to
-# 14.1 ps late at FF, against 20 ps.
+# (midpoint of min and max). The tree step sets the length of the chain of
+# delay buffers ahead of the register tree (partition_latency*) for the
+# routed top; the ECO then sizes the top's clock leaves up, and routing
+# changes the wires, so the gaps move after the tree step.
 #
 # copy_balance changes only the Vt of the chain's buffers, so it needs no
-# placement and serves on a routed database too. An RVT buffer adds more
-# delay at SS than at FF, which also narrows the gap between the corners.
-# offsets holds, per corner, the correction from the session's reading of
-# a gap to the flat check's (the caller's calibration).
+# placement and serves on a routed database too. offsets holds, per
+# corner, the correction from the session's reading of a gap to the flat
+# check's (the caller's calibration).
 # The caller has sourced /opt/signoff/sdc.tcl and set the parasitics.
 
 proc copy_balance_view_midpoint { corner } {
@@ -89,20 +86,56 @@ proc copy_balance_swap { inst flavor } {
   }
 }
 
-# chain: the chain's buffers in order, all of one size. Its first count
-# buffers are set to RVT and the rest to SLVT; an RVT buffer amid RVT
-# neighbours adds far more delay at SS than at FF (run 31's repaired top:
-# 17 of 19 at RVT moved the gaps by -138 ps at SS and -30 ps at FF, where a
-# lone swap read +2.9 ps and -0.2 ps), so the count is found by reading the gaps,
-# not from one buffer's delay. A first reading and one trial set the slope
+# chain: the chain's buffers in order, all of one size. A count of n > 0
+# sets its first n buffers to RVT, a count of -n its first n to SLVT, and
+# the rest stay LVT, the tree step's Vt, so the count moves the chain's
+# delay one way and the same chain serves both corners. From LVT, an RVT
+# buffer adds 6.9 ps at SS and 2.2 ps at FF, and an SLVT buffer takes off
+# 3.3 and 0.8 ps (run 39's routed top), so the count moves the SS gaps
+# about three times as far as the FF gaps. It is found by reading the gaps,
+# not from one buffer's delay: a first reading and one trial set the slope
 # of the SS gaps' centre against the count, the count at their zero is
 # read, and single steps then follow the worst gap down.
+#
+# In a session on placement parasitics (copy_balance_placement set), the
+# parasitics are estimated again in full after each setting. The
+# incremental estimate after a swap read the net ahead of the chain 14 ps
+# faster at SS than a full estimate of the same database (run 39's ECO
+# database), so readings with and without a swap of the first buffer
+# would not compare.
 proc copy_balance_set { chain count } {
   set index 0
   foreach inst $chain {
-    copy_balance_swap $inst [expr { $index < $count ? "R" : "SL" }]
+    if { $index < abs($count) } {
+      copy_balance_swap $inst [expr { $count > 0 ? "R" : "SL" }]
+    } else {
+      copy_balance_swap $inst L
+    }
     incr index
   }
+  if { [info exists ::copy_balance_placement] && $::copy_balance_placement } {
+    estimate_parasitics -placement
+  }
+}
+
+proc copy_balance_count { chain } {
+  set count 0
+  foreach inst $chain {
+    switch [copy_balance_flavor [[$inst getMaster] getName]] {
+      R { incr count }
+      SL { incr count -1 }
+    }
+  }
+  return $count
+}
+
+proc copy_balance_describe { count length } {
+  if { $count > 0 } {
+    return "$count of $length chain buffers at RVT, the rest LVT"
+  } elseif { $count < 0 } {
+    return "[expr { -$count }] of $length chain buffers at SLVT, the rest LVT"
+  }
+  return "all $length chain buffers LVT"
 }
 
 proc copy_balance_centre { gaps } {
@@ -122,12 +155,7 @@ proc copy_balance { label copies chain offsets } {
     error "COPY BALANCE: the slow corner is not loaded."
   }
   set length [llength $chain]
-  set count 0
-  foreach inst $chain {
-    if { [copy_balance_flavor [[$inst getMaster] getName]] == "R" } {
-      incr count
-    }
-  }
+  set count [copy_balance_count $chain]
   copy_balance_set $chain $count
   set readings [dict create]
   proc read_at { chain count copies offsets midpoints } {
@@ -136,20 +164,20 @@ proc copy_balance { label copies chain offsets } {
   }
   set gaps [read_at $chain $count $copies $offsets $midpoints]
   dict set readings $count $gaps
-  utl::info FLW 1005 "$label: copy gaps with $count of $length chain buffers at RVT, [copy_balance_format $gaps] ps (worst [format %.1f [copy_balance_worst $gaps]])."
+  utl::info FLW 1005 "$label: copy gaps at count $count ([copy_balance_describe $count $length]), [copy_balance_format $gaps] ps (worst [format %.1f [copy_balance_worst $gaps]])."
 
   # Slope from one trial of four buffers more (or fewer).
   set centre [copy_balance_centre $gaps]
-  set trial [expr { $centre > 0 ? min($length, $count + 4) : max(0, $count - 4) }]
+  set trial [expr { $centre > 0 ? min($length, $count + 4) : max(-$length, $count - 4) }]
   if { $trial != $count } {
     set trial_gaps [read_at $chain $trial $copies $offsets $midpoints]
     dict set readings $trial $trial_gaps
     set slope [expr { ([copy_balance_centre $trial_gaps] - $centre) / double($trial - $count) }]
-    utl::info FLW 1006 [format "%s: %d at RVT, %s ps; %.1f ps at SS for each RVT buffer." $label $trial \
+    utl::info FLW 1006 [format "%s: count %d, %s ps; %.1f ps at SS a step of the count." $label $trial \
       [copy_balance_format $trial_gaps] $slope]
     if { $slope < -0.5 } {
       set guess [expr { int(round($count - $centre / $slope)) }]
-      set guess [expr { max(0, min($length, $guess)) }]
+      set guess [expr { max(-$length, min($length, $guess)) }]
       if { ![dict exists $readings $guess] } {
         dict set readings $guess [read_at $chain $guess $copies $offsets $midpoints]
       }
@@ -166,7 +194,7 @@ proc copy_balance { label copies chain offsets } {
     }
     set moved 0
     foreach next [list [expr { $best - 1 }] [expr { $best + 1 }]] {
-      if { $next < 0 || $next > $length || [dict exists $readings $next] } {
+      if { $next < -$length || $next > $length || [dict exists $readings $next] } {
         continue
       }
       dict set readings $next [read_at $chain $next $copies $offsets $midpoints]
@@ -183,9 +211,9 @@ proc copy_balance { label copies chain offsets } {
     }
   }
   set gaps [read_at $chain $best $copies $offsets $midpoints]
-  utl::info FLW 1007 [format "%s: %d of %d chain buffers at RVT (readings at %s), copy gaps %s ps (worst %.1f)." \
-    $label $best $length [join [lsort -integer [dict keys $readings]] {, }] [copy_balance_format $gaps] \
-    [copy_balance_worst $gaps]]
+  utl::info FLW 1007 [format "%s: count %d, %s (readings at %s), copy gaps %s ps (worst %.1f)." \
+    $label $best [copy_balance_describe $best $length] [join [lsort -integer [dict keys $readings]] {, }] \
+    [copy_balance_format $gaps] [copy_balance_worst $gaps]]
 }
 
 # The chain ahead of the register tree, in order from the clock port, but

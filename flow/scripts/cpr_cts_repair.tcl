@@ -30,13 +30,22 @@ proc clock_root { net } {
 }
 
 # WINDOW MEMORY CLOCKS
-# Each memory's clock pins join the leaf net of the nearest register on the
-# tree that they were taken from, so the memory is clocked with the
-# registers that write and read it.
+# Each memory is clocked with the registers that write and read it: its
+# clock pins take a leaf buffer of their own (a BUFx12) beside them, off
+# the net that drives the leaf of the nearest register on the tree that
+# they were taken from. Each of the memory's clock pins loads 25 fF, as
+# much as some 50 scan register clock pins (0.46 fF), and on the
+# register's own leaf (run 39) the two took the clock slew at that leaf's
+# registers to 62.4 ps at TT against 60 ps.
+set window_memory_leaves [dict create]
 foreach entry $::window_memory_clocks {
   lassign $entry iterm root_name
-  set root [$block findNet $root_name]
-  set here [pin_centre $iterm]
+  dict lappend window_memory_leaves [[$iterm getInst] getName] $entry
+}
+dict for {memory entries} $window_memory_leaves {
+  set root [$block findNet [lindex $entries 0 1]]
+  set iterms [lmap entry $entries { lindex $entry 0 }]
+  set here [pin_centre [lindex $iterms 0]]
   set best {}
   set best_distance {}
   foreach inst [$block getInsts] {
@@ -55,11 +64,25 @@ foreach entry $::window_memory_clocks {
     }
   }
   if { $best == {} } {
-    utl::error FLW 952 "No register leaf of $root_name for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]."
+    utl::error FLW 952 "No register leaf of [lindex $entries 0 1] for $memory."
   }
-  $iterm connect $best
-  utl::info FLW 953 [format "%s/%s on %s, %.1f um from its register" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr { double($best_distance) / [$block getDbUnitsPerMicron] }]]
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  foreach iterm $iterms {
+    $iterm connect $parent
+  }
+  estimate_parasitics -placement
+  set pins [get_pins [lmap iterm $iterms { format %s/%s $memory [[$iterm getMTerm] getName] }]]
+  set name [lindex [split $memory .] 0]_clock
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins \
+    -location [list [expr { double([lindex $here 0]) / [$block getDbUnitsPerMicron] }] \
+                    [expr { double([lindex $here 1]) / [$block getDbUnitsPerMicron] }]] \
+    -buffer_name $name -net_name $name
+  set memory_leaf [[[lindex $iterms 0] getNet] getFirstOutput]
+  [[lindex $iterms 0] getNet] setSigType CLOCK
+  utl::info FLW 953 [format "%s: clock pins on %s (%s) off %s, beside %s, %.1f um from its nearest register" \
+    $memory [[$memory_leaf getInst] getName] [[[$memory_leaf getInst] getMaster] getName] [$parent getName] \
+    [$leaf_buffer getName] [expr { double($best_distance) / [$block getDbUnitsPerMicron] }]]
 }
 
 # PARTITION LOCKUP LATCHES
@@ -85,7 +108,10 @@ estimate_parasitics -placement
 # registers back by that much instead, so that both sides of every link
 # between the strip and a partition see one edge. Each copy is then
 # balanced on its own, since the macro tree reaches the four clk pins over
-# wires of 0 to 125 um.
+# wires of 0 to 125 um. The chain's buffers are LVT BUFx8s, which slow down
+# from FF to SS as the views' clock tree paths do (22.6 and 13.4 ps a
+# buffer on run 39's tree, against 291.7 and 173.0 ps for the view), so
+# that a gap met at one corner stays met at the other.
 foreach inst [$block getInsts] {
   if { ![string match delaybuf_* [$inst getName]] } {
     continue
@@ -203,6 +229,18 @@ estimate_parasitics -placement
 # full once and then followed at the root, and each trial below refreshes
 # only the clock arrivals, which takes 4 s where a full timing update
 # takes 17 s.
+#
+# This reading is taken before routing, on placement parasitics with the
+# clock wires at M5's resistance. The copies' clock paths are a dozen
+# stages of 60 um wires, which are routed higher and come out about a
+# fifth faster a stage, so the routed top clocks the copies earlier than
+# this reading says, where the registers' short leaves change little. On
+# run 39, with the same chain of LVT buffers, a reading of the routed top
+# on its extracted wires, taken to the flat check's by
+# VT_ECO_COPY_GAP_OFFSET, put the copies 42 to 59 ps (SS) and 33 to 44 ps
+# (FF) earlier than this reading did, with the ECO's changes to the tree in
+# between. CTS_COPY_GAP_OFFSET adds the mean of those differences per
+# corner, so that the chain's length is set for the routed top.
 proc pin_time { name corner } {
   set pin [get_pins $name]
   get_property $pin arrival_max_rise
@@ -223,7 +261,8 @@ proc copy_gaps { } {
     foreach corner $::env(CORNERS) {
       set mean [expr { [pin_time $::root_pin $corner] + [dict get $::register_offset $corner] }]
       dict set gaps [$partition getName] $corner \
-        [expr { [pin_time [$partition getName]/clk $corner] + [dict get $::view_delay $corner] - $mean }]
+        [expr { [pin_time [$partition getName]/clk $corner] + [dict get $::view_delay $corner] - $mean \
+          + [dict get $::env(CTS_COPY_GAP_OFFSET) $corner] }]
     }
   }
   return $gaps

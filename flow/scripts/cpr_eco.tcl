@@ -339,15 +339,19 @@ size_clock_leaves
 # COPY BALANCE
 # The leaf sizing speeds the top's leaves up after the tree step balanced
 # the copies against them (copy_balance.tcl). The gaps are read with the
-# tree step's clock wire estimate (M5), and ECO_COPY_GAP_OFFSET takes them
-# to the flat check's reading: on run 31, this reading of the repaired
-# database put the copies 24.9 to 39.9 ps (SS) and 12.3 to 22.5 ps (FF)
-# later than the flat check on the routed top. The Vt swap ECO sets the
-# chain again on the extracted wires.
+# tree step's clock wire estimate (M5), estimated in full at each setting,
+# and ECO_COPY_GAP_OFFSET takes them to the flat check's reading: on run
+# 39, this reading of the repaired database put the copies 47 to 64 ps
+# (SS) and 32 to 43 ps (FF) later than a reading of the routed top with
+# the same chain on its extracted wires, taken to the flat check's by
+# VT_ECO_COPY_GAP_OFFSET. The Vt swap ECO sets the chain again on the
+# extracted wires.
 source $::env(FLOW_SCRIPTS)/copy_balance.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+set ::copy_balance_placement 1
 copy_balance "ECO" [copy_balance_copies] [copy_balance_chain] $::env(ECO_COPY_GAP_OFFSET)
+set ::copy_balance_placement 0
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 lockup_delays $lockup_clocks [mean_clock_arrival clk slow]
