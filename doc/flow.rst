@@ -500,10 +500,7 @@ the flat check's by ``VT_ECO_COPY_GAP_OFFSET``) put the copies 42 to 59 ps
 (SS) and 33 to 44 ps (FF) earlier than the tree step had, with the ECO's
 changes to the tree in between. ``CTS_COPY_GAP_OFFSET`` adds the means of
 those differences (-48.4 and -37.3 ps) to the step's readings, so that
-the chain's length is set for the routed top. Run 39's chain, set without
-it, was two buffers too long: its routed top read the copies about 40 ps
-early at FF even with every chain buffer SLVT, and the balances after it
-could not bring both corners within 20 ps.
+the chain's length is set for the routed top.
 
 Note that the midpoint of a view's clock tree path is not the mean of the
 partition's flops. On run 22 the flops' mean in flat timing stood 18 to
@@ -681,7 +678,10 @@ the session's reading to the flat check's: -53.5 ps (SS) and -36.6 ps
 (FF) before routing, with the clock wires estimated on M5 and the
 parasitics estimated in full at each count (``ECO_COPY_GAP_OFFSET``), and
 +7.1 and +3.2 ps on the extracted wires (``VT_ECO_COPY_GAP_OFFSET``). Both
-are means over the four copies of run 39, so they are fitted, not tested.
+are means over the four copies of run 39, so they are fitted, not tested:
+on run 41's tree of LVT buffers the Vt swap ECO read the copies 15 to 32
+ps (SS) and 13 to 25 ps (FF) later than the ECO's balance had, and its own
+count took the difference up.
 The estimate in full matters: after a swap the incremental estimate read
 the net ahead of the chain 14 ps faster at SS than a full estimate of the
 same database. The lockup latches' delay buffers are topped up after the
