@@ -68,17 +68,17 @@ Three findings follow:
   FF against the tree step's reading of the same LVT chain. Stage by
   stage along tributary 0's clock path, every 60 um wire stage read about
   a fifth faster on its extracted wires (the path from 411.1 to 346.1 ps
-  at SS), while the register chain's short stages read within 2 ps.
-* The chain that the tree step set (19 buffers and a last one) was
-  therefore two buffers too long for the routed top. At FF no Vt of the
-  chain could take it back: with every buffer SLVT the copies still read
-  20 to 28 ps early, and the balances, which used only RVT and SLVT, could
-  bring the corners no closer than a spread of about 40 ps.
-* An LVT buffer slows down from FF to SS as the views' clock tree paths
-  do (22.6 and 13.4 ps a buffer at the tree step, against 291.7 and
-  173.0 ps for the views' midpoints). With the whole chain LVT, the routed
-  copies' spread between the corners was -10 to -12 ps, against +35 ps
-  with it SLVT.
+  at SS), while the register chain as a whole read within 3 ps.
+* The chain that the tree step set (19 buffers, the last of them sized on
+  its own) was therefore two buffers too long for the routed top. At FF no
+  Vt of the chain could take it back: with every buffer SLVT the copies
+  still read 20 to 28 ps early, and the balances, which used only RVT and
+  SLVT, could bring the corners no closer than a spread of about 40 ps.
+* An LVT buffer slows down from FF to SS as the views' clock tree paths do
+  (22.6 and 13.4 ps a buffer at the tree step, against 291.7 and 173.0 ps
+  for the views' midpoints). On the Vt swap ECO's database, with the whole
+  chain LVT the copies' spread between the corners was -9 to -12 ps,
+  against +33 to +36 ps with it SLVT.
 
 Also, after a Vt swap of the chain's first buffer, the incremental
 parasitics estimate read the net ahead of the chain at 61.9 ps at SS, and
@@ -106,14 +106,15 @@ Changes (commit b3c4cb9)
 Results
 -------
 
-``make views-cpr`` at 8 threads placed the top again (the same placement)
-and took it from the tree step to its views in 42 minutes (the tree step
-7 min, global route 1 min, the ECO's first part 2 min, its second part
-with the detailed route 26 min, 0 violations, 198,804 um of wire). The tree step put the memories' pins on ``u_window_memory0_clock2071``
-and ``u_window_memory1_clock2072`` and ended the chain at 17 buffers and a
-last one (a ``BUFx12`` RVT), two fewer than run 39. The ECO's leaf sizing
-no longer touched ``clkbuf_leaf_29_clk_regs`` (113.4 ps at SS before its
-sizing in run 39).
+``make views-cpr`` at 8 threads placed the top again (a database identical
+to run 39's placement) and took it from the tree step to its views in 42
+minutes (the tree step 7 min, global route 1 min, the ECO's first part 2
+min, its second part with the detailed route 26 min, 0 violations, 198,804
+um of wire). The tree step put the memories' pins on
+``u_window_memory0_clock2071`` and ``u_window_memory1_clock2072`` and
+ended the chain at 17 buffers, the last of them a ``BUFx12`` RVT, two
+fewer than run 39. The ECO's leaf sizing no longer touched
+``clkbuf_leaf_29_clk_regs`` (113.4 ps at SS before its sizing in run 39).
 
 The balances::
 
