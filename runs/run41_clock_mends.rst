@@ -106,11 +106,16 @@ Changes (commit b3c4cb9)
 Results
 -------
 
-``make views-cpr`` at 8 threads placed the top again (a database identical
-to run 39's placement) and took it from the tree step to its views in 42
-minutes (the tree step 7 min, global route 1 min, the ECO's first part 2
-min, its second part with the detailed route 26 min, 0 violations, 198,804
-um of wire). The tree step put the memories' pins on
+A first attempt stopped in the tree step with EST-0104 (inconsistent
+parasitics state) at the insertion of the memories' leaf buffers, since
+their pins had just been connected by odb; the hook now estimates the
+parasitics again before the insertion, which is in commit b3c4cb9.
+
+``make views-cpr`` at 8 threads then placed the top again (a database
+identical to run 39's placement) and took it from the tree step to its
+views in 42 minutes (the tree step 7 min, global route 1 min, the ECO's
+first part 2 min, its second part with the detailed route 26 min, 0
+violations, 198,804 um of wire). The tree step put the memories' pins on
 ``u_window_memory0_clock2071`` and ``u_window_memory1_clock2072`` and
 ended the chain at 17 buffers, the last of them a ``BUFx12`` RVT, two
 fewer than run 39. The ECO's leaf sizing no longer touched

@@ -112,7 +112,8 @@ run,level,commit,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_a
 39,cpr,9b740c3,sign-off,51.4,,0.2,,0,2831.2,20183,,"make signoff-run-cpr (-j 8, about 40 min, drc 34 min) after the last ECO: SIGNOFF FAIL with 29 passed, only clocks (62.4 ps at TT at u_bist_controller.settle_count[1]/CLK); record passes on figures put in runs/signoff.csv by a run beside it; drop 1.86%; own checks pass but clock arrival; IR sum 2.21%"
 39p,cpr,b1dde57,early constraint check,,,,,,,,,"synthesis of the top and signoff --early on it with tdo launched by the falling edge of tck and a 5 ns tdo output budget: sdc fails on output_delay tdo in all four modes (max at least 10 ns, the locked 50%), so tdo went back to the rising edge (2efb808); the same check on 2efb808 passes 39 of 39"
 39e,cpr,379810f,ECO (probe),,,,,,,,,"top on an early abstract of run 38's clock-tree database, 3 threads, stopped in the ECO's detailed route: the input-launch hold repair ran (240 buffers at 30 ps on the early views), so the new ECO step was judged before the real run; no figure kept"
-39c,cpr,b3f2735,probe,,,,,,,,,"sessions of run 39's tree-step, ECO, routed ECO and Vt swap ECO databases with the register chain as it stood and at one Vt throughout: routing made the copies 55 to 66 ps (SS) and 36 to 47 ps (FF) earlier than the tree step read the same LVT chain; with the whole chain SLVT the routed copies still read 20 to 28 ps early at FF; the window memory's clock pins (25 fF each) stood 5 um from clkbuf_leaf_29_clk_regs, not 47 um; record run41_clock_mends.rst"
+39c,cpr,b3f2735,probe,,,,,,,,,"sessions of run 39's tree-step, ECO, routed ECO and Vt swap ECO databases with the register chain as it stood and at one Vt throughout: routing made the copies 55 to 66 ps (SS) and 36 to 47 ps (FF) earlier than the tree step read the same LVT chain; with the whole chain SLVT the routed copies still read 20 to 28 ps early at FF; the window memory's clock pins (25 fF each) stood 5 um from clkbuf_leaf_29_clk_regs, not 47 um; the new copy balance, tried on the ECO's and the Vt swap ECO's databases, read as its offsets were fitted; record run41_clock_mends.rst"
+41a,cpr,b3c4cb9-,clock tree (failed),,,,,,,,,"first make views-cpr on the working tree before commit b3c4cb9: the tree step stopped with EST-0104 (inconsistent parasitics state) at insert_buffer on the window memories' clock pins, which had just been connected to the parent net by odb; the hook now estimates parasitics again before the insertion, and run 41 started again from the tree step"
 41,cpr,b3c4cb9,Vt swap ECO,,,,,0,,,,"top from placement on run 38's partition (make views-cpr, 8 threads, 42 min from the tree step): window memories on BUFx12 leaves of their own, CTS_COPY_GAP_OFFSET -48.4/-37.3 ps, chain of 17 buffers, two fewer than run 39; detailed route 0 violations, 198,804 um; ECO balance count 1, Vt swap ECO count 5 RVT and copy trim worst gaps 6.5, 5.5, 4.7 and 5.4 ps; 1 slew pin; record run41_clock_mends.rst"
 41,cpr,b3c4cb9,last ECO,,,,,,,,,"u_frequency_combiner.delayed_q[0][2] LVT to SLVT for the slew pin (worst hold on its output 52.8 to 44.2 ps); no hold endpoint under zero"
 41,cpr,b3c4cb9,sign-off (stopped),,,,,,,,,"make signoff-run-cpr (-j 8) stopped during drc: clocks passed on its 38 items and failed only on the pending row of run 39's clock slew, which the check had read before the row was removed; every other finished check passed; the figures run beside it (-j 3) read setup +37.8 ps at SS and hold +3.1 ps at FF"
