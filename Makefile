@@ -495,20 +495,25 @@ ci-early: synth-cpr
 # SIGN-OFF
 # make signoff rebuilds each level from the sources, runs the sign-off
 # command in every mode and the own checks. The partition runs first,
-# because the top reads its views.
+# because the top reads its views. At each level the own checks run after
+# the sign-off command, so that check-ir-sum reads the report of the same
+# run; they run when the sign-off command fails, and the rule fails when
+# either does.
 .PHONY: signoff signoff-cpr_tributary signoff-cpr
 
 signoff: signoff-cpr_tributary signoff-cpr
 
 signoff-cpr_tributary: finish-cpr_tributary views-cpr_tributary
-	$(MAKE) --no-print-directory -k own-checks-cpr_tributary signoff-run-cpr_tributary
+	$(MAKE) --no-print-directory signoff-run-cpr_tributary; status=$$?; \
+	$(MAKE) --no-print-directory -k own-checks-cpr_tributary || status=1; exit $$status
 
 .PHONY: signoff-run-cpr_tributary
 signoff-run-cpr_tributary:
 	$(SIGNOFF) run signoff/cpr_tributary.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpr_tributary
 
 signoff-cpr: finish-cpr views-cpr
-	$(MAKE) --no-print-directory -k own-checks-cpr signoff-run-cpr
+	$(MAKE) --no-print-directory signoff-run-cpr; status=$$?; \
+	$(MAKE) --no-print-directory -k own-checks-cpr || status=1; exit $$status
 
 .PHONY: signoff-run-cpr
 signoff-run-cpr:

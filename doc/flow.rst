@@ -390,7 +390,7 @@ takes the partition's routed GDS in.
        ``cpr_{func,shift,capture,bist}.sdc``
    * - ``make signoff-cpr``
      - the finish stage and the views
-     - the sign-off run of ``signoff/cpr.toml``
+     - the sign-off run of ``signoff/cpr.toml``, then the top's own checks
 
 Synthesis treats the partition as a black box and maps at SS alone. Every
 later stage loads SS and FF with the partition's slow and fast views. The

@@ -696,7 +696,8 @@ through, so the rate item covers it.
 Running the checks
 ~~~~~~~~~~~~~~~~~~
 
-From the project root, once both levels are finished and signed off::
+From the project root, once both levels are finished and their sign-off
+commands have run (``check_ir_sum.py`` reads both sign-off reports)::
 
     openroad -no_init -no_splash -exit -python scripts/check_physical.py partition --odb build/cpr_tributary/6_final.odb
     openroad -no_init -no_splash -exit -python scripts/check_physical.py top --odb build/cpr/6_final.odb
